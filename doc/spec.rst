@@ -1,0 +1,1240 @@
+=======================
+maize_mre specification
+=======================
+
+maize_mre is the write-through mirror engine of a dual-port 32GFC storage
+host bus adapter. A host write arrives from the PCIe DMA engine as a
+descriptor and a data stream. The engine holds the data once, in a banked
+buffer, and sends it as one FCP write exchange on each of the two array ports.
+The host receives one completion when both exchanges have ended. The block is
+one flat partition in ASAP7 with a core clock of 1.0625 GHz, handed to chip
+integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
+
+The ports, frame formats and registers are specified in the document
+*maize_mre interface*. This document gives the design behind them.
+
+
+1 Function and data flow
+========================
+
+1.1 Command flow
+----------------
+
+A command passes through the engine in the steps below.
+
+1. The host intake takes the two-beat descriptor when a tag, buffer space for
+   the whole data length and a command queue entry are free. The space is
+   reserved at once, and the descriptor is written to the command queue.
+2. The exchange sequencer pops the entry and opens one exchange on each port.
+   The OX_ID holds the tag in its low byte and the generation count of the
+   port's context in its high byte.
+3. Each frame builder sends its FCP_CMND at the next frame boundary, without
+   waiting for the data.
+4. Host data enters the buffer in descriptor order.
+5. Each XFER_RDY from a target becomes one entry of that port's pending-burst
+   queue. The frame builder serves the queue and sends FCP_DATA frames read
+   from the single buffered copy.
+6. Each FCP_RSP closes its exchange. The status merger keeps the first
+   response of a pair and writes one completion when the second arrives.
+7. The buffer space of the command is freed, in allocation order, once both
+   ports have released it and all of its host data has been written.
+
+Because the space is reserved before FCP_CMND is sent, host data never waits
+for a port, and every burst that a target requests will be in the buffer. A
+command whose length breaks the length rule opens no exchange and completes as
+rejected. The host driver therefore splits writes larger than the buffer.
+
+1.2 Units
+---------
+
+The unit list below is fixed. Each unit is one module with one instance under
+the top module ``maize_mre``, and every unit is built at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Unit
+     - Instance
+     - Clocks
+     - Contents
+   * - Host intake
+     - u_intake
+     - hif_clk, core_clk
+     - descriptor and data registers, length check, tag and buffer-space
+       allocation, command queue writes, buffer write requests
+   * - Data buffer
+     - u_buffer
+     - core_clk
+     - 8 banks, round-robin arbitration per bank for three requesters,
+       address and data crossbar, read return to each port
+   * - Frame builder (2)
+     - u_framer0, u_framer1
+     - core_clk
+     - pending-burst queue, FCP_CMND and FCP_DATA assembly, header fields,
+       writes into the transmit crossing
+   * - Port crossing (4)
+     - u_txc0, u_rxc0, u_txc1, u_rxc1
+     - core_clk, p0_clk or p1_clk
+     - two-clock word store, Gray pointers, flop FIFO of frame lengths,
+       port-side streamer or receiver
+   * - Receive parser (2)
+     - u_parser0, u_parser1
+     - core_clk
+     - frame classification, XFER_RDY and FCP_RSP field extraction, format
+       checks
+   * - Exchange sequencer
+     - u_sequencer
+     - core_clk
+     - exchange contexts, state and generation per exchange, offsets, port
+       reset sweep, timeout, release reports
+   * - Status merger
+     - u_merger
+     - core_clk, hif_clk
+     - responses awaiting their partner, status merge, completion queue,
+       completion port
+   * - Register ring
+     - u_ring
+     - ring_clk, core_clk
+     - ring forwarding, register access handshake into core_clk,
+       configuration and counters
+
+1.3 Level and modes
+-------------------
+
+There is one level, ``maize_mre``, signed off by ``signoff/maize_mre.toml``
+with the locked limits of ``signoff/maize_mre.limits.toml``. No unit is
+hardened on its own, and flat timing is the only timing.
+
+The block has two modes. In the functional mode (``func``) scan_en is held
+at 0. In the shift mode (``shift``) scan_en is held at 1, and one test clock
+of 10 ns drives all five clock ports, so that every root carries the test
+clock.
+
+
+2 Memories
+==========
+
+All 20 macros sit behind one wrapper module per memory type. The table below
+lists them with the sizes of their abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 17 17 12 12 19
+
+   * - Memory
+     - Count
+     - Wrapper
+     - Macro
+     - Size (um)
+     - Clock
+     - Use
+   * - Data buffer
+     - 8
+     - mre_sram_256x128
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - core_clk
+     - 2,048 words of 16 bytes, bank = word address bits 2 to 0
+   * - Exchange contexts
+     - 4
+     - mre_sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - core_clk
+     - two per port, 256 contexts of 128 bits
+   * - Responses awaiting partner
+     - 2
+     - mre_sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - core_clk
+     - one per port, indexed by tag
+   * - Port crossings
+     - 4
+     - mre_regfile_128x64
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - write and read clock
+     - transmit and receive words of each port
+   * - Command queue
+     - 1
+     - mre_sram_64x256
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - core_clk
+     - 64 accepted descriptors
+   * - Completion queue
+     - 1
+     - mre_sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - core_clk
+     - one entry per tag, cannot overflow
+
+The macros total 18,831 um\ :sup:`2` and have 2,462 signal input pins, clock
+pins not counted. Each macro has all of its pins on its west edge in M4, and
+its obstructions cover M1 to M4. Signal routes on M5 to M7 may cross it.
+The kit's macro views are typical only. Their timing therefore carries a 10%
+derate, and every figure in this document that rests on it is marked as an
+estimate.
+
+
+3 Pipeline and timing budget
+============================
+
+3.1 Buffer access
+-----------------
+
+Bank arbitration and the SRAM address for the three requesters (host write,
+port 0 read and port 1 read) take one core cycle. A requester presents its
+request, address and write data from a register, and the buffer grants in the
+same cycle by a round robin in each bank. The bank's pointer moves past the
+requester that it granted. A requester holds its request until it is granted,
+and read data returns with rvalid exactly two cycles after the grant, in grant
+order. The table below follows a read word to the transmit crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - grant, address and write data at the SRAM pins
+   * - 1
+     - SRAM read, data registered in the bank channel
+   * - 2
+     - 8-to-1 bank select for each port, registered
+   * - 3
+     - word select and header merge in the frame builder, registered
+   * - 4
+     - write into the transmit crossing
+
+A granted word reaches its transmit crossing after 4 core cycles,
+within the limit of 6. Each bank's SRAM clock and bank registers sit behind a
+clock gate that is enabled by any request to that bank.
+
+3.2 Setup budgets
+-----------------
+
+Every setup path at the slow corner (SS, 0.63 V, 100 C) has its clock period
+less 3% for uncertainty and a further 5% for the derate. The table below gives
+the resulting budget of each clock. Hold uncertainty is 8 ps on every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock
+     - Period (ps)
+     - Uncertainty (ps)
+     - Derate (ps)
+     - Budget (ps)
+   * - core_clk
+     - 941.2
+     - 28.2
+     - 47.1
+     - 865.9
+   * - hif_clk
+     - 1,882.4
+     - 56.5
+     - 94.1
+     - 1,731.8
+   * - p0_clk, p1_clk
+     - 2,352.9
+     - 70.6
+     - 117.6
+     - 2,164.7
+   * - ring_clk
+     - 10,000
+     - 300
+     - 500
+     - 9,200
+   * - test clock (shift)
+     - 10,000
+     - 300
+     - 500
+     - 9,200
+
+Paths between hif_clk and core_clk are timed single-cycle at the core period
+in both directions, with no multicycle path, and have the core_clk budget of
+865.9 ps.
+
+The buffer's SRAM paths take the largest share of the core budget. The macro's
+clock-to-output time is 218 ps in the abstract and 240 ps with the derate, and
+its setup time is 50 ps. These are estimates. The table below shows what is
+left on each side of the SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Path
+     - SRAM share (ps)
+     - Left for register, logic and wire (ps)
+   * - request register, grant and address or data select, to SRAM pins
+     - 50 (setup)
+     - 815.9
+   * - SRAM output to bank register
+     - 240 (clock to output)
+     - 625.9
+
+3.3 Port budgets
+----------------
+
+Each group of ports leaves part of its clock period to the logic outside the
+block. The inside budget in the table below is the setup budget of section 3.2
+less that outside delay. Every port is driven by BUFx4_ASAP7_75t_R and loaded
+with 10 fF in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 22 22 24
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside (ps)
+     - Inside budget (ps)
+   * - host\_
+     - func
+     - hif_clk
+     - 850 (45%)
+     - 881.8
+   * - p0\_, p1\_
+     - func
+     - p0_clk, p1_clk
+     - 1,180 (50%)
+     - 984.7
+   * - ring\_
+     - func
+     - ring_clk
+     - 4,000
+     - 5,200
+   * - host\_
+     - shift
+     - test clock
+     - 4,500 (45%)
+     - 4,700
+   * - p0\_, p1\_
+     - shift
+     - test clock
+     - 5,000 (50%)
+     - 4,200
+   * - ring\_
+     - shift
+     - test clock
+     - 4,000
+     - 5,200
+   * - scan\_
+     - shift
+     - test clock
+     - 4,000 (40%)
+     - 5,200
+
+3.4 Clock crossings
+-------------------
+
+Because hif_clk is core_clk divided by 2 and edge-aligned with it, paths
+between the two are ordinary synchronous paths with no synchronizer. Every crossing
+between asynchronous clocks uses one of the patterns in Reset & CDC Design,
+section CDC Techniques Comparison (a two-flop synchronizer, a Gray pointer or a
+handshake). The crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Crossing
+     - Clocks
+     - Method
+   * - transmit words and frame lengths (u_txc0, u_txc1)
+     - core_clk to p_clk
+     - two-clock regfile and a 4-entry flop FIFO of lengths, each with Gray
+       pointers passed through mre_sync
+   * - receive words and frame lengths (u_rxc0, u_rxc1)
+     - p_clk to core_clk
+     - as the transmit crossing
+   * - port hold
+     - core_clk to p_clk
+     - level through mre_sync
+   * - register access (u_ring)
+     - ring_clk and core_clk
+     - four-phase request and acknowledge, data held stable
+   * - reset pins
+     - pin to each domain
+     - mre_reset_sync (section 4.2)
+
+Each path of such a crossing is bounded by a maximum delay equal to the
+smaller of its two clock periods, clock latency not counted and hold not
+checked. Since core_clk is one side of each crossing, the bound is 941.2 ps. At most one
+change of a Gray pointer is then in flight at a time.
+
+
+4 Clocking and reset
+====================
+
+4.1 Clocks
+----------
+
+The clocks below are named in the constraints as given, on input ports of the
+same names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 18 44
+
+   * - Clock
+     - Period
+     - Frequency
+     - Source and relation
+   * - core_clk
+     - 941.176 ps
+     - 1.0625 GHz
+     - chip PLL, 5 x 212.5 MHz FC reference
+   * - hif_clk
+     - 1,882.353 ps
+     - 531.25 MHz
+     - same PLL divided by 2, edge-aligned with core_clk, timed both ways
+   * - p0_clk, p1_clk
+     - 2,352.941 ps
+     - 425 MHz
+     - each port MAC, asynchronous to all other clocks
+   * - ring_clk
+     - 10 ns
+     - 100 MHz
+     - chip register ring, asynchronous
+
+4.2 Reset synchronizers
+-----------------------
+
+Every reset input is active low and asynchronous at its pin. It reaches each
+domain through mre_reset_sync, three flops that sample the reset level as
+data. Assertion is sampled as well as release, because the kit's scan flops
+have no asynchronous reset. This differs in the assertion only from the pattern of
+Reset & CDC Design, section Essential Concepts (Reset Strategies). Inside a
+domain every reset is synchronous. The top level has the eleven synchronizers
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 12 30
+
+   * - Instance
+     - Output
+     - From pin
+     - Clock
+     - Resets
+   * - u_rst_core
+     - rst_core_n
+     - core_rst_n
+     - core_clk
+     - all core_clk logic of every unit
+   * - u_rst_hif
+     - rst_hif_n
+     - core_rst_n
+     - hif_clk
+     - all hif_clk logic (intake boundary, completion port)
+   * - u_rst_core_p0, u_rst_core_p1
+     - rst_core_p0_n, rst_core_p1_n
+     - p0_rst_n, p1_rst_n
+     - core_clk
+     - that port's frame builder, receive parser, buffer read path and the
+       core side of its two crossings
+   * - u_rst_p0, u_rst_p1
+     - rst_p0_n, rst_p1_n
+     - p0_rst_n, p1_rst_n
+     - p0_clk, p1_clk
+     - port side of that port's crossings, with the streamer's open-frame
+       state
+   * - u_rst_p0_core, u_rst_p1_core
+     - rst_p0_core_n, rst_p1_core_n
+     - core_rst_n
+     - p0_clk, p1_clk
+     - port side of that port's crossings, except the open-frame state
+   * - u_rst_ring
+     - rst_ring_n
+     - ring_rst_n
+     - ring_clk
+     - ring interface and ring side of the register handshake
+   * - u_rst_ring_core
+     - rst_ring_core_n
+     - core_rst_n
+     - ring_clk
+     - ring side of the register handshake
+   * - u_rst_core_ring
+     - rst_core_ring_n
+     - ring_rst_n
+     - core_clk
+     - core side of the register handshake
+
+The top level forms four further resets, each the AND of two of these
+active-low signals, and each asserted while either of the two is.
+
+* rst_port_n of port 0 combines rst_core_n and rst_core_p0_n, and that of
+  port 1 combines rst_core_n and rst_core_p1_n. A port's core-side logic is
+  in reset when either the port or the core is.
+* rst_p_all_n of port 0 combines rst_p0_n and rst_p0_core_n, and likewise
+  for port 1.
+* rst_ring_all_n combines rst_ring_n and rst_ring_core_n in ring_clk.
+* rst_core_hs_n combines rst_core_n and rst_core_ring_n in core_clk.
+
+Both ring_rst_n and core_rst_n thereby clear both sides of the register
+handshake. The register values are reset by rst_core_n only.
+
+A clock gate's enable is forced on while its domain is in reset (input
+force_on of mre_clock_gate), so that synchronous resets see clock edges.
+
+4.3 Minimum reset lengths
+-------------------------
+
+A reset must stay asserted, with all clocks running, until it has passed the
+slowest synchronizer that it drives and has cleared every handshake that it
+must clear. The table below derives each minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Reset
+     - Slowest clock
+     - Must clear
+     - Minimum
+   * - core_rst_n
+     - ring_clk
+     - 3 synchronizer cycles into ring_clk, then up to 6 ring_clk cycles for
+       a started register access to finish its round trip, 9 cycles in
+       all, rounded up with margin to 16
+     - 16 ring_clk periods, 160 ns
+   * - p0_rst_n, p1_rst_n
+     - p0_clk, p1_clk
+     - 3 synchronizer cycles into p_clk (the core_clk synchronizer is
+       faster), the streamer's output register and the MAC handshake on it,
+       with margin to 16
+     - 16 p_clk periods, 37.7 ns
+   * - ring_rst_n
+     - ring_clk
+     - 3 synchronizer cycles into ring_clk and up to 6 ring_clk cycles of a
+       started register access, with margin to 16
+     - 16 ring_clk periods, 160 ns
+
+The port reset sweep of section 5.4 is not part of the minimum, because the
+port stays held until the sweep has ended.
+
+4.4 Release latencies
+---------------------
+
+After a reset pin rises, each domain leaves reset three of its own clock
+cycles later. The engine adds the latencies in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Work after release
+     - Latency
+   * - core_rst_n
+     - initialization of all contexts (STATUS bit 0 set), then wait for
+       CTRL.ENABLE
+     - at most 270 core cycles (254 ns) before ENABLE is honoured
+   * - p0_rst_n, p1_rst_n
+     - sweep of that port's 256 contexts, port held
+     - 3 synchronizer cycles, 256 tags and 4 pipeline cycles, at most 270
+       core cycles (254 ns), then 3 p_clk cycles (7.1 ns) for the hold to
+       leave the port side
+   * - ring_rst_n
+     - none
+     - 3 ring_clk cycles (30 ns)
+
+
+5 Exchange sequencer
+====================
+
+5.1 Context
+-----------
+
+Each port has 256 contexts, one per tag, held as 128 bits in its two context
+macros. The fields below take 83 of those bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Field
+     - Bits
+     - Meaning
+   * - state
+     - 2
+     - IDLE 0, OPEN 1, CLOSED 2
+   * - generation
+     - 8
+     - incremented at each open, high byte of OX_ID
+   * - command id
+     - 16
+     - returned in the completion
+   * - base word position
+     - 12
+     - absolute buffer position of the command's first word
+   * - length in words
+     - 12
+     - command length divided by 16
+   * - next unrequested offset in words
+     - 12
+     - offset that the next XFER_RDY must name
+   * - words sent
+     - 12
+     - words of ended bursts on this port
+   * - bursts queued or active
+     - 6
+     - entries of this exchange in the pending-burst queue, one more while
+       its burst runs
+   * - age
+     - 2
+     - timeout age (section 5.6)
+   * - released
+     - 1
+     - the port's release of the command has been reported
+
+5.2 Read-modify-write pipeline
+------------------------------
+
+Each port has its own context pipeline, and the two are identical. The
+pipeline has the three stages below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Action
+   * - 0
+     - one operation is chosen, and its context address is presented to both
+       context macros of the port (read)
+   * - 1
+     - context data registered
+   * - 2
+     - new context computed and written back, outputs registered (merger
+       event, release report, burst push, counter increments)
+
+Stage 0 chooses by fixed priority, in this order: port sweep or
+initialization, burst done from the frame builder, parser event, open of a new
+exchange, and timeout visit.
+
+The pipeline has an interlock and no bypass. An operation whose tag equals
+that of an operation in stage 1 or 2 waits in stage 0 until that operation has
+written its context back. Operations on different tags issue in every cycle,
+and operations on one tag issue at most once in three cycles. Three further
+rules govern entry to stage 0:
+
+* An open enters both port pipelines in the same cycle, and waits until both
+  can take it.
+* A parser event that would push a burst enters only when the frame builder's
+  pending-burst queue has room for it, counting every push in flight.
+* An operation that can send an event to the merger enters only when the
+  merger's rsp_ready for that port is high.
+
+A context is never read while a newer value of it is still in the
+pipeline, and no output is produced that its receiver cannot take.
+
+5.3 Operations
+--------------
+
+The table below gives the context update and the outputs of each operation.
+The release rule of section 6.3 is evaluated in every operation that changes
+state, words sent or bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Operation
+     - Context update
+     - Outputs
+   * - open
+     - generation plus 1, state OPEN, command fields set, offsets, words
+       sent, bursts, age and released cleared
+     - FCP_CMND request to the frame builder
+   * - XFER_RDY accepted
+     - next unrequested offset plus the burst's words, bursts plus 1, age 0
+     - burst pushed to the pending-burst queue
+   * - XFER_RDY refused
+     - state CLOSED
+     - PROTOCOL end to the merger, PP_PROTO count
+   * - FCP_RSP
+     - state CLOSED
+     - end to the merger (good, TARGET or PROTOCOL)
+   * - stale event
+     - none
+     - PP_STALE count
+   * - burst done
+     - words sent plus the burst's words, bursts minus 1, age 0
+     - release report when the rule is met
+   * - timeout visit
+     - age plus 1, or state CLOSED when the age would pass 2
+     - TIMEOUT end to the merger, PP_TIMEOUT count
+   * - sweep
+     - OPEN becomes CLOSED, bursts 0
+     - PORT_RESET end to the merger, release report if not yet reported
+   * - initialization
+     - state IDLE, generation 0
+     - none
+
+The acceptance checks of XFER_RDY and FCP_RSP are specified in *maize_mre
+interface*, section 3.9.
+
+5.4 Port reset sweep
+--------------------
+
+A port reset resets that port's frame builder, receive parser, buffer read
+path and both crossing sides. The pending bursts held in the frame builder are
+lost with it. When the synchronized reset ends in core_clk, the sequencer
+sweeps all 256 contexts of the port in tag order, one per cycle, at the
+highest priority. Each OPEN exchange ends with PORT_RESET. Every context's
+count of queued or active bursts becomes 0, and its release is reported if
+that has not been done. Each affected command therefore still gets exactly one
+completion, once its partner exchange on the other port has ended.
+
+The port counts as held from the assertion of its reset until the sweep has
+ended. While it is held, its receive ready is low, its transmit valid is low,
+no command is popped from the command queue, and no exchange opens on either
+port.
+
+5.5 Core-reset initialization
+-----------------------------
+
+After core_rst_n is released, both port pipelines write every context to
+state IDLE and generation 0, which takes at most 270 core cycles. Since
+generations start again at 0, a late frame from an exchange opened before the
+reset could match a new exchange. The engine therefore opens no exchange, and
+both parsers drop every received frame, until the host sets CTRL.ENABLE
+through the ring. Descriptors may be accepted into the command queue
+meanwhile, and they wait there.
+
+5.6 Timeout
+-----------
+
+The TIMEOUT register sets a tick period in units of 4,096 core cycles, and 0
+disables the timeout. At each tick the sequencer visits every tag of each port
+in free pipeline slots and adds 1 to the 2-bit age of each OPEN exchange. The
+open, an accepted XFER_RDY and each burst done set the age to 0. An exchange
+whose age would pass 2 ends with TIMEOUT. It fails between 2 and 3 tick
+periods after its last activity. With the reset value 0x0400 the tick period
+is 4,194,304 core cycles (3.95 ms), and an exchange times out between 7.9 ms
+and 11.8 ms after its last activity.
+
+The timeout makes sure that a lost or corrupted XFER_RDY or FCP_RSP cannot
+hold a tag and its buffer space for good. The engine sends no ABTS for a
+failed exchange.
+
+5.7 Status merge
+----------------
+
+The merger keeps the first end of a pair in the response store of its port,
+indexed by tag, and writes one completion when the second arrives. A
+completion is good only when both ends are good. Otherwise it carries the
+first failing end to reach the merger, where port 0 counts first when both
+arrive in one cycle. A rejected command reaches the merger as a single end on
+its own path and completes at once. The completion queue has one entry per
+tag and cannot overflow. Completions leave it in the order in which they were
+written. The merger tells the intake when the host has taken a
+completion, because a tag is free again only after that and after its buffer
+space has been released.
+
+
+6 Buffer allocation and release
+===============================
+
+6.1 Allocation
+--------------
+
+The buffer is a ring of 2,048 words of 16 bytes. A position in it is a 12-bit
+absolute word position, 11 bits of address and one wrap bit. The bank of a
+word is address bits 2 to 0, and its row is bits 10 to 3. Consecutive words
+fall in consecutive banks. The intake allocates each accepted command
+length / 16 words at the allocation head, in order and wrapping around, and
+keeps them until the command is released. Tags are allocated in increasing
+order modulo 256, and the tag at the allocation pointer must be free.
+
+6.2 Presence test
+-----------------
+
+The intake exports host_wpos, the absolute position of the next word that it
+will write. Every word before it in allocation order has been written. A frame
+of words [S, E), with E exclusive, is wholly in the buffer when
+(host_wpos - E) mod 4,096 is less than 2,048. Because at most 2,048 words
+are allocated at once, the distance between host_wpos and any live position is
+below 2,048, and the wrap bit separates a position that has been reached from
+one that has not.
+
+6.3 Release rule
+----------------
+
+A port's share of a command is released when both conditions below hold. The
+sequencer reports each release (port and tag) once.
+
+* Every word of the command has been sent on the port, or its exchange has
+  ended.
+* No burst of the command is queued or active on that port.
+
+The intake frees a command's words, in allocation order, when both ports have
+released it and all of its host data has been written. An exchange can end
+early (by FCP_RSP, PROTOCOL, TIMEOUT or PORT_RESET) while bursts of it are
+still queued, and those bursts still read the buffer. It can also end before
+the host has streamed all of its data, and the stream still writes into the
+command's words. Either case would corrupt another command's data if the
+words were freed on the exchange end alone.
+
+
+7 Frame builder and port crossings
+==================================
+
+7.1 Pending-burst queue
+-----------------------
+
+Each frame builder holds a pending-burst queue of PENDING_BURSTS entries in
+flops (8 to 24, planned 16). An accepted XFER_RDY pushes one entry, with the
+fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Field
+     - Bits
+     - Meaning
+   * - tag
+     - 8
+     - exchange tag
+   * - generation
+     - 8
+     - exchange generation, for OX_ID
+   * - RX_ID
+     - 16
+     - from the XFER_RDY
+   * - start position
+     - 12
+     - absolute position of the burst's first word (base + DATA_RO / 16)
+   * - relative offset
+     - 16
+     - DATA_RO in bytes
+   * - words
+     - 12
+     - burst length in buffer words
+
+An entry takes 72 bits. The frame builder starts the oldest entry whose first
+frame is wholly in the buffer and sends that burst to its end, in frames of at
+most 2,048 payload bytes (128 buffer words). Each frame starts only when its
+whole payload is in the buffer. At most one burst, and with it one data sequence,
+is open per port. At the end of each burst the frame builder reports
+the burst's tag and word count to the sequencer. When the queue is full, the
+next XFER_RDY event waits at the entry of the sequencer's pipeline, and the
+port's receive path backs up behind it until a burst ends. The queue depth sets how
+many bursts a port holds ahead of its data, not the throughput.
+
+7.2 Sequences
+-------------
+
+Each port has one 8-bit SEQ_ID counter, which steps for each new sequence
+(each FCP_CMND and each burst). A burst's frames all carry the value taken
+when the burst started. FCP_CMND frames may go between the frames of a burst.
+While one burst is open at most 255 FCP_CMND frames can be sent, because
+FCP_CMND frames leave in tag order, tags are allocated in increasing order
+modulo 256, and the burst's own tag stays in use. An FCP_CMND sent during a
+burst therefore never carries the burst's SEQ_ID.
+
+7.3 Port crossings
+------------------
+
+The transmit crossing takes frame words from the frame builder into its
+two-clock regfile (written on core_clk, read on p_clk) and a frame length into
+a 4-entry flop FIFO at the start of each frame. The streamer on the port side
+reads the length, then the words, and drives the transmit port. A started frame does
+not run dry, because the core side supplies words faster than the port takes
+them (section 8.1).
+
+The receive crossing stores at most 64 words of a frame (RX_MAX_WORDS). A
+longer frame is still taken from the MAC to its end word and is passed on
+marked dropped. It cannot block the port. At the end word the receiver
+writes a length entry (words, half, dropped) into its 4-entry flop FIFO, and
+the core side presents the frame to the parser as a stream.
+
+The streamer's open-frame state is reset by its own port reset only. When
+core_rst_n cuts a frame, the streamer closes it with one end word flagged
+abort, held until the MAC takes it, and keeps valid low from then until the
+reset ends.
+
+
+8 Throughput
+============
+
+8.1 Rates
+---------
+
+Each port sends one 64-bit word per port-clock cycle, and both ports send at
+once. A full FCP_DATA frame has 24 header bytes and 2,048 payload bytes, 259
+words, which take 259 port cycles (609.4 ns). A port at 425 MHz consumes
+425 / 1,062.5 = 0.4 port words per core cycle. The round robin of each bank
+grants every requester at least one access of 128 bits in three cycles, which
+is 0.67 port words per core cycle. A started frame is thus never starved. The
+host stream brings 16 bytes per hif_clk cycle (8.5 GB/s), against the
+3.4 GB/s that one copy needs for both ports.
+
+8.2 Range of full rate
+----------------------
+
+A command is admitted only when its whole length is free in the buffer, and
+its first XFER_RDY can come only after its FCP_CMND has gone out. If only one
+command fits in the buffer, the next one is admitted only after the current
+one has been sent on both ports. Each port then idles for the FCP_CMND, the
+target's turnaround and the XFER_RDY. Full rate therefore needs the next
+command admitted while the current one is being sent, that is, two commands
+in the 32 KB buffer at once, each of at most 16 KB.
+
+The target turnaround that full rate allows follows from a stream of 16 KB
+commands A, B and C. The space of A is freed when the later port has sent the
+last frame of A. From then on each port has the 8 frames of B to send,
+8 x 259 = 2,072 port cycles. Within that time C must be admitted, its FCP_CMND
+sent, the target must answer, and the XFER_RDY must reach the pending-burst
+queue. The FCP_CMND waits for at most one frame in progress (259 cycles) and
+takes 7 words. The XFER_RDY takes 5 words. Admission, the two crossings, the
+parser and the sequencer add about 20 port cycles (estimate). That leaves
+2,072 - 259 - 7 - 5 - 20 = 1,781, about 1,800 port cycles (4.2 µs) for the
+target's turnaround. The host writes the first 2 KB of C in 128 hif_clk cycles
+(102 port cycles) during the same window. A port that lags the other shortens
+its window by the lag.
+
+Commands larger than 16 KB, or targets that serve the newest command first,
+run slower, because space is freed in allocation order. They still complete
+without deadlock. The range is stated for the host in *maize_mre interface*,
+section 2.6.
+
+8.3 Throughput figure
+---------------------
+
+The testbench reports the figure as ``FIGURE frame_cycles N``. For each pair of
+consecutive full-size FCP_DATA frames on one port in the sustained workload,
+it takes the interval from start to start in port-clock cycles, less the
+words of any other frames (FCP_CMND) sent between them. N is the largest such
+value over both ports. The bench MAC holds ready high, the targets keep their
+XFER_RDYs ahead of the data, and commands are 8 KB, so that the figure
+measures the engine. The locked goal bench_frame_cycles is at most 259. The
+run fails if fewer than 32 such pairs were seen on either port.
+
+
+9 Size
+======
+
+Area scales mainly with the pending-burst queues, set by the parameter
+PENDING_BURSTS (8 to 24 accepted, 16 planned). The planning estimate below
+totals 50,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Estimated cells
+   * - Pending-burst queues, two of 16
+     - 13,000
+   * - Data buffer crossbar and arbitration
+     - 6,000
+   * - Frame builders, two
+     - 8,000
+   * - Exchange sequencer
+     - 6,000
+   * - Receive parsers, two
+     - 5,000
+   * - Host intake
+     - 3,500
+   * - Status merger
+     - 3,000
+   * - Port crossings, four
+     - 2,500
+   * - Register ring and registers
+     - 2,500
+   * - Synchronizers, clock gates, scan lock-ups
+     - 500
+   * - Total
+     - 50,000
+
+An entry of 72 flops with its presence compare and its share of the
+oldest-first select costs about 400 cells (13,000 / 32). The accepted range of
+PENDING_BURSTS moves the total by about 6,500 cells either way.
+After the first synthesis the parameter is set, within its range, to come
+nearest 50,000 cells, and the count and the chosen value are recorded at each
+synthesis.
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a rectangle at 1.2 to 1, with west and east as the long edges.
+Starting utilization is 54%, counted as the standard cells of the
+scan-inserted netlist, taps and macros over the core area. With an estimated
+8,000 um\ :sup:`2` of cells and 18,831 um\ :sup:`2` of macros, the core is
+26,831 / 0.54 = about 50,000 um\ :sup:`2`, or 204 um wide and 245 um tall. The
+measured figure replaces this estimate at the first floorplan, and the outline
+is fixed at RTL freeze.
+
+10.2 Macro bands
+----------------
+
+Data flows from west to east, and the floorplan follows it. Every macro is
+flush with a core edge or back to back with another macro, with a 1 um gap.
+Every pin edge faces a channel of at least 14 um (18 um between two banks),
+and no row beside a macro is narrower than 14 um. Flipped (FN) macros have their
+pins on the east edge, unflipped ones on the west. The two macro bands are
+84 um tall and hold the macros listed below from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Band
+     - West to east
+     - Width (um)
+   * - North, flush with the north edge
+     - command queue FN, channel 14, bank 0 FN, channel 18, bank 1, bank 2
+       FN, channel 18, bank 3, port 0 contexts FN stacked, channel 14, free
+       strip
+     - 33.25 + 14 + 103.88 + 1 + 16.72 + 14 + 21 = 203.85
+   * - South, flush with the south edge
+     - response stores FN stacked, channel 14, completion queue, banks 4 FN
+       to 7 as in the north, port 1 contexts FN stacked, channel 14, free
+       strip
+     - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14 + 19.8 = 203.84
+
+The four banks of a band take 4 x 16.72 + 2 x 18 + 1 = 103.88 um. The free
+strips are the only slack in each band. Both bands fit while the core is at
+least 184.04 um wide (the south sum less its free strip), which at 1.2 to 1
+and 54% corresponds to about 3,100 um\ :sup:`2` of standard cells and taps.
+The measured cell area sets the width of the free strips. The floorplan
+script asserts that each band sum fits the core width, and if a band does not
+fit, the arrangement is redesigned, because the 54% utilization is fixed.
+
+10.3 Centre band and pins
+-------------------------
+
+The centre band between the macro bands is 245 - 2 x 84 = 77 um tall. It
+holds the intake at the west, the arbitration, write-data distribution and
+read select in the middle, and the sequencer, frame builders and parsers at
+the east. The four regfiles sit at the east end of the centre band, port 0's
+in its upper half and port 1's in its lower half, with their pins facing west.
+The port-clock logic lies between them and the east edge. The merger sits
+above the completion queue in the south band, and the ring interface in the
+south-east corner.
+
+Macros keep 1 um halos. Soft blockages cover the mouths of the bank channels,
+and each bank channel holds the read-data registers of its pair of banks. The
+floorplan, pin placement and macro placement are scripts that find macros and
+ports by query. The table below gives the pins of each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 40 12
+
+   * - Edge
+     - Span
+     - Ports
+     - Pins
+   * - West
+     - 114.2 um between the south-west stack (84 um) and the command queue
+       (46.8 um)
+     - host_cmd\_, host_wr\_, host_cpl\_, core_clk, hif_clk, core_rst_n
+     - 330
+   * - East
+     - whole edge (245 um), port 0 in the upper half, port 1 in the lower
+     - p0_tx\_, p0_rx\_, p0_clk, p0_rst_n, p1_tx\_, p1_rx\_, p1_clk,
+       p1_rst_n
+     - 284
+   * - South
+     - 33.8 um east of the port 1 contexts
+     - ring_in\_, ring_out\_, scan\_, ring_clk, ring_rst_n
+     - 53
+   * - North
+     - none
+     - none
+     - 0
+
+
+11 Clocks, power and test
+=========================
+
+11.1 Clock trees and gating
+---------------------------
+
+Each clock has its own tree, with at most 350 ps of insertion delay and 80 ps
+of skew in each domain. core_clk and hif_clk are balanced to the same
+insertion delay, because their paths are timed both ways. Clock gates sit at
+the root of each data bank (its SRAM clock and bank registers), of each port's
+datapath in both of its clocks, and of each pending-burst queue. The
+registers of every other unit are gated by their own activity as well, since
+the sequencer, intake, merger and arbitration hold about 30% of the cells. At
+idle (links up, no exchange open, all clocks running) only synchronizers,
+wake-up logic, the ring interface and the clock trunks toggle, and idle
+standard-cell power must stay within 15% of the sustained-workload power.
+Gated and free-running branches are balanced, and SRAM clock pins hang on the
+register tree.
+
+11.2 Hold budget
+----------------
+
+Hold buffers must stay within 10% of standard-cell area at the fast corner,
+about 800 um\ :sup:`2` at the estimated 8,000 um\ :sup:`2`, without costing
+setup at the slow corner. The typical-only SRAM views hold each of the 2,462
+macro input pins to 50 ps. Padding each of them by about 85 ps at the fast
+corner behind gated bank branches would take about 750 um\ :sup:`2`. The budget is
+therefore split before the first tree as shown below (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Category
+     - Share
+     - Area (um\ :sup:`2`)
+   * - SRAM inputs
+     - 45%
+     - 360
+   * - Paths between hif_clk and core_clk
+     - 15%
+     - 120
+   * - Scan hops and lock-up latches
+     - 15%
+     - 120
+   * - All other paths
+     - 25%
+     - 200
+
+The 128-bit write data is padded once on its trunk, before it fans out to the
+eight banks, and each bank's gated branch is balanced to within 20 ps of the
+registers that drive its pins. The split is measured by category at the first
+clock-tree run.
+
+11.3 Power
+----------
+
+Power, the idle ratio and the static drop are judged at SS, 0.63 V, 100 C.
+Leakage there is about ten times that at TT (an LVT inverter leaks 4.8 nW at SS
+against 0.5 nW at TT), and leakage makes up a large part of idle power. Cells are
+LVT, with SLVT on critical paths up to 35% of cells and RVT wherever slack
+allows.
+
+The grid uses the layers in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M4
+     - SRAM supply pins, strapped on M5
+   * - M5, M6
+     - power straps
+   * - M8, M9
+     - power mesh, power only
+   * - M1 to M7
+     - signals
+
+The static drop is judged with the locked SRAM power figures, listed in
+*maize_mre integration notes*, section 4, at feed points on M9 that stand for
+the chip's bump array. It stays within 3% on each rail, 18.9 mV at 0.63 V.
+
+11.4 Scan
+---------
+
+Scan flops replace every register after the floorplan. Sixteen chains are
+stitched in placement order and cross clock domains, with a lock-up latch at
+each change of clock tree. No chain ends on the first stage of a
+synchronizer. In the shift mode the test clock of 10 ns drives every root, and
+scan_en reaches the scan enable of every clock gate so that gated branches
+shift. scan_out is tied low in the RTL until the chains are stitched.
+
+The idle ratio, hold-buffer share, SLVT share, per-domain skew and insertion
+delay, utilization and scan flush are measured by the project's own scripts.
+
+
+12 Protocol model results
+=========================
+
+This section describes the two Murphi models of the exchange protocol, the
+message model (model/mre_exchange.m) and the context pipeline model
+(model/mre_pipeline.m), which are run by ``make model``. Their intended scope
+is given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Model
+     - Scope
+   * - message model
+     - messages between the engine and two targets, including stale,
+       duplicate and late frames, two exchanges interleaved on one port, and
+       a port reset
+   * - context pipeline model
+     - the read-modify-write pipeline of section 5.2 cycle by cycle with its
+       tables, the port reset sweep and the merge, with only the stalls
+       stated in this document and no bypass
+
+12.1 Findings
+-------------
+
+Not yet run.
+
+
+13 Verification plan
+====================
+
+The self-checking top-level testbench selects its run with plusargs. The runs
+and what each checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Checks
+   * - test=workload
+     - sustained workload of 8 KB commands, ``FIGURE frame_cycles`` against
+       the goal, activity for power, and an idle window
+   * - test=random,seed=1
+     - random traffic, XFER_RDY and FCP_RSP out of order, failing statuses
+   * - test=random,seed=2
+     - as seed 1 with another seed
+   * - test=errors
+     - rejected lengths and their data discarded, bad and repeated XFER_RDY,
+       stale, duplicate and late FCP_RSP after tag reuse, oversize and
+       errored received frames, early FCP_RSP
+   * - test=timeout
+     - a dropped XFER_RDY and a dropped FCP_RSP end in TIMEOUT completions,
+       and traffic continues
+   * - test=port_reset
+     - port reset in mid-frame with pending bursts, the sweep, and an access
+       in the first cycle after release
+   * - test=core_reset
+     - core reset at each word of a frame with transmit ready high and low,
+       the abort end word, the ENABLE gate, and a late FCP_RSP after core
+       reset dropped
+   * - test=ring_reset
+     - ring and core resets in each cycle of a register access, with no
+       register changed
+   * - test=reset_min
+     - each reset at its minimum length, alone and together, from a random
+       start and in each cycle of a transfer between clocks
+   * - test=large
+     - 32 KB commands with newest-first service, no deadlock, rate printed
+   * - test=interleave
+     - XFER_RDYs out of order across two exchanges on one port, one open
+       data sequence, distinct SEQ_IDs
+
+Each counterexample that the protocol models find becomes a further run of
+this testbench.
