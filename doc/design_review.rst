@@ -1,0 +1,192 @@
+=======================
+maize_mre design review
+=======================
+
+The architecture of maize_mre was reviewed against the requirements before any
+design work. Concrete cases were worked through it step by step, covering area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Only faults
+that could be shown with a failing case were kept. Later changes to the
+architecture get the same review.
+
+
+1 Plan review
+=============
+
+The faults found in the plan are listed below with their fixes, which the
+specification now contains, and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - In sustained 4 KB or 8 KB writes each new command puts a 7-word
+       FCP_CMND between two full data frames, and their start-to-start
+       interval becomes 266 port cycles against the goal of 259.
+     - high
+     - The figure frame_cycles subtracts the words of other frames sent
+       between two consecutive full data frames on one port. The bench MAC
+       holds ready high, targets keep XFER_RDYs ahead, commands are 8 KB,
+       and the run fails with fewer than 32 pairs per port.
+     - test=workload, its ``FIGURE frame_cycles`` line against the goal
+       bench_frame_cycles
+   * - R2
+     - In a stream of 32 KB writes, command N+1 is admitted only after both
+       ports finish N. Each pair of data frames then spans at least 283
+       cycles. Targets that serve the newest command first also hold up the
+       freeing of space, which is done in allocation order.
+     - high
+     - The range of full rate is derived (commands up to 16 KB, target
+       turnaround up to about 1,800 port cycles) and stated for the host with
+       its split rule for writes over 32 KB. The workload runs inside it.
+     - test=large (32 KB commands, newest-first service, no deadlock, rate
+       printed), test=workload
+   * - R3
+     - A target sends XFER_RDY for B, then for A. Serving the oldest ready
+       entry frame by frame alternates frames of A and B, with two data
+       sequences open and possibly one SEQ_ID.
+     - high
+     - At most one data sequence is open per port. A burst starts only when
+       its first frame is in the buffer and runs to its end. An FCP_CMND
+       between data frames takes a SEQ_ID other than the open sequence's.
+     - message model (two exchanges interleaved on one port), test=interleave
+   * - R4
+     - Exchange 7 fails locally on port 0, the command completes and tag 7 is
+       reused. The target's late FCP_RSP closes the new exchange before its
+       data is sent, and the host gets GOOD for data that array 0 never
+       received. A port reset does this to every open tag.
+     - high
+     - OX_ID carries the generation of the context in its high byte. An
+       XFER_RDY or FCP_RSP that matches no open exchange is dropped and
+       counted in PP_STALE.
+     - message model (stale, duplicate and late frames), test=errors,
+       test=port_reset
+   * - R5
+     - p0_rst_n asserts at word 120 of a 259-word frame with 10 pending
+       bursts. The frame builder is not reset and, after release, writes the
+       rest of the frame with no length entry and serves stale bursts. The
+       context sweep also outlasts a reset sized to the clocks alone.
+     - high
+     - The port reset is synchronized into core_clk and resets that port's
+       frame builder, parser, read path and both crossing sides. The port
+       stays held until the sweep ends, and the release latency is stated.
+     - test=port_reset, pipeline model (sweep)
+   * - R6
+     - core_rst_n asserts at word 100 of a port 0 frame with p0_tx_ready
+       low. The synchronized reset forces valid low and clears the open-frame
+       state. The MAC then sees a start without an end.
+     - high
+     - The streamer's open-frame state is reset by its own port reset only.
+       On a core reset it closes an open frame with one end word flagged
+       abort, held until the MAC takes it, and then keeps valid low.
+     - test=core_reset
+   * - R7
+     - The ring side raises a register write and the core has captured it.
+       ring_rst_n clears the request and its held data, and the core
+       completes the write with changing data, altering a register that a
+       ring reset must keep.
+     - medium
+     - ring_rst_n and core_rst_n each reset both sides of the ring handshake,
+       and both minimum lengths cover its round trip.
+     - test=ring_reset
+   * - R8
+     - The locked cell figure of 100,000 lets the synthesized netlist hold
+       150,000 cells.
+     - medium, not adopted
+     - The locked figure is a ceiling at twice the estimate, because
+       synthesis settings alone (register keeping, scan, flattening) move the
+       count by about half, and a locked figure cannot be mended later. The
+       50,000 estimate is held by PENDING_BURSTS.
+     - the cell count and the chosen PENDING_BURSTS recorded in runs/ at each
+       synthesis
+   * - R9
+     - With the pin channels kept, the north band needed 213.6 um and the
+       south band 211 um of a 204 um core, and stacking both context pairs on
+       the east edge needed 302 um of a 245 um edge.
+     - high
+     - The floorplan was derived again with every macro flush with an edge
+       or back to back, pin channels of at least 14 um, and the regfiles in
+       the centre band. The band sums are 203.85 um and 203.84 um.
+     - band-sum assertion of the floorplan script, floorplan check in CI
+   * - R10
+     - 2,462 SRAM input pins with 50 ps hold from typical-only views, behind
+       gated bank branches, need about 85 ps of padding each at FF, about
+       750 um\ :sup:`2` of the budget of about 800 um\ :sup:`2`.
+     - medium
+     - The budget is split (SRAM inputs 45%, hif_clk and core_clk paths 15%,
+       scan 15%, rest 25%). Write data is padded once on its 128-bit trunk,
+       and each bank's gated branch is balanced to within 20 ps of the
+       registers that drive its pins.
+     - hold-buffer share script by category at the first clock-tree run (not
+       yet run)
+
+Two points were adopted without a finding of their own. Clock-gate enables
+are forced on while their domain is in reset, so that synchronous resets see
+clock edges, which test=reset_min covers from random start states. Every
+unit's registers are gated by activity, not only the banks, ports and burst
+queues, since the other units hold about 30% of the cells, which the idle-ratio
+script covers at the first power run.
+
+
+2 Requirements cross-check
+==========================
+
+Reading the plan against the requirements found the six further cases below.
+Each is fixed in the design as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One corrupted XFER_RDY or FCP_RSP stalls the engine for good, since no
+       exchange can time out and space is freed in order.
+     - high
+     - Each exchange times out after a period set by the TIMEOUT register.
+     - test=timeout
+   * - S2
+     - A repeated XFER_RDY for a range already requested can send another
+       command's data and complete good.
+     - high
+     - An XFER_RDY is accepted only at the exchange's next unrequested
+       offset, and otherwise the exchange fails with PROTOCOL.
+     - test=errors
+   * - S3
+     - An early FCP_RSP frees buffer words that the host stream or a queued
+       burst still uses.
+     - high
+     - Release needs all host data written and no burst queued or active on
+       either port.
+     - test=errors
+   * - S4
+     - After core_rst_n the generations restart, so a late FCP_RSP from
+       before the reset can close a new exchange as good.
+     - high
+     - After a core reset, received frames are dropped and no exchange opens
+       until the host sets CTRL.ENABLE.
+     - test=core_reset
+   * - S5
+     - The data of a rejected command is undefined and could become the next
+       command's data.
+     - medium
+     - The host always streams a rejected command's data, and the intake
+       discards it through tlast.
+     - test=errors
+   * - S6
+     - A received frame longer than the receive store blocks the port's
+       receive path.
+     - high
+     - The receiver stores at most 64 words, takes the rest of the frame to
+       its end word and marks the frame dropped.
+     - test=errors
