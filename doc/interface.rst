@@ -242,9 +242,9 @@ same cycle.
 
 On every valid and ready pair a transfer takes place on a rising edge of the
 interface clock where both are high. Once valid is high, it stays high, with
-its data and flags unchanged, until the transfer. The rule binds
-the host, the MACs and the engine alike. Ready may
-change in any cycle and need not wait for valid.
+its data and flags unchanged, until the transfer. The rule binds the host, the
+MACs and the engine alike. Ready may change in any cycle and need not wait for
+valid.
 
 A frame on a transmit or receive stream starts with a word that has sof set
 and ends with a word that has eof set. The MAC delivers only whole frames on
@@ -334,8 +334,7 @@ taken as counted, with no resynchronization.
 
 A rejected command's stream has ceil(length / 16) beats, and one beat when the
 length is 0. The intake takes such beats up to and including the first beat
-with tlast set, and discards them. Their data never reaches a
-buffer word.
+with tlast set, and discards them. Their data never reaches a buffer word.
 
 2.4 Completion
 --------------
@@ -411,12 +410,12 @@ the ends reach the status merger. When ends from both ports reach it in the
 same cycle, port 0 counts as first.
 
 Completions leave in the order in which commands complete, not in descriptor
-order. A rejected command completes when the sequencer pops it from the command
-queue, which needs CTRL.ENABLE set, initialization ended and neither port
-held. That can be before earlier commands complete. A
-completion can also come before the host has streamed all of the command's
-data, for example after an early FCP_RSP on both ports. The host still sends
-the whole stream of section 2.3.
+order. A rejected command completes when the sequencer pops it from the
+command queue, which needs CTRL.ENABLE set, initialization ended and neither
+port held. That can be before earlier commands complete. A completion can also
+come before the host has streamed all of the command's data, for example after
+an early FCP_RSP on both ports. The host still sends the whole stream of
+section 2.3.
 
 2.6 Throughput range and split rule
 -----------------------------------
@@ -604,7 +603,9 @@ time, and an FCP_CMND sent during a burst never carries the burst's SEQ_ID.
 The engine stores at most 64 words of a received frame (RX_MAX_WORDS). A
 longer frame is still taken from the MAC to its end word and is then dropped,
 so it never blocks the port. The parser drops each frame that meets one of the
-conditions below, and PP_RX_DROP of the port counts one for it.
+conditions below, and the port's P0_RX_DROP or P1_RX_DROP counts one for it.
+Per-port counters are written PP_RX_DROP, PP_STALE, PP_PROTO and PP_TIMEOUT
+below.
 
 * It is longer than 64 words.
 * rx_error is set on its end word.
@@ -728,7 +729,7 @@ that port's context for the tag. The outcomes are listed below.
      - none
    * - FCP_RSP with format error
      - exchange ends with PROTOCOL
-     - PP_PROTO plus 1
+     - none
 
 An XFER_RDY passes the burst rule when DATA_RO equals the exchange's next
 unrequested offset (0 for the first), BURST_LEN is above 0 and a multiple of
@@ -748,9 +749,9 @@ it with TIMEOUT.
 The TIMEOUT register sets a tick period of TIMEOUT x 4,096 core cycles, and 0
 disables the timeout. An exchange that stays open with no activity fails
 between 2 and 3 tick periods after its last activity, where activity is the
-open, an accepted XFER_RDY, or the end of one of its bursts. The visits of one
-tick take at least 256 core cycles and take longer when the engine is busy, and
-the failure can come that much later. With the reset value 0x0400 the tick
+open, an accepted XFER_RDY, or the end of one of its bursts. The sequencer
+visits the 256 tags of a tick in free pipeline slots, which takes at least 256
+core cycles and longer under load, and the failure can come that much later. With the reset value 0x0400 the tick
 period is 3.95 ms, and an idle exchange fails between 7.9 ms and 11.8 ms after
 its last activity. PP_TIMEOUT counts one for each timed-out exchange.
 
@@ -877,12 +878,12 @@ count one per event.
      - P0_PROTO
      - RO
      - 0
-     - 31:0, exchanges ended with PROTOCOL on port 0
+     - 31:0, refused XFER_RDYs on port 0
    * - 0x0F
      - P1_PROTO
      - RO
      - 0
-     - 31:0, exchanges ended with PROTOCOL on port 1
+     - 31:0, refused XFER_RDYs on port 1
    * - 0x10
      - HOST_REJECT
      - RO
@@ -914,11 +915,11 @@ open-frame state. While it is asserted, the rules below apply.
 * host_cmd_ready, host_wr_tready and host_cpl_valid are low.
 * Every command, data word, exchange and completion held by the engine is lost
   without a completion.
-* On each port, a frame that is open when the reset reaches the port side is
-  closed by one end word with eof 1, abort 1 and data 0. That word is held
-  until the MAC takes it, also past the end of the reset. After it, tx_valid
-  stays low until the reset ends. A port with no open frame keeps tx_valid
-  low.
+* On each port, a word already offered when the reset reaches the port side
+  is held until the MAC takes it. A frame that is still open after that word
+  is closed by one end word with eof 1, abort 1 and data 0, held until the
+  MAC takes it, also past the end of the reset. After it, tx_valid stays low
+  until the reset ends. A port with no open frame keeps tx_valid low.
 * rx_ready is low on both ports.
 * The ring keeps forwarding packets. A register access in progress either
   completes before the reset reaches it or gets no response, and a request to

@@ -635,14 +635,15 @@ rules govern entry to stage 0:
 * An operation that can send an event to the merger enters only when the
   merger's rsp_ready for that port is high.
 
-A context is never read while a newer value of it is still in the
-pipeline, and no output is produced that its receiver cannot take.
+A context is never read while a newer value of it is still in the pipeline,
+and no output is produced that its receiver cannot take.
 
 5.3 Operations
 --------------
 
 The table below gives the context update and the outputs of each operation.
-The release rule of section 6.3 is evaluated in every operation that changes
+A counter written PP_STALE, PP_PROTO or PP_TIMEOUT is that of the operation's
+port (P0\_ or P1\_). The release rule of section 6.3 is evaluated in every operation that changes
 state, words sent or bursts.
 
 .. list-table::
@@ -738,9 +739,9 @@ first failing end to reach the merger, where port 0 counts first when both
 arrive in one cycle. A rejected command reaches the merger as a single end on
 its own path and completes at once. The completion queue has one entry per
 tag and cannot overflow. Completions leave it in the order in which they were
-written. The merger tells the intake when the host has taken a
-completion, because a tag is free again only after that and after its buffer
-space has been released.
+written. The merger tells the intake when the host has taken a completion,
+because a tag is free again only after that and after its buffer space has
+been released.
 
 
 6 Buffer allocation and release
