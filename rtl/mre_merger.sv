@@ -114,9 +114,7 @@ module mre_merger
   assign input_pop   = {take_rsp & pick_port, take_rsp & !pick_port};
   assign pick_rsp    = input_mem_q[pick_port][input_read_q[pick_port][1:0]];
 
-  // Ready is raised only with the queue empty. The sequencer checks it when
-  // an operation enters its pipeline, so up to four pushes can follow one
-  // cycle of ready: three in its stages and one in its output register.
+  // ready promises room for three more pushes
   for (genvar p = 0; p < 2; p++) begin : g_input
     assign input_count_next[p] = input_write_q[p] + 3'(rsp_valid[p]) - input_read_q[p] - 3'(input_pop[p]);
 
@@ -128,7 +126,7 @@ module mre_merger
       end else begin
         input_write_q[p] <= input_write_q[p] + 3'(rsp_valid[p]);
         input_read_q[p]  <= input_read_q[p] + 3'(input_pop[p]);
-        input_ready_q[p] <= (input_count_next[p] == 3'd0);
+        input_ready_q[p] <= (input_count_next[p] <= 3'(INPUT_DEPTH - 3));
       end
     end
 
