@@ -115,11 +115,13 @@ module mre_framer
   logic             between_frames;
   logic             start_cmnd;
   logic             start_data;
+  logic             first_frame;
 
   assign frame_distance   = host_wpos - frame_end;
   assign frame_present    = ~frame_distance[POS_W-1];
   assign next_frame_last  = (burst_left <= 12'(FRAME_WORDS));
   assign next_frame_words = next_frame_last ? burst_left[7:0] : 8'(FRAME_WORDS);
+  assign first_frame      = (burst_seq_cnt == 5'd0);
 
   // the previous frame has left the pipeline and its length entry has room
   assign between_frames = (state == IDLE) & (inflight == 4'd0) & ~txl_full;
@@ -201,9 +203,8 @@ module mre_framer
 
         IDLE: begin
           if (pop) begin
-            state       <= OPEN;
-            burst_open  <= 1'b1;
-            seq_counter <= seq_counter + 8'd1;
+            state      <= OPEN;
+            burst_open <= 1'b1;
           end else if (start_cmnd) begin
             state         <= HEADER;
             frame_is_cmnd <= 1'b1;
@@ -213,6 +214,9 @@ module mre_framer
             txl_valid     <= 1'b1;
             txl_words     <= 9'd7;
           end else if (start_data) begin
+            if (first_frame) begin
+              seq_counter <= seq_counter + 8'd1;
+            end
             state         <= HEADER;
             frame_is_cmnd <= 1'b0;
             frame_last    <= next_frame_last;
@@ -288,7 +292,6 @@ module mre_framer
       burst_pos     <= head.start;
       burst_left    <= head.words;
       burst_words   <= head.words;
-      burst_seq_id  <= seq_counter;
       burst_seq_cnt <= '0;
       burst_offset  <= head.offset;
     end else if (read_granted) begin
@@ -298,6 +301,13 @@ module mre_framer
         burst_seq_cnt <= burst_seq_cnt + 5'd1;
         burst_offset  <= burst_offset + 16'(FRAME_WORDS * 16);
       end
+    end
+  end
+
+  // a burst takes its SEQ_ID as its first frame starts, so SEQ_IDs leave in order
+  always_ff @(posedge datapath_clk) begin
+    if (start_data & first_frame) begin
+      burst_seq_id <= seq_counter;
     end
   end
 
