@@ -1,0 +1,69 @@
+# ============================================================================
+# config.mk : layout settings of maize_mre, by flow stage
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME     = maize_mre
+export DESIGN_NICKNAME = maize_mre
+export PLATFORM        = asap7
+export NUM_CORES      ?= 4
+
+# ---------------------------------------------------------------- netlist and constraints
+# The synthesized netlist is copied into the results folder by the project
+# Makefile, so the flow starts at its 1_synth step.
+export SDC_FILE               = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941.176
+
+# ---------------------------------------------------------------- libraries
+# LVT, RVT and SLVT are all available; the slow corner is SS 0.63 V 100 C.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+MEMORIES = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+export ADDITIONAL_LIBS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+# Setup is repaired at SS and hold later at FF; the memories have one
+# typical view, read at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's bars, plus DFFHQx4, which has no scan twin, and the plain
+# DFFHQN flops, which the floorplan swaps for SDFH. The platform sets this
+# variable after the design, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*
+
+# ---------------------------------------------------------------- floorplan
+# Standard cells of the scan-inserted netlist, taps and macros fill 54% of
+# the core, which is 1.2:1 with west and east the long edges. The first
+# floorplan measured 9,269 um2 of cells, 232 um2 of taps and 18,831 um2 of
+# macros, so the core needs 52,467 um2. Edges lie on the site grid of
+# 0.054 x 0.27 um, with a margin of 1.08 um to the die.
+export DIE_AREA  = 0 0 211.086 253.26
+export CORE_AREA = 1.08 1.08 210.006 252.18
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------- routing layers
+# Signals and clocks stay on M1 to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
