@@ -117,10 +117,22 @@ module mre_intake
   end
 
   // --------------------------------------------------------------- descriptor beats
+  // The second beat is taken only after the core side has allocated its tag
+  // and space, so that the host never sees a descriptor taken that is still
+  // waiting for room. The host holds the beat stable until it is taken.
+  typedef enum logic [2:0] {
+    CMD_IDLE,
+    CMD_TAKE_FIRST,
+    CMD_CAPTURE_FIRST,
+    CMD_WAIT_SECOND,
+    CMD_POSTED,
+    CMD_TAKE_SECOND,
+    CMD_SETTLE
+  } cmd_state_t;
+
+  cmd_state_t   cmd_state_q;
   logic         cmd_ready_q;
-  logic         cmd_offered_q;
   logic [127:0] cmd_beat_q;
-  logic         cmd_second_q;
   logic         desc_toggle_q;
   logic         desc_ack_q;
   logic [127:0] desc_cdb_q;
@@ -130,25 +142,13 @@ module mre_intake
   logic [7:0]   desc_attr_q;
   logic         desc_reject_q;
 
-  logic         cmd_taken;
-  logic         cmd_second_next;
-  logic         desc_toggle_next;
-  logic         desc_busy_next;
-  logic         cmd_ready_next;
+  logic         desc_post;
+  logic         desc_granted;
   logic [31:0]  beat_length;
   logic         length_bad;
 
-  assign cmd_taken        = cmd_valid_q & cmd_offered_q;
-  assign cmd_second_next  = cmd_second_q ^ cmd_taken;
-  assign desc_toggle_next = desc_toggle_q ^ (cmd_taken & cmd_second_q);
-  assign desc_busy_next   = desc_toggle_next ^ desc_ack_q;
-
-  // A beat may be in flight at this edge, so ready is not offered when that
-  // beat could complete the descriptor.
-  assign cmd_ready_next = rst_core_n
-                        & cmd_valid_q
-                        & !desc_busy_next
-                        & !(cmd_second_next & cmd_ready_q);
+  assign desc_post    = (cmd_state_q == CMD_WAIT_SECOND) & cmd_valid_q;
+  assign desc_granted = (cmd_state_q == CMD_POSTED) & (desc_toggle_q == desc_ack_q);
 
   // length rule
   assign beat_length = cmd_beat_q[95:64];
@@ -156,26 +156,57 @@ module mre_intake
                      | (beat_length > LENGTH_MAX)
                      | (beat_length[3:0] != 4'd0);
 
+  // A ready pulse lasts one cycle and follows a valid that was seen, so it
+  // completes exactly one transfer. The registered valid is stale for one
+  // cycle after each transfer, hence the capture and settle states.
   always_ff @(posedge hif_gclk) begin
     if (!rst_hif_n) begin
+      cmd_state_q   <= CMD_IDLE;
       cmd_ready_q   <= 1'b0;
-      cmd_offered_q <= 1'b0;
-      cmd_second_q  <= 1'b0;
       desc_toggle_q <= 1'b0;
     end else begin
-      cmd_ready_q   <= cmd_ready_next;
-      cmd_offered_q <= cmd_ready_q;
-      cmd_second_q  <= cmd_second_next;
-      desc_toggle_q <= desc_toggle_next;
+      cmd_ready_q   <= 1'b0;
+      desc_toggle_q <= desc_toggle_q ^ desc_post;
+      case (cmd_state_q)
+        CMD_IDLE: begin
+          if (cmd_valid_q & rst_core_n) begin
+            cmd_ready_q <= 1'b1;
+            cmd_state_q <= CMD_TAKE_FIRST;
+          end
+        end
+        CMD_TAKE_FIRST: begin
+          cmd_state_q <= CMD_CAPTURE_FIRST;
+        end
+        CMD_CAPTURE_FIRST: begin
+          cmd_state_q <= CMD_WAIT_SECOND;
+        end
+        CMD_WAIT_SECOND: begin
+          if (cmd_valid_q) begin
+            cmd_state_q <= CMD_POSTED;
+          end
+        end
+        CMD_POSTED: begin
+          if (desc_granted) begin
+            cmd_ready_q <= 1'b1;
+            cmd_state_q <= CMD_TAKE_SECOND;
+          end
+        end
+        CMD_TAKE_SECOND: begin
+          cmd_state_q <= CMD_SETTLE;
+        end
+        default: begin
+          cmd_state_q <= CMD_IDLE;
+        end
+      endcase
     end
   end
 
   always_ff @(posedge hif_gclk) begin
     cmd_beat_q <= host_cmd_data;
-    if (cmd_taken & !cmd_second_q) begin
+    if (cmd_state_q == CMD_CAPTURE_FIRST) begin
       desc_cdb_q <= cmd_beat_q;
     end
-    if (cmd_taken & cmd_second_q) begin
+    if (desc_post) begin
       desc_lun_q    <= cmd_beat_q[63:0];
       desc_length_q <= cmd_beat_q[79:64];
       desc_cmd_id_q <= cmd_beat_q[111:96];
@@ -273,7 +304,7 @@ module mre_intake
 
   assign hif_active = cmd_valid_q
                     | cmd_ready_q
-                    | cmd_offered_q
+                    | (cmd_state_q != CMD_IDLE)
                     | wr_valid_q
                     | wr_ready_q
                     | wr_offered_q;
