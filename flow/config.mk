@@ -39,10 +39,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFHQN*
 
 # ---------------------------------------------------------------- floorplan
 # Standard cells of the scan-inserted netlist, taps and macros fill 54% of
-# the core, which is 1.2:1 with west and east the long edges. The first
-# floorplan measured 9,269 um2 of cells, 232 um2 of taps and 18,831 um2 of
-# macros, so the core needs 52,467 um2. Edges lie on the site grid of
-# 0.054 x 0.27 um, with a margin of 1.08 um to the die.
+# the core, which is 1.2:1 with west and east the long edges. The floorplan
+# measured 9,249 um2 of cells, 236 um2 of taps and 18,831 um2 of macros, so
+# the core needs 52,437 um2; on the site grid of 0.054 x 0.27 um it is
+# 208.926 x 251.1 um. The die adds a margin of 1.08 um.
 export DIE_AREA  = 0 0 211.086 253.26
 export CORE_AREA = 1.08 1.08 210.006 252.18
 

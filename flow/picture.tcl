@@ -12,9 +12,10 @@ foreach memory {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x6
 }
 read_def $::env(STAGE_DEF)
 
-# the grid and the rails would hide the cells, so metals and cuts stay off
+# The grid and the rails would hide the cells, so metals and cuts stay off
+# but for M4 and M5, which carry the pins.
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$hidden $::env(STAGE_PNG)
+save_image -width 1000 {*}$hidden $::env(STAGE_PNG)
