@@ -541,8 +541,9 @@ cycles later. The engine adds the latencies in the table below.
      - at most 270 core cycles (254 ns) before ENABLE is honoured
    * - p0_rst_n, p1_rst_n
      - sweep of that port's 256 contexts, port held
-     - 3 synchronizer cycles, 256 tags and 4 pipeline cycles, at most 270
-       core cycles (254 ns), then 3 p_clk cycles (7.1 ns) for the hold to
+     - 3 synchronizer cycles, 256 tags, one stall cycle for every three
+       exchanges that end with PORT_RESET, and 5 pipeline cycles: at most 350
+       core cycles (372 ns), then 3 p_clk cycles (7.1 ns) for the hold to
        leave the port side
    * - ring_rst_n
      - none
