@@ -132,6 +132,9 @@ sim:
 	@echo "sim: tb/tb.mk is missing"; exit 1
 endif
 
+# ---------------------------------------------------------------- continuous integration
+include ci.mk
+
 # ---------------------------------------------------------------- housekeeping
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(FLOW_WORK)
