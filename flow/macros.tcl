@@ -22,10 +22,35 @@ proc find_macros {master pattern count} {
 }
 
 # FN (MY here) puts a macro's pins on its east edge, R0 on its west edge.
-proc place_memory {inst x y orient} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# The pins are on M4, so a macro's height is moved by less than one M4
+# pitch, away from the edge or macro it is flush with (up for 'up', down
+# for 'down'), until its pins lie on M4 tracks; otherwise the router finds
+# no access to them.
+proc place_memory {inst x y orient {anchor up}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+
+  set y_dbu [expr {round($y * $dbu)}]
+  set off   [expr {($y_dbu + $pin_y - $track_origin) % $track_pitch}]
+  if {$off != 0} {
+    set y_dbu [expr {$anchor eq "up" ? $y_dbu + $track_pitch - $off : $y_dbu - $off}]
+  }
+
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] $y_dbu
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "macros: %-40s %-3s %8.3f %8.3f %8.3f %8.3f" [string map {\\ {}} [$inst getName]] $orient \
@@ -44,23 +69,28 @@ set rx0_store  [find_macros fakeregfile_128x64 {^u_rxc0\.}                1]
 set tx1_store  [find_macros fakeregfile_128x64 {^u_txc1\.}                1]
 set rx1_store  [find_macros fakeregfile_128x64 {^u_rxc1\.}                1]
 
+# Stacked memories keep four M4 pitches apart: the lowest pin of the upper
+# one sits 0.048 um above its edge, and a wire there against the lower
+# one's top breaks M4 spacing. The regfiles keep their 1 um from the band.
+set stack_gap 0.192
+
 # ---------------------------------------------------------------- north band
 # flush with the north edge; bank pairs face each other across 18 um
 set y_north_bank [expr {$core_y1 - $bank_h}]
 set y_ctx0_upper [expr {$core_y1 - $small_h}]
-set y_ctx0_lower [expr {$core_y1 - 2 * $small_h}]
+set y_ctx0_lower [expr {$core_y1 - 2 * $small_h - $stack_gap}]
 
-place_memory $cmdq                 $x_cmdq  [expr {$core_y1 - $queue_h}] MY
-place_memory [lindex $banks 0]     $x_bank0 $y_north_bank                MY
-place_memory [lindex $banks 1]     $x_bank1 $y_north_bank                R0
-place_memory [lindex $banks 2]     $x_bank2 $y_north_bank                MY
-place_memory [lindex $banks 3]     $x_bank3 $y_north_bank                R0
-place_memory [lindex $contexts0 0] $x_ctx0  $y_ctx0_upper                MY
-place_memory [lindex $contexts0 1] $x_ctx0  $y_ctx0_lower                MY
+place_memory $cmdq                 $x_cmdq  [expr {$core_y1 - $queue_h}] MY down
+place_memory [lindex $banks 0]     $x_bank0 $y_north_bank                MY down
+place_memory [lindex $banks 1]     $x_bank1 $y_north_bank                R0 down
+place_memory [lindex $banks 2]     $x_bank2 $y_north_bank                MY down
+place_memory [lindex $banks 3]     $x_bank3 $y_north_bank                R0 down
+place_memory [lindex $contexts0 0] $x_ctx0  $y_ctx0_upper                MY down
+place_memory [lindex $contexts0 1] $x_ctx0  $y_ctx0_lower                MY down
 
 # ---------------------------------------------------------------- south band
 # flush with the south edge; the merger's logic sits above the completion queue
-set y_stack_upper [expr {$core_y0 + $small_h}]
+set y_stack_upper [expr {$core_y0 + $small_h + $stack_gap}]
 
 place_memory [lindex $partners 0]  $x_partner $y_stack_upper MY
 place_memory [lindex $partners 1]  $x_partner $core_y0       MY
@@ -78,11 +108,11 @@ place_memory [lindex $contexts1 1] $x_ctx1    $core_y0       MY
 set port_logic_w 20.0
 set x_file_east  [expr {$core_x1 - $port_logic_w - $file_w}]
 set x_file_west  [expr {$x_file_east - $pin_channel - $file_w}]
-set y_file_upper [expr {$north_bottom - $back_to_back - $file_h}]
-set y_file_lower [expr {$south_top + $back_to_back}]
+set y_file_upper [expr {$north_bottom - $stack_gap - $back_to_back - $file_h}]
+set y_file_lower [expr {$south_top + $stack_gap + $back_to_back}]
 
-place_memory $tx0_store $x_file_west $y_file_upper R0
-place_memory $rx0_store $x_file_east $y_file_upper R0
+place_memory $tx0_store $x_file_west $y_file_upper R0 down
+place_memory $rx0_store $x_file_east $y_file_upper R0 down
 place_memory $tx1_store $x_file_west $y_file_lower R0
 place_memory $rx1_store $x_file_east $y_file_lower R0
 
