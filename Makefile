@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : maize_mre from RTL to the placed layout
+# Makefile : maize_mre from RTL to GDS and its hand-off views
 # ============================================================================
 
 include tools/tools.mk
@@ -23,14 +23,16 @@ PINNED := taskset -c $(CPUS)
 # ---------------------------------------------------------------- sources
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+FLOW_SDC  := constraints/flow.sdc
 
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
-.PHONY: all synth synth-units floorplan place images model sim clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route final views images model sim clean FORCE
 
-all: place
+all: views
 
 # ---------------------------------------------------------------- content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -48,6 +50,14 @@ endef
 define stage_def
 	mkdir -p $(DEFS)
 	STAGE_DB=$(RESULTS)/$(1).odb STAGE_DEF=$(DEFS)/$(1).def $(PINNED) $(LAYOUT_EXE) -exit flow/write_def.tcl > $(DEFS)/$(1).log 2>&1
+endef
+
+# timing report of a saved stage: $(call stage_timing,STEM)
+define stage_timing
+	mkdir -p $(REPORTS)
+	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_timing \
+	  STAGE_ODB=$(1).odb STAGE_SDC=$(1).sdc > $(REPORTS)/$(1)_timing.rpt 2>&1
+	@sed -n '/^clock /,/^$$/p' $(REPORTS)/$(1)_timing.rpt
 endef
 
 # ---------------------------------------------------------------- synthesis
@@ -72,7 +82,7 @@ synth-units:
 
 # ---------------------------------------------------------------- floorplan
 # outline, pins, scan flops, macros, taps and power grid
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/maize_mre.v $(FUNC_SDC) flow/config.mk flow/dont_use.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/maize_mre.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/dont_use.tcl \
                     flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
 
@@ -83,13 +93,14 @@ floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/maize_mre.v $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cat $(FUNC_SDC) $(FLOW_SDC) > $(RESULTS)/1_2_yosys.sdc
 	$(PINNED) $(FLOW) do-1_synth do-floorplan
 	$(call stage_def,2_floorplan)
 
 # ---------------------------------------------------------------- placement
-# global placement driven by timing, then repair at the slow corner
-PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/place_repair.tcl flow/report_timing.tcl
+# global placement driven by timing, scan stitching, then repair at the
+# slow corner
+PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_repair.tcl flow/report_timing.tcl
 
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/2_floorplan.odb))
 
@@ -99,13 +110,90 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(PINNED) $(FLOW) do-place
 	$(call stage_def,3_3_place_gp)
 	$(call stage_def,3_place)
-	mkdir -p $(REPORTS)
-	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing \
-	  STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc > $(REPORTS)/3_place_timing.rpt 2>&1
-	@sed -n '/^clock /,/^$$/p' $(REPORTS)/3_place_timing.rpt
+	$(call stage_timing,3_place)
+
+# ---------------------------------------------------------------- clock trees
+# trees, memory clocks on the register trees, setup and hold repair
+CTS_INPUTS := $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/hold_share.tcl
+
+$(eval $(call content_stamp,cts,$(CTS_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/3_place.odb))
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(PINNED) $(FLOW) do-cts
+	$(call stage_def,4_cts)
+	$(call stage_timing,4_cts)
+
+# ---------------------------------------------------------------- global route
+GRT_INPUTS := $(STAMPS)/cts.sha
+
+$(eval $(call content_stamp,grt,$(GRT_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/4_cts.odb))
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(PINNED) $(FLOW) do-grt
+	$(call stage_def,5_1_grt)
+	$(call stage_timing,5_1_grt)
+
+# ---------------------------------------------------------------- detailed route
+# detailed route on M1 to M7, antenna repair, filler cells
+ROUTE_INPUTS := $(STAMPS)/grt.sha
+
+$(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_1_grt.odb))
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(PINNED) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_def,5_route)
+
+# ---------------------------------------------------------------- final
+# final database, DEF, netlist and parasitics, then the merged GDS
+FINAL_INPUTS := $(STAMPS)/route.sha flow/final_layers.tcl
+
+$(eval $(call content_stamp,final,$(FINAL_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_route.odb))
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sha
+	$(PINNED) $(FLOW) do-finish
+	$(PINNED) $(FLOW) do-gds
+	$(call stage_def,6_final)
+	$(call stage_timing,6_final)
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, abstract LEF, one Liberty view per corner each from a session of its
+# own, the netlist with scan, parasitics and the SDC of each mode
+VIEWS       := $(BUILD)/views
+VIEW_LIBS   := $(foreach corner,SS TT FF,$(VIEWS)/maize_mre_$(corner).lib)
+VIEW_FILES  := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIEWS)/maize_mre.v \
+               $(VIEWS)/maize_mre.spef $(VIEWS)/maize_mre_func.sdc $(VIEWS)/maize_mre_shift.sdc
+VIEW_INPUTS := $(STAMPS)/final.sha flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(eval $(call content_stamp,views,$(VIEW_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/6_final.gds))
+
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(STAMPS)/views.sha
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds  $(VIEWS)/maize_mre.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS)/maize_mre.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/maize_mre.spef
+	for corner in SS TT FF; do \
+	  $(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift \
+	  VIEW_CORNER=SS VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
+	  > $(VIEWS)/views_shift.log 2>&1 || { tail -n 20 $(VIEWS)/views_shift.log; exit 1; }
+	touch $@
+	@ls -l $(VIEW_FILES)
 
 # ---------------------------------------------------------------- pictures
-images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png
+images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png $(IMAGES)/routed.png
 
 $(IMAGES)/floorplan.png: $(RESULTS)/2_floorplan.odb
 	mkdir -p $(IMAGES)
@@ -116,6 +204,11 @@ $(IMAGES)/placement.png: $(RESULTS)/3_place.odb
 	mkdir -p $(IMAGES)
 	STAGE_DEF=$(DEFS)/3_place.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/placement.log 2>&1
+
+$(IMAGES)/routed.png: $(RESULTS)/6_final.gds
+	mkdir -p $(IMAGES)
+	STAGE_DEF=$(DEFS)/6_final.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
 # ---------------------------------------------------------------- models and testbench
 ifneq ($(wildcard model/model.mk),)

@@ -16,6 +16,10 @@ export NUM_CORES      ?= 4
 export SDC_FILE               = $(PROJECT_DIR)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941.176
 
+# The flow times the functional constraints with scan_en left free; both
+# files are read again once the clock trees stand.
+export FLOW_SDC_FILES = $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow.sdc
+
 # ---------------------------------------------------------------- libraries
 # LVT, RVT and SLVT are all available; the slow corner is SS 0.63 V 100 C.
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -67,3 +71,36 @@ export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
+
+# ---------------------------------------------------------------- scan chains
+# stitched by the first global placement; the chain orders are kept for the
+# scan flush simulation
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_FILE      = $(WORK_HOME)/scan_chains.txt
+export SCAN_SUMMARY_FILE     = $(WORK_HOME)/scan_summary.txt
+
+# ---------------------------------------------------------------- clock trees
+# A tree of BUFx12f per clock, with the skew bound below the specification's
+# 80 ps so that routing keeps within it. Timing is repaired after the tree
+# by the project's own script, with the constraints read again.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+                                -max_skew 50 -max_slew 60 -useful_skew 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_ROOT_DELAY_CELL  = BUFx12f_ASAP7_75t_L
+
+# Hold is repaired at FF with a margin for the difference between the
+# flow's timing and sign-off's; setup at SS keeps a little for routing.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
+
+# ---------------------------------------------------------------- routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------- finishing
+# The memory abstracts have no layout of their own, regfiles included.
+export GDS_ALLOW_EMPTY      = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
+export SKIP_REPORT_METRICS  = 1

@@ -3,10 +3,20 @@
 # ============================================================================
 
 # Reads a stage's database at the slow and fast corners with the
-# functional constraints, on placement-estimated wires and ideal clocks.
+# constraints the stage wrote: ideal clocks before the tree, propagated
+# after it. Wires are extracted where the stage has parasitics, estimated
+# from global routes where it has those, else from placement.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
-estimate_parasitics -placement
+
+set stage_spef $::env(RESULTS_DIR)/[file rootname $::env(STAGE_ODB)].spef
+if {[file exists $stage_spef]} {
+  read_spef $stage_spef
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------- by clock
 # worst slack of each capture clock, and the sum and count of its misses
@@ -45,3 +55,9 @@ puts ""
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format end
+
+# ---------------------------------------------------------------- clock trees
+if {[string index $::env(STAGE_ODB) 0] >= 4} {
+  source [file join [file dirname [info script]] clock_report.tcl]
+  source [file join [file dirname [info script]] hold_share.tcl]
+}

@@ -1,0 +1,8 @@
+# ============================================================================
+# final_layers.tcl : resistance of the supply-only metals for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. The values are those of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
