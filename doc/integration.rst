@@ -79,7 +79,7 @@ the engine into operation.
 4. Read STATUS through the ring until bits 0 to 2 are clear (initialization
    ended, neither port held). This takes at most 270 core cycles (254 ns)
    after release. A later reset of one port alone holds that port for at
-   most 350 core cycles (372 ns) after its release.
+   most 350 core cycles (329 ns) after its release.
 5. Write S_ID, P0_D_ID, P1_D_ID and, where the default does not suit,
    TIMEOUT.
 6. Set CTRL.ENABLE.

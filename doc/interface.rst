@@ -1012,7 +1012,7 @@ transfer that the reset had blocked.
        initialization of at most 270 core cycles (254 ns) before CTRL.ENABLE
        takes effect
    * - p0_rst_n, p1_rst_n
-     - at most 350 core cycles (372 ns) for the synchronizer, the sweep of 256
+     - at most 350 core cycles (329 ns) for the synchronizer, the sweep of 256
        tags and the pipeline, then 3 p_clk cycles (7.1 ns) before rx_ready can
        rise
    * - ring_rst_n

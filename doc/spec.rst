@@ -543,7 +543,7 @@ cycles later. The engine adds the latencies in the table below.
      - sweep of that port's 256 contexts, port held
      - 3 synchronizer cycles, 256 tags, one stall cycle for every three
        exchanges that end with PORT_RESET, and 5 pipeline cycles: at most 350
-       core cycles (372 ns), then 3 p_clk cycles (7.1 ns) for the hold to
+       core cycles (329 ns), then 3 p_clk cycles (7.1 ns) for the hold to
        leave the port side
    * - ring_rst_n
      - none
