@@ -135,6 +135,26 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
+# Scan hops between clocks that no functional path joins: ring_clk into
+# hif_clk at the head of the first chain and hif_clk into ring_clk at its
+# tail, p0_clk into p1_clk and p1_clk into ring_clk in the last chain.
+# Each hop passes a lock-up latch into a scan input, which scan_en leaves
+# unused here, so the hops keep only the smaller period as a bound.
+set_max_delay $hif_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks hif_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks hif_clk]
+
+# scan hop, hif_clk into ring_clk
+set_max_delay $hif_period -ignore_clock_latency -from [get_clocks hif_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks hif_clk] -to [get_clocks ring_clk]
+
+# scan hop, p0_clk into p1_clk
+set_max_delay $port_period -ignore_clock_latency -from [get_clocks p0_clk] -to [get_clocks p1_clk]
+set_false_path -hold -from [get_clocks p0_clk] -to [get_clocks p1_clk]
+
+# scan hop, p1_clk into ring_clk
+set_max_delay $port_period -ignore_clock_latency -from [get_clocks p1_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks p1_clk] -to [get_clocks ring_clk]
+
 # The reset pins are asynchronous and feed reset synchronizers only. Every
 # one of them reaches a core_clk synchronizer, so the core period bounds it.
 set reset_pins [get_ports {core_rst_n p0_rst_n p1_rst_n ring_rst_n}]

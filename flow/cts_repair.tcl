@@ -47,9 +47,10 @@ puts "cts_repair: $moved lock-up latches on the leaf nets of their launching reg
 
 # ---------------------------------------------------------------- memory clock pins
 # Each memory clock pin gets a copy of the leaf driver nearest to it, fed
-# from that driver's own input and placed at the pin, so the memory is
+# from that driver's own input and placed beside it, so the memory is
 # clocked at the leaf level of its own gate's tree, with the registers
-# that drive its pins. Leaves behind an odd count of inverters are skipped.
+# that drive its pins, and the copy drives the wire to a far pin. Leaves
+# behind an odd count of inverters are skipped.
 proc register_leaves {net} {
   set leaves {}
   set queue  [list [list $net 0]]
@@ -126,7 +127,8 @@ foreach entry $::memory_clock_pins {
   set copy      [odb::dbInst_create $block [$leaf_cell getMaster] "memory_clock_buffer_$index"]
   set copy_net  [odb::dbNet_create $block "memory_clock_$index"]
   $copy_net setSigType CLOCK
-  $copy setLocation $pin_x $pin_y
+  lassign [$leaf_cell getLocation] leaf_x leaf_y
+  $copy setLocation $leaf_x $leaf_y
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$leaf_cell findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
@@ -146,31 +148,29 @@ foreach sdc_file $::env(FLOW_SDC_FILES) {
   read_sdc $sdc_file
 }
 
-# ---------------------------------------------------------------- core_clk and hif_clk
-# Paths between the two are timed both ways, so their trees are balanced
-# to the same mean insertion delay: the earlier tree gets delay at its
-# root until the two are within a few picoseconds.
+# ---------------------------------------------------------------- tree balance
+# core_clk and hif_clk paths are timed both ways, and in scan shift every
+# root is driven by the one test clock, so that crossings, lock-up hops
+# and port registers of all domains meet there. Every tree is therefore
+# balanced to core_clk's mean insertion delay, the latest: an earlier
+# tree gets delay cells at its root until it is within a few picoseconds.
 set root_cell $::env(CLOCK_ROOT_DELAY_CELL)
+set target    [mean_clock_arrival core_clk slow]
+puts [format "cts_repair: mean insertion core_clk %.1f ps" $target]
 
-proc insertion_gap {} {
-  set core_arrival [mean_clock_arrival core_clk slow]
-  set hif_arrival  [mean_clock_arrival hif_clk slow]
-  puts [format "cts_repair: mean insertion core_clk %.1f ps, hif_clk %.1f ps" $core_arrival $hif_arrival]
-  expr {$core_arrival - $hif_arrival}
-}
-
-proc delay_root {root cell} {
-  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $root]] \
-    -buffer_name ${root}_balance -net_name ${root}_balance
-  estimate_parasitics -placement
-}
-
-# The first cell mostly sharpens the port's edge; each further one adds a
-# cell delay, so the gap is measured after every cell.
-set gap [insertion_gap]
-for {set step 0} {$step < 16 && abs($gap) >= 6.0} {incr step} {
-  delay_root [expr {$gap > 0 ? "hif_clk" : "core_clk"}] $root_cell
-  set gap [insertion_gap]
+foreach clock {hif_clk p0_clk p1_clk ring_clk} {
+  for {set step 0} {$step < 32} {incr step} {
+    set arrival [mean_clock_arrival $clock slow]
+    if {$target - $arrival < 6.0} {
+      break
+    }
+    # The first cell mostly sharpens the port's edge, so the gap is
+    # measured again after every cell.
+    insert_buffer -buffer_cell $root_cell -net [get_nets -of_objects [get_ports $clock]] \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance
+    estimate_parasitics -placement
+  }
+  puts [format "cts_repair: mean insertion %s %.1f ps after %d delay cells" $clock $arrival $step]
 }
 
 # ---------------------------------------------------------------- setup
