@@ -225,6 +225,9 @@ sim:
 	@echo "sim: tb/tb.mk is missing"; exit 1
 endif
 
+# ---------------------------------------------------------------- measurements
+include scripts/scripts.mk
+
 # ---------------------------------------------------------------- continuous integration
 include ci.mk
 

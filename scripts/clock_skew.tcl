@@ -1,0 +1,116 @@
+# ============================================================================
+# clock_skew.tcl : insertion delay and skew of each clock domain by corner
+# ============================================================================
+
+set measure_name   clock_skew
+set layout_def     $::env(MEASURE_DEF)
+set sdc_file       $::env(MEASURE_SDC)
+set layout_corners {SS TT FF}
+source [file join [file dirname [info script]] layout_load.tcl]
+
+if {![file exists $sdc_file]} {
+  measure_fail $measure_name "input $sdc_file is missing"
+}
+
+# the specification's limits, in ps
+set skew_limit      80.0
+set insertion_limit 350.0
+set domains         {core_clk hif_clk p0_clk p1_clk ring_clk}
+
+# ---------------------------------------------------------------- timing
+# Functional constraints with the trees propagated. The derates are taken
+# off, so that early and late arrivals are the same and the spread of the
+# arrivals is the tree's own skew.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_timing_derate
+
+# A tree needs buffers between its root and its sinks.
+foreach clock $domains {
+  set root_net [[$block findBTerm $clock] getNet]
+  set loads 0
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm CLK] ne "NULL"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    measure_fail $measure_name "$clock drives $loads registers from its port, so it has no tree"
+  }
+}
+
+# Routed wires are extracted. A layout before routing is judged on
+# placement estimates, and the figures say so.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set wires "extracted from the routing"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set wires "estimated from placement"
+}
+
+# ---------------------------------------------------------------- latency report
+# The report gives, for each clock, the least and greatest latency over its
+# register and macro clock pins; only rising edges clock the design.
+proc clock_latency {corner clock} {
+  sta::with_output_to_variable text [list report_clock_latency -scenes $corner -clocks $clock -digits 2]
+  set lines [split $text "\n"]
+  set start [lsearch -exact $lines "Clock $clock"]
+  if {$start < 0} {
+    measure_fail clock_skew "$corner: no section for $clock in the latency report"
+  }
+  set rise [lsearch -start $start -exact $lines "rise -> rise"]
+  if {$rise < 0} {
+    measure_fail clock_skew "$corner $clock: no rise section in the latency report"
+  }
+  foreach line [lrange $lines $rise end] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> least most]} {
+      return [list $least $most]
+    }
+  }
+  measure_fail clock_skew "$corner $clock: no latency line in the latency report"
+}
+
+# ---------------------------------------------------------------- report
+puts "clock_skew: $layout_def, functional mode, parasitics $wires"
+puts [format "  %-6s %-9s %9s %9s %9s  %s" corner clock "min (ps)" "max (ps)" "skew (ps)" verdict]
+
+set pass 1
+foreach corner [string tolower $layout_corners] {
+  set spans {}
+  foreach clock $domains {
+    lassign [clock_latency $corner $clock] least most
+    dict set spans $clock [list $least $most]
+    set skew [expr {$most - $least}]
+    set ok   [expr {$skew <= $skew_limit && $most <= $insertion_limit}]
+    set pass [expr {$pass && $ok}]
+    puts [format "  %-6s %-9s %9.1f %9.1f %9.1f  %s" [string toupper $corner] $clock $least $most $skew \
+      [expr {$ok ? "PASS" : "FAIL"}]]
+  }
+
+  # core_clk and hif_clk are timed both ways, so together they are held
+  # to the skew of one domain
+  lassign [dict get $spans core_clk] core_least core_most
+  lassign [dict get $spans hif_clk]  hif_least  hif_most
+  set joint [expr {max($core_most, $hif_most) - min($core_least, $hif_least)}]
+  set ok    [expr {$joint <= $skew_limit}]
+  set pass  [expr {$pass && $ok}]
+  puts [format "  %-6s %-9s %9.1f %9.1f %9.1f  %s  core_clk with hif_clk, midpoints %.1f ps apart" \
+    [string toupper $corner] both [expr {min($core_least, $hif_least)}] [expr {max($core_most, $hif_most)}] \
+    $joint [expr {$ok ? "PASS" : "FAIL"}] \
+    [expr {($core_least + $core_most - $hif_least - $hif_most) / 2.0}]]
+}
+
+puts [format "clock_skew: limits %.0f ps of skew and %.0f ps of insertion delay in each domain" \
+  $skew_limit $insertion_limit]
+measure_verdict $measure_name $pass

@@ -1,0 +1,257 @@
+# ============================================================================
+# scripts.mk : the project's own measurements beside the sign-off command
+# ============================================================================
+
+# Included by the project Makefile after its folders, sources and PINNED.
+# Every measurement prints its figure and ends with a line NAME: PASS or
+# NAME: FAIL, and fails when an input is missing.
+
+# ---------------------------------------------------------------- inputs
+# The flow's files; each may be named on the command line to measure
+# another stage, such as MEASURE_FINAL_DEF=$(DEFS)/4_cts.def.
+MEASURE_DIR       ?= $(BUILD)/measure
+MEASURE_START_DEF ?= $(DEFS)/2_floorplan.def
+MEASURE_FINAL_DEF ?= $(DEFS)/6_final.def
+MEASURE_NETLIST   ?= $(RESULTS)/6_final.v
+MEASURE_SYNTH     ?= $(SYNTH_DIR)/maize_mre.v
+MEASURE_CHAINS    ?= $(FLOW_WORK)/scan_chains.txt
+MEASURE_SUMMARY   ?= $(FLOW_WORK)/scan_summary.txt
+MEASURE_SDC       ?= $(FUNC_SDC)
+
+# ---------------------------------------------------------------- tools
+include tools/measure.mk
+
+MEASURE_LAYOUT    := openroad -no_init -threads 4 -exit
+MEASURE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                     -O1 --threads 1 -j 4
+MEASURE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# cell functions come from the slow corner's Liberty of every threshold
+MEASURE_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MEASURE_LIBERTY   := $(foreach vt,LVT RVT SLVT,\
+                       $(MEASURE_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(MEASURE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(MEASURE_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(MEASURE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                       $(MEASURE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+MACRO_MODELS      := $(sort $(wildcard macros/*.sv))
+PACKAGE_FILES     := $(filter %_pkg.sv,$(RTL_FILES))
+BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+MEASURES := hold power slvt clocks utilization scan reset
+
+.PHONY: measure measure-cases measure-power-activity measure-scan-build measure-reset-cells \
+        $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES))
+
+# ---------------------------------------------------------------- helpers
+# $(call measure_inputs,NAME,FILES): fail with the measurement's name when
+# an input is missing
+define measure_inputs
+	@for input in $(2); do \
+	  test -f $$input || { echo "$(1): input $$input is missing"; echo "$(1): FAIL"; exit 1; }; \
+	done
+endef
+
+# $(call measure_layout,NAME,LOG,SETTINGS,SCRIPT): one layout session; its
+# lines from the first NAME: line on are shown, and it passes only on a
+# last line NAME: PASS
+define measure_layout
+	@mkdir -p $(MEASURE_DIR)
+	@$(3) $(PINNED) $(MEASURE_LAYOUT) $(4) > $(MEASURE_DIR)/$(2).log 2>&1; \
+	  if grep -q '^$(1): ' $(MEASURE_DIR)/$(2).log; then \
+	    sed -n '/^$(1): /,$$p' $(MEASURE_DIR)/$(2).log; \
+	  else \
+	    tail -n 20 $(MEASURE_DIR)/$(2).log; echo "$(1): FAIL"; \
+	  fi; \
+	  test "$$(tail -n 1 $(MEASURE_DIR)/$(2).log)" = "$(1): PASS"
+endef
+
+# ---------------------------------------------------------------- all
+# Every measurement runs, and the summary names those that failed.
+measure:
+	@failed=""; \
+	for step in $(MEASURES); do \
+	  $(MAKE) --no-print-directory measure-$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure: FAIL:$$failed"; exit 1; fi; \
+	echo "measure: PASS"
+
+# ---------------------------------------------------------------- hold buffers
+measure-hold:
+	$(call measure_inputs,hold_share,$(MEASURE_FINAL_DEF) $(MEASURE_NETLIST) $(MEASURE_SDC))
+	$(call measure_layout,hold_share,hold_share,\
+	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_SDC="$(MEASURE_SDC)",\
+	  scripts/hold_share.tcl)
+
+# ---------------------------------------------------------------- SLVT cells
+measure-slvt:
+	$(call measure_inputs,slvt_share,$(MEASURE_FINAL_DEF))
+	$(call measure_layout,slvt_share,slvt_share,MEASURE_DEF=$(MEASURE_FINAL_DEF),scripts/slvt_share.tcl)
+
+# ---------------------------------------------------------------- clock trees
+measure-clocks:
+	$(call measure_inputs,clock_skew,$(MEASURE_FINAL_DEF) $(MEASURE_SDC))
+	$(call measure_layout,clock_skew,clock_skew,\
+	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SDC=$(MEASURE_SDC),scripts/clock_skew.tcl)
+
+# ---------------------------------------------------------------- utilization
+# the floorplan of the scan-inserted netlist, then the routed layout
+measure-utilization:
+	$(call measure_inputs,utilization,$(MEASURE_START_DEF) $(MEASURE_FINAL_DEF))
+	$(call measure_layout,utilization,utilization_start,\
+	  MEASURE_STAGE=start MEASURE_DEF=$(MEASURE_START_DEF),scripts/utilization.tcl)
+	$(call measure_layout,utilization,utilization_final,\
+	  MEASURE_STAGE=final MEASURE_DEF=$(MEASURE_FINAL_DEF),scripts/utilization.tcl)
+
+# ---------------------------------------------------------------- idle power
+# The workload run of the testbench on the final netlist gives the
+# activity: one run for the windows, then one to each window edge, each
+# counting from time zero. Power is taken at SS on the routed layout.
+POWER_DIR := $(MEASURE_DIR)/power
+POWER_RUN := $(POWER_DIR)/power_window +test=workload +period_ns=$(MEASURE_PERIOD_NS)
+
+$(POWER_DIR)/cells.v: $(MEASURE_NETLIST) scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --netlist $(MEASURE_NETLIST) --own $(MACRO_MODELS) \
+	  --liberty $(MEASURE_LIBERTY) --output $@
+
+$(POWER_DIR)/power_window: $(POWER_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) $(PACKAGE_FILES) \
+                           $(BENCH_FILES) scripts/power_window.sv
+	@echo "idle_power: building the workload bench on $(MEASURE_NETLIST)"
+	@printf '%s\n' $(PACKAGE_FILES) $(POWER_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
+	  scripts/power_window.sv > $(POWER_DIR)/files.f
+	@$(PINNED) $(MEASURE_VERILATOR) --trace-saif --trace-underscore --top-module power_window \
+	  -f $(POWER_DIR)/files.f --Mdir $(POWER_DIR)/obj -o ../power_window > $(POWER_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/build.log; echo "idle_power: FAIL"; exit 1; }
+
+$(POWER_DIR)/windows.txt: $(POWER_DIR)/power_window scripts/bench_windows.py
+	@$(PINNED) $(POWER_RUN) > $(POWER_DIR)/workload_run.log 2>&1; \
+	  python3 scripts/bench_windows.py $(POWER_DIR)/workload_run.log $@
+
+# the four edges run side by side, one thread each
+$(POWER_DIR)/edges.done: $(POWER_DIR)/windows.txt
+	@echo "idle_power: activity to each window edge"
+	@for edge in $$(awk '{print $$2, $$3}' $<); do \
+	  $(PINNED) $(POWER_RUN) +activity_end_ns=$$edge +activity_file=$(POWER_DIR)/to_$$edge.saif \
+	    > $(POWER_DIR)/to_$$edge.log 2>&1 & \
+	done; wait
+	@for edge in $$(awk '{print $$2, $$3}' $<); do \
+	  grep -q '^power_window: activity' $(POWER_DIR)/to_$$edge.log \
+	    || { echo "idle_power: the run to $$edge ns did not end its window"; echo "idle_power: FAIL"; exit 1; }; \
+	done
+	@touch $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/edges.done scripts/saif_window.py
+	@python3 scripts/saif_window.py --scope power_window/bench/dut \
+	  --start $(POWER_DIR)/to_$$(awk '$$1 == "$*" {print $$2}' $(POWER_DIR)/windows.txt).saif \
+	  --end $(POWER_DIR)/to_$$(awk '$$1 == "$*" {print $$3}' $(POWER_DIR)/windows.txt).saif --output $@
+
+measure-power-activity: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
+	@:
+
+measure-power:
+	$(call measure_inputs,idle_power,$(MEASURE_FINAL_DEF) $(MEASURE_NETLIST) $(MEASURE_SDC))
+	@$(MAKE) --no-print-directory measure-power-activity
+	$(call measure_layout,idle_power,idle_power,\
+	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SDC=$(MEASURE_SDC) MEASURE_SCOPE=dut \
+	  MEASURE_ACTIVITY_FROM="the workload run on $(MEASURE_NETLIST) without delays" \
+	  MEASURE_WORKLOAD_ACTIVITY=$(POWER_DIR)/workload.saif MEASURE_IDLE_ACTIVITY=$(POWER_DIR)/idle.saif,\
+	  scripts/idle_power.tcl)
+
+# ---------------------------------------------------------------- scan flush
+# The scan-stitched netlist shifts a random pattern through all chains on
+# the test clock; the stitching step records each chain's order and parity.
+SCAN_DIR := $(MEASURE_DIR)/scan
+
+$(SCAN_DIR)/cells.v: $(MEASURE_NETLIST) scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --netlist $(MEASURE_NETLIST) --own $(MACRO_MODELS) \
+	  --liberty $(MEASURE_LIBERTY) --output $@
+
+$(SCAN_DIR)/scan_flush: $(SCAN_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) scripts/scan_flush_tb.sv
+	@echo "scan_flush: building the flush bench on $(MEASURE_NETLIST)"
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) scripts/scan_flush_tb.sv > $(SCAN_DIR)/files.f
+	@$(PINNED) $(MEASURE_VERILATOR) --top-module scan_flush_tb -f $(SCAN_DIR)/files.f \
+	  --Mdir $(SCAN_DIR)/obj -o ../scan_flush > $(SCAN_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/build.log; echo "scan_flush: FAIL"; exit 1; }
+
+measure-scan-build: $(SCAN_DIR)/scan_flush
+	@:
+
+measure-scan:
+	$(call measure_inputs,scan_flush,$(MEASURE_NETLIST) $(MEASURE_SUMMARY) $(MEASURE_CHAINS))
+	@$(MAKE) --no-print-directory measure-scan-build
+	@$(PINNED) $(SCAN_DIR)/scan_flush +scan_summary=$(MEASURE_SUMMARY) +scan_order=$(MEASURE_CHAINS) \
+	  > $(SCAN_DIR)/scan_flush.log 2>&1; \
+	  grep '^scan_flush: ' $(SCAN_DIR)/scan_flush.log || tail -n 20 $(SCAN_DIR)/scan_flush.log; \
+	  test "$$(grep '^scan_flush: ' $(SCAN_DIR)/scan_flush.log | tail -n 1)" = "scan_flush: PASS"
+
+# ---------------------------------------------------------------- reset from X
+# A short four-state run from X with the resets at their minimum lengths,
+# on the RTL and on the synthesized netlist.
+RESET_DIR := $(MEASURE_DIR)/reset
+
+$(RESET_DIR)/cells.v: $(MEASURE_SYNTH) scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --netlist $(MEASURE_SYNTH) --own $(MACRO_MODELS) \
+	  --liberty $(MEASURE_LIBERTY) --output $@
+
+# $(call reset_run,NAME,FILES): one run of the bench on the given design
+define reset_run
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' $(2) scripts/reset_x_tb.sv > $(RESET_DIR)/$(1).f
+	@echo "reset_x: $(1)"
+	@$(call simulate_from_x,$(RESET_DIR)/$(1).f,reset_x_tb) > $(RESET_DIR)/$(1).log 2>&1; \
+	  grep '^reset_x: ' $(RESET_DIR)/$(1).log || tail -n 20 $(RESET_DIR)/$(1).log; \
+	  test "$$(grep '^reset_x: ' $(RESET_DIR)/$(1).log | tail -n 1)" = "reset_x: PASS"
+endef
+
+measure-reset-cells: $(RESET_DIR)/cells.v
+	@:
+
+measure-reset:
+	$(call measure_inputs,reset_x,$(RTL_FILES) $(MEASURE_SYNTH))
+	$(call reset_run,rtl,$(RTL_FILES) $(MACRO_MODELS))
+	@$(MAKE) --no-print-directory measure-reset-cells
+	$(call reset_run,netlist,$(RESET_DIR)/cells.v $(MEASURE_SYNTH) $(MACRO_MODELS))
+
+# ---------------------------------------------------------------- bad inputs
+# Each measurement is run once on an input of tests/cases that misses its
+# target or cannot be read, and must fail on it. measure-case-NAME shows
+# the failure; measure-cases passes only when all of them fail.
+CASE_DIR := $(MEASURE_DIR)/cases
+
+measure-case-hold measure-case-slvt measure-case-clocks:
+	@$(MAKE) --no-print-directory $(subst case-,,$@) MEASURE_DIR=$(CASE_DIR) \
+	  MEASURE_FINAL_DEF=tests/cases/small_block.def MEASURE_NETLIST=tests/cases/small_block.v \
+	  MEASURE_SDC=tests/cases/small_block.sdc
+
+measure-case-utilization:
+	@$(MAKE) --no-print-directory measure-utilization MEASURE_DIR=$(CASE_DIR) \
+	  MEASURE_START_DEF=tests/cases/small_block.def MEASURE_FINAL_DEF=tests/cases/small_block.def
+
+measure-case-power:
+	@mkdir -p $(CASE_DIR)
+	@python3 scripts/bench_windows.py tests/cases/workload_without_idle.log $(CASE_DIR)/windows.txt
+
+measure-case-scan:
+	@$(MAKE) --no-print-directory measure-scan MEASURE_DIR=$(CASE_DIR) \
+	  MEASURE_NETLIST=tests/cases/scan_short_chain.v MEASURE_SUMMARY=tests/cases/scan_short_chain_summary.txt \
+	  MEASURE_CHAINS=tests/cases/scan_short_chain_order.txt
+
+measure-case-reset:
+	$(call reset_run,unreset,tests/cases/reset_x_unreset.sv)
+
+measure-cases:
+	@mkdir -p $(CASE_DIR)
+	@passed=""; \
+	for step in $(MEASURES); do \
+	  if $(MAKE) --no-print-directory measure-case-$$step > $(CASE_DIR)/$$step.out 2>&1; then \
+	    passed="$$passed $$step"; echo "measure-case-$$step: passed a bad input"; \
+	  else \
+	    echo "measure-case-$$step: $$(grep -h ': FAIL$$' $(CASE_DIR)/$$step.out | head -n 1), as it must"; \
+	  fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "measure-cases: FAIL:$$passed"; exit 1; fi; \
+	echo "measure-cases: PASS"
