@@ -41,7 +41,7 @@ BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(o
 
 MEASURES := hold power slvt clocks utilization scan reset
 
-.PHONY: measure measure-cases measure-power-activity measure-scan-build measure-reset-cells \
+.PHONY: MEASURE_FORCE measure measure-cases measure-power-activity measure-scan-build measure-reset-cells \
         $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES))
 
 # ---------------------------------------------------------------- helpers
@@ -66,6 +66,18 @@ define measure_layout
 	  fi; \
 	  test "$$(tail -n 1 $(MEASURE_DIR)/$(2).log)" = "$(1): PASS"
 endef
+
+# $(call measure_stamp,STAMP,FILES): a rule for STAMP, which holds the hash
+# of the files' names and contents and is rewritten only when that
+# changes, so that a build follows the netlist it is given, not its date
+define measure_stamp
+$(1): MEASURE_FORCE
+	@mkdir -p $$(@D)
+	@{ echo $(2); sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+MEASURE_FORCE:
 
 # ---------------------------------------------------------------- all
 # Every measurement runs, and the summary names those that failed.
@@ -111,12 +123,14 @@ measure-utilization:
 POWER_DIR := $(MEASURE_DIR)/power
 POWER_RUN := $(POWER_DIR)/power_window +test=workload +period_ns=$(MEASURE_PERIOD_NS)
 
-$(POWER_DIR)/cells.v: $(MEASURE_NETLIST) scripts/cell_models.py
+$(eval $(call measure_stamp,$(POWER_DIR)/netlist.sha,$(MEASURE_NETLIST)))
+
+$(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.sha scripts/cell_models.py
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --netlist $(MEASURE_NETLIST) --own $(MACRO_MODELS) \
 	  --liberty $(MEASURE_LIBERTY) --output $@
 
-$(POWER_DIR)/power_window: $(POWER_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) $(PACKAGE_FILES) \
+$(POWER_DIR)/power_window: $(POWER_DIR)/cells.v $(MACRO_MODELS) $(PACKAGE_FILES) \
                            $(BENCH_FILES) scripts/power_window.sv
 	@echo "idle_power: building the workload bench on $(MEASURE_NETLIST)"
 	@printf '%s\n' $(PACKAGE_FILES) $(POWER_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) $(BENCH_FILES) \
@@ -164,12 +178,14 @@ measure-power:
 # the test clock; the stitching step records each chain's order and parity.
 SCAN_DIR := $(MEASURE_DIR)/scan
 
-$(SCAN_DIR)/cells.v: $(MEASURE_NETLIST) scripts/cell_models.py
+$(eval $(call measure_stamp,$(SCAN_DIR)/netlist.sha,$(MEASURE_NETLIST)))
+
+$(SCAN_DIR)/cells.v: $(SCAN_DIR)/netlist.sha scripts/cell_models.py
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --netlist $(MEASURE_NETLIST) --own $(MACRO_MODELS) \
 	  --liberty $(MEASURE_LIBERTY) --output $@
 
-$(SCAN_DIR)/scan_flush: $(SCAN_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) scripts/scan_flush_tb.sv
+$(SCAN_DIR)/scan_flush: $(SCAN_DIR)/cells.v $(MACRO_MODELS) scripts/scan_flush_tb.sv
 	@echo "scan_flush: building the flush bench on $(MEASURE_NETLIST)"
 	@printf '%s\n' $(SCAN_DIR)/cells.v $(MEASURE_NETLIST) $(MACRO_MODELS) scripts/scan_flush_tb.sv > $(SCAN_DIR)/files.f
 	@$(PINNED) $(MEASURE_VERILATOR) --top-module scan_flush_tb -f $(SCAN_DIR)/files.f \
@@ -192,7 +208,9 @@ measure-scan:
 # on the RTL and on the synthesized netlist.
 RESET_DIR := $(MEASURE_DIR)/reset
 
-$(RESET_DIR)/cells.v: $(MEASURE_SYNTH) scripts/cell_models.py
+$(eval $(call measure_stamp,$(RESET_DIR)/netlist.sha,$(MEASURE_SYNTH)))
+
+$(RESET_DIR)/cells.v: $(RESET_DIR)/netlist.sha scripts/cell_models.py
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --netlist $(MEASURE_SYNTH) --own $(MACRO_MODELS) \
 	  --liberty $(MEASURE_LIBERTY) --output $@
