@@ -105,7 +105,7 @@ foreach corner [string tolower $layout_corners] {
   set joint [expr {max($core_most, $hif_most) - min($core_least, $hif_least)}]
   set ok    [expr {$joint <= $skew_limit}]
   set pass  [expr {$pass && $ok}]
-  puts [format "  %-6s %-9s %9.1f %9.1f %9.1f  %s  core_clk with hif_clk, midpoints %.1f ps apart" \
+  puts [format "  %-6s %-9s %9.1f %9.1f %9.1f  %s  core_clk with hif_clk, core_clk less hif_clk at the midpoints %.1f ps" \
     [string toupper $corner] both [expr {min($core_least, $hif_least)}] [expr {max($core_most, $hif_most)}] \
     $joint [expr {$ok ? "PASS" : "FAIL"}] \
     [expr {($core_least + $core_most - $hif_least - $hif_most) / 2.0}]]
