@@ -2,6 +2,10 @@
 include = "signoff/maize_mre.limits.toml"
 design  = "design.json"
 
+# hif_clk is core_clk divided by two in the same PLL, edge-aligned, and
+# the constraints time their paths both ways
+related_clocks = [["core_clk", "hif_clk"]]
+
 [files]
 synth = "build/synth/maize_mre.v"
 def   = "build/flow/def/6_final.def"
@@ -88,12 +92,6 @@ scheme = "reset"
 from   = ["core_rst_n", "p0_rst_n", "p1_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "reset pins, asynchronous at the pin and released into each domain by a three-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "p0_rst_n", "p1_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "reset pins; during shift every synchronizer is a scan flop on the test clock"
 
 [[crossing]]
 scheme = "synchroniser"
