@@ -125,6 +125,16 @@ foreach window {workload idle} {
     [expr {1000.0 * [lindex [dict get $groups Macro] 3]}] [dict get $groups coverage]]
 }
 
+puts "  standard cells by group, total power in mW"
+puts [format "  %-9s %11s %11s %11s" window sequential logic clock]
+foreach window {workload idle} {
+  set groups [dict get $power $window]
+  puts [format "  %-9s %11.4f %11.4f %11.4f" $window \
+    [expr {1000.0 * [lindex [dict get $groups Sequential] 3]}] \
+    [expr {1000.0 * [lindex [dict get $groups Combinational] 3]}] \
+    [expr {1000.0 * [lindex [dict get $groups Clock] 3]}]]
+}
+
 set workload_power [cell_power [dict get $power workload] 3]
 set idle_power     [cell_power [dict get $power idle] 3]
 if {$workload_power <= 0.0} {
