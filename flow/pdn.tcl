@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl : power grid, rails M1 M2, straps M5 M6, mesh M8 M9
+# pdn.tcl : power grid, rails M1 M2, straps M5 M6 M7, mesh M8 M9
 # ============================================================================
 
 # ---------------------------------------------------------------- supplies
@@ -22,17 +22,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 
+# M7 straps stand under the M9 straps, centred on them, and carry the
+# stacks from M6 to the mesh: a stack straight from M6 to M9 left M7
+# shapes as wide as the M9 strap, over M7's 0.64 um width limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.60 -offset 2.528
+
 # mesh
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 2.000
 
-# M6 and M8 both run east-west, so the straps join the mesh where M6
-# crosses M9. The cut pitch keeps the V6 to V8 cuts of those stacks, and
-# the V8 cuts of the mesh itself, as far apart as the deck wants.
+# The cut pitches keep the V6, V7 and V8 cuts as far apart as the deck
+# wants; pdngen's own V6 arrays stand 34 nm apart, against 45 nm.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------- memories

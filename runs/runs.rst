@@ -7,11 +7,22 @@ figures are at the slow corner (SS, 0.63 V, 100 C) with the functional
 constraints, 5% derates and the setup uncertainty. Before the clock tree
 the clocks are ideal, so hold figures are left out until then.
 
-=====  ==========  ==================  ========  ========  ====  ========  =====  ============  ===========
-Run    RTL         Stage reached       WNS (ps)  TNS (ps)  Hold  Overflow  DRC    Cells (um2)   Utilization
-=====  ==========  ==================  ========  ========  ====  ========  =====  ============  ===========
-01     fc06fe8     detailed placement  +95.3     0         --    0.100     --     9,955         54.9%
-=====  ==========  ==================  ========  ========  ====  ========  =====  ============  ===========
+=====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
+Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Cells (um2)  Utilization
+=====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
+01     fc06fe8  detailed placement  +95.3     0         --     0.100     --     9,955        54.9%
+02     fc06fe8  clock trees         +19.3     0         +9.9   --        --     10,275       55.9%
+03     fc06fe8  global route        +80.8     0         +10.7  3 edges   --     10,502       56.4%
+04     fc06fe8  GDS                 +115.1    0         +4.0   2 edges   0      10,491       56.3%
+05     fc06fe8  GDS, full sign-off  +99.8     0         +4.3   2 edges   0      10,491       56.3%
+=====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
-Overflow is the placer's final density overflow; cell area counts standard
-cells and taps, and utilization adds the macros over the core area.
+Overflow is the placer's final density overflow up to placement, and the
+gcell edges over their capacity after global routing. WNS is the worst
+core_clk setup slack, on placement wires up to the clock trees, on global
+routes at run 03 and extracted from run 04 on; run 05 gives sign-off's
+own figures over both modes and all corners. Hold is the worst hold slack
+at FF from the clock trees on. DRC counts the router's violations after
+detailed routing. Cell area counts standard cells and taps up to run 01,
+and standard cells without taps and fill from run 02 on; utilization
+adds the taps and macros over the core area.

@@ -120,6 +120,12 @@ scheme = "qualified"
 from   = ["u_ring.access_write", "u_ring.access_index", "u_ring.access_data", "u_ring.read_hold"]
 reason = "register access fields, held stable from the request until the synchronized acknowledge"
 
+# ---------------------------------------------------------------- constant outputs
+[[allow]]
+what   = "constant_output"
+names  = ["p0_tx_half", "p1_tx_half"]
+reason = "every frame that the engine sends is a whole number of words, so the transmit half flag is always 0; the MAC interface keeps the pin"
+
 # ---------------------------------------------------------------- scan
 [[allow]]
 what   = "latch"
