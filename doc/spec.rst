@@ -1190,7 +1190,18 @@ is given in the table below.
 12.1 Findings
 -------------
 
-Not yet run.
+Both models pass at every size that ``make model`` runs, which the table
+in the models' own notes (model/README.rst) lists with state counts and
+times. The committed models report no counterexample, so no bench case
+was derived from one. The modelling made three rules of this document
+explicit: stage 0 selects nothing while stage 2 writes the single-port
+context macros, the port reset sweep closes every context of the port
+(idle ones included) and clears its burst count, and the merger's credit
+of three covers every response that can still leave the pipeline.
+
+The models leave out frame splitting, the port crossings' latency, the
+register ring, and runs that combine port and core resets or hold more
+than two commands.
 
 
 13 Verification plan
