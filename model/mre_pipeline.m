@@ -35,7 +35,7 @@ type
   mq_entry_t  : 0..MERGER_DEPTH-1;
   mq_fill_t   : 0..MERGER_DEPTH;
   order_t     : 0..2*MERGER_DEPTH-1;
-  order_fill_t: 0..2*MERGER_DEPTH;
+  order_fill_t : 0..2*MERGER_DEPTH;
 
   state_t     : enum { IDLE, OPEN, CLOSED };
   code_t      : enum { GOOD, TARGET, PROTOCOL, PORT_RESET, TIMEOUT };
@@ -396,7 +396,7 @@ begin
 end;
 
 -- ============================================================================
--- helpers
+-- queues, tags and resets
 -- ============================================================================
 
 -- only timeout visits enter a port in reset, and the reset outlasts the rest
@@ -684,7 +684,6 @@ begin
         if r.push then
           x.push_out.valid := true;
           x.push_out.tag := t;
-          x.push_out.gen := r.ctx.gen;
         end;
         if r.cmnd then
           x.cmnd_out.valid := true;
