@@ -92,8 +92,8 @@ reports are in ``05_signoff.txt`` and ``05_timing.txt``.
 The causes and what follows:
 
 - p0_tx_half and p1_tx_half are tied to 0 in the transmit crossing's
-  RTL, so the netlist drives two outputs with a constant. This is for
-  the RTL to settle; it stays in the pending list.
+  RTL, since every frame sent is a whole number of words. The
+  configuration now lists them as constant outputs with that reason.
 - The 9,917 unlisted crossings are all between hif_clk and core_clk,
   which the crossing search takes as unrelated. The configuration now
   names them as related clocks of a fixed phase. The reset entry for
