@@ -30,7 +30,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
-.PHONY: all synth synth-units floorplan place cts grt route final views images model sim clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route final views images model sim signoff clean FORCE
 
 all: views
 
@@ -230,6 +230,17 @@ include scripts/scripts.mk
 
 # ---------------------------------------------------------------- continuous integration
 include ci.mk
+
+# ---------------------------------------------------------------- sign-off
+# every stage to GDS and the views, then the sign-off run and the project's
+# own measurements; each runs whatever the other's verdict
+SIGNOFF_OUT := $(BUILD)/signoff/maize_mre
+
+signoff: final views
+	status=0; \
+	signoff run signoff/maize_mre.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------- housekeeping
 clean:

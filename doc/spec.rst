@@ -1190,18 +1190,30 @@ is given in the table below.
 12.1 Findings
 -------------
 
-Both models pass at every size that ``make model`` runs, which the table
-in the models' own notes (model/README.rst) lists with state counts and
-times. The committed models report no counterexample, so no bench case
-was derived from one. The modelling made three rules of this document
-explicit: stage 0 selects nothing while stage 2 writes the single-port
-context macros, the port reset sweep closes every context of the port
-(idle ones included) and clears its burst count, and the merger's credit
-of three covers every response that can still leave the pipeline.
+Both models pass at every size that ``make model`` runs. Their notes
+(model/README.rst) list the sizes, state counts, times, counterexamples,
+the decisions they fixed, and a bench case for each.
+
+The pipeline model found one fault of the pipeline as first written: the
+context macros of a port are single-port, so stage 0 cannot read while stage
+2 writes back. Stage 0 therefore selects no operation while stage 2 holds
+one, and a port takes at most two operations in four cycles. The RTL has
+this stall. Its port reset sweep writes each context in stage 0 and takes
+the old word from the same access, so the sweep still visits one tag per
+cycle, and the release latency of section 5.4 stands. The model sweeps by
+ordinary read-modify-write and is the slower, conservative case. The
+merger's room for three is exactly enough with the stall.
+
+The message model confirmed that the CTRL.ENABLE rule after a core reset is
+needed: without it a late good FCP_RSP from before the reset completes a new
+command as good. The core_reset bench run covers that case. The bench case
+derived from the pipeline fault (responses two cycles apart during a timeout
+visit, then a port reset with many open exchanges) is not in the bench yet;
+the port_reset and timeout runs cover its parts separately.
 
 The models leave out frame splitting, the port crossings' latency, the
-register ring, and runs that combine port and core resets or hold more
-than two commands.
+register ring, and runs that combine port and core resets or hold more than
+two commands.
 
 
 13 Verification plan

@@ -16,14 +16,16 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 04     fc06fe8  GDS                 +115.1    0         +4.0   2 edges   0      10,491       56.3%
 05     fc06fe8  GDS, full sign-off  +99.8     0         +4.3   2 edges   0      10,491       56.3%
 06     fc06fe8  GDS, layout checks  +110.4    0         +2.8   6 edges   0      10,505       56.4%
+07     fc06fe8  full sign-off       +110.4    0         +2.8   6 edges   0      10,505       56.4%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
 gcell edges over their capacity after global routing. WNS is the worst
 core_clk setup slack, on placement wires up to the clock trees, on global
 routes at run 03 and extracted from run 04 on; run 05 gives sign-off's
-own figures over both modes and all corners, and so does run 06. Hold is the worst hold slack
-at FF from the clock trees on. DRC counts the router's violations after
+own figures over both modes and all corners, and so do runs 06 and 07.
+Hold is the worst hold slack at FF from the clock trees on; runs 05 to 07
+give the worst over both modes and all corners. DRC counts the router's violations after
 detailed routing. Cell area counts standard cells and taps up to run 01,
 and standard cells without taps and fill from run 02 on; utilization
 adds the taps and macros over the core area.
