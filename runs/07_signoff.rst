@@ -59,9 +59,9 @@ is not declared yet.
 
 core_clk reaches its registers 45.7 ps earlier than hif_clk at SS at the
 midpoints. Each tree alone is within its limits, and the sign-off command's
-clock checks pass. The tree balancing takes the mean insertion of all five
-clocks as its goal, which leaves core_clk's earliest registers early. The
-next tree run balances core_clk and hif_clk to each other first.
+clock checks pass. The trees were balanced to core_clk's mean insertion on
+placement wires, and routing left core_clk's registers early. The next tree
+run balances core_clk and hif_clk to each other on extracted wires.
 
 4. Not checked
 ==============
