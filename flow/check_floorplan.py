@@ -26,6 +26,10 @@ TOP_SIGNAL_LAYER = 7
 POWER_LAYERS     = {"M8", "M9"}
 EDGE_TOL_UM      = 1.0
 EPS              = 1e-3
+# A band may run over its nominal height by this much: each macro is moved
+# less than one M4 pitch (0.048 um) off its edge so that its pins lie on
+# tracks, and stacked memories keep 0.192 um apart.
+BAND_SLACK       = 0.25
 
 BANK_MASTER = "fakeram_256x128"
 
@@ -288,8 +292,8 @@ def check_macros(verdict, masters, core, placed):
                           f"the plan has {orient} with pins {expected_side}")
         x0, y0, x1, y1 = macro["box"]
         inside = {
-            "north":        y0 >= core[3] - band_height - EPS and y1 <= core[3] + EPS,
-            "south":        y0 >= core[1] - EPS and y1 <= core[1] + band_height + EPS,
+            "north":        y0 >= core[3] - band_height - BAND_SLACK and y1 <= core[3] + EPS,
+            "south":        y0 >= core[1] - EPS and y1 <= core[1] + band_height + BAND_SLACK,
             "centre_upper": y0 >= middle - EPS and y1 <= core[3] - band_height + EPS,
             "centre_lower": y0 >= core[1] + band_height - EPS and y1 <= middle + EPS,
         }[band]

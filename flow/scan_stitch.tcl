@@ -304,3 +304,7 @@ close $summary_file
 set lengths [lmap row $summary { lindex $row 1 }]
 puts "scan_stitch: $chain_count chains, $register_total registers, $lockups lock-up latches,\
  lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# ---------------------------------------------------------------- supplies
+# the buffers and lock-up latches added here join the grid's supplies
+global_connect
