@@ -113,7 +113,8 @@ specification now contains, and the runs that cover them.
      - The floorplan was derived again with every macro flush with an edge
        or back to back, pin channels of at least 14 um, and the regfiles in
        the centre band. The band sums are 203.85 um and 203.84 um.
-     - band-sum assertion of the floorplan script, floorplan check in CI
+     - band-sum assertion of the floorplan script and the floorplan check in
+       CI; run 01 measured the core at 208.926 um wide, and both bands fit
    * - R10
      - 2,462 SRAM input pins with 50 ps hold from typical-only views, behind
        gated bank branches, need about 85 ps of padding each at FF, about
@@ -123,8 +124,9 @@ specification now contains, and the runs that cover them.
        scan 15%, rest 25%). Write data is padded once on its 128-bit trunk,
        and each bank's gated branch is balanced to within 20 ps of the
        registers that drive its pins.
-     - hold-buffer share script by category at the first clock-tree run (not
-       yet run)
+     - hold-buffer share by category at the first clock-tree run (run 02:
+       3.2% of cell area) and on the routed layout (run 07: 5.30%, within
+       10%); the scan category used 83% of its share in run 05
 
 Two points were adopted without a finding of their own. Clock-gate enables
 are forced on while their domain is in reset, so that synchronous resets see
