@@ -464,14 +464,16 @@ module mre_intake
   end
 
   // Each row of word counts has its own gate, opened only by its allocation,
-  // in place of a load multiplexer on every bit. The rows hold no reset
-  // state, so their gates are not forced on in reset.
+  // in place of a load multiplexer on every bit. The row gates hang below
+  // the table gate, which is open whenever an allocation is, so that their
+  // clock pins are still while the table is. The rows hold no reset state,
+  // so their gates are not forced on in reset.
   for (genvar t = 0; t < TAGS; t++) begin : g_words
     logic        row_gclk;
     logic [11:0] row_q;
 
     mre_clock_gate u_gate_row (
-      .clk      (core_clk),
+      .clk      (table_gclk),
       .enable   (alloc_hit[t]),
       .force_on (1'b0),
       .scan_en  (scan_en),
