@@ -42,43 +42,18 @@ foreach clock $domains {
 
 # Routed wires are extracted. A layout before routing is judged on
 # placement estimates, and the figures say so.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set wires "extracted from the routing"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set wires "estimated from placement"
-}
+set wires [layout_wires $measure_name [file join $::env(MEASURE_WORK) clock_skew.spef]]
 
 # ---------------------------------------------------------------- latency report
-# The report gives, for each clock, the least and greatest latency over its
-# register and macro clock pins; only rising edges clock the design.
+# least and greatest latency over a clock's register and macro clock pins;
+# only rising edges clock the design
+source [file join [file dirname [info script]] .. flow clock_span.tcl]
+
 proc clock_latency {corner clock} {
-  sta::with_output_to_variable text [list report_clock_latency -scenes $corner -clocks $clock -digits 2]
-  set lines [split $text "\n"]
-  set start [lsearch -exact $lines "Clock $clock"]
-  if {$start < 0} {
-    measure_fail clock_skew "$corner: no section for $clock in the latency report"
+  if {[catch {clock_span $clock $corner} span]} {
+    measure_fail clock_skew "$corner $clock: $span"
   }
-  set rise [lsearch -start $start -exact $lines "rise -> rise"]
-  if {$rise < 0} {
-    measure_fail clock_skew "$corner $clock: no rise section in the latency report"
-  }
-  foreach line [lrange $lines $rise end] {
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> least most]} {
-      return [list $least $most]
-    }
-  }
-  measure_fail clock_skew "$corner $clock: no latency line in the latency report"
+  return $span
 }
 
 # ---------------------------------------------------------------- report

@@ -28,22 +28,7 @@ set least_annotated_pct 95.0
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set wires "extracted from the routing"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set wires "estimated from placement"
-}
+set wires [layout_wires $measure_name [file join $::env(MEASURE_WORK) idle_power.spef]]
 
 # ---------------------------------------------------------------- power report
 # Groups of the report, in watts: internal, switching, leakage and total.

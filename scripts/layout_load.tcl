@@ -78,6 +78,46 @@ proc master_area {master} {
   expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}
 }
 
+# ---------------------------------------------------------------- wires
+# Routed wires are extracted and read back as parasitics at every corner;
+# extraction alone leaves the timer without wires. A layout before routing
+# is judged on placement estimates. Returns the words for the report.
+proc layout_wires {name spef} {
+  global platform layout_corners
+  set block  [ord::get_db_block]
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {!$routed} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    return "estimated from placement"
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  foreach corner $layout_corners {
+    read_spef -corner [string tolower $corner] $spef
+  }
+
+  # nets without wires (ties, unused outputs) may stay unannotated
+  sta::with_output_to_variable text {report_parasitic_annotation}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+    measure_fail $name "cannot read the parasitic annotation report"
+  }
+  set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+  if {$bare > 0.01 * $drivers} {
+    measure_fail $name "$bare of $drivers drivers have no parasitics from $spef"
+  }
+  return "extracted from the routing into $spef, $bare of $drivers drivers without wires"
+}
+
 # ---------------------------------------------------------------- verdict
 proc measure_verdict {name pass} {
   if {$pass} {

@@ -53,12 +53,12 @@ define measure_inputs
 	done
 endef
 
-# $(call measure_layout,NAME,LOG,SETTINGS,SCRIPT): one layout session; its
-# lines from the first NAME: line on are shown, and it passes only on a
-# last line NAME: PASS
+# $(call measure_layout,NAME,LOG,SETTINGS,SCRIPT): one layout session, with
+# a work folder named after its log; its lines from the first NAME: line on
+# are shown, and it passes only on a last line NAME: PASS
 define measure_layout
 	@mkdir -p $(MEASURE_DIR)
-	@$(3) $(PINNED) $(MEASURE_LAYOUT) $(4) > $(MEASURE_DIR)/$(2).log 2>&1; \
+	@MEASURE_WORK=$(MEASURE_DIR)/$(2) $(3) $(PINNED) $(MEASURE_LAYOUT) $(4) > $(MEASURE_DIR)/$(2).log 2>&1; \
 	  if grep -q '^$(1): ' $(MEASURE_DIR)/$(2).log; then \
 	    sed -n '/^$(1): /,$$p' $(MEASURE_DIR)/$(2).log; \
 	  else \
