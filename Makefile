@@ -30,7 +30,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
-.PHONY: all synth synth-units floorplan place cts grt route final views images model sim signoff clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route eco final views images model sim signoff clean FORCE
 
 all: views
 
@@ -114,7 +114,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 
 # ---------------------------------------------------------------- clock trees
 # trees, memory clocks on the register trees, setup and hold repair
-CTS_INPUTS := $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/hold_share.tcl
+CTS_INPUTS := $(STAMPS)/place.sha flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_span.tcl flow/clock_report.tcl \
+              flow/hold_share.tcl
 
 $(eval $(call content_stamp,cts,$(CTS_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/3_place.odb))
 
@@ -138,20 +139,35 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(call stage_timing,5_1_grt)
 
 # ---------------------------------------------------------------- detailed route
-# detailed route on M1 to M7, antenna repair, filler cells
+# detailed route on M1 to M7 with antenna repair
 ROUTE_INPUTS := $(STAMPS)/grt.sha
 
 $(eval $(call content_stamp,route,$(ROUTE_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_1_grt.odb))
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	$(PINNED) $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
+	$(PINNED) $(FLOW) do-5_2_route
+
+# ---------------------------------------------------------------- routed ECO
+# trees balanced on extracted wires, SLVT cells with room swapped to LVT,
+# filler cells
+ECO_INPUTS := $(STAMPS)/route.sha flow/eco.tcl flow/clock_span.tcl
+
+$(eval $(call content_stamp,eco,$(ECO_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_2_route.odb))
+
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
+	mkdir -p $(REPORTS)
+	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/5_4_eco.log 2>&1 \
+	  || { tail -n 20 $(REPORTS)/5_4_eco.log; exit 1; }
+	@grep '^eco:' $(REPORTS)/5_4_eco.log
 	$(call stage_def,5_route)
 
 # ---------------------------------------------------------------- final
 # final database, DEF, netlist and parasitics, then the merged GDS
-FINAL_INPUTS := $(STAMPS)/route.sha flow/final_layers.tcl
+FINAL_INPUTS := $(STAMPS)/eco.sha flow/final_layers.tcl
 
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_route.odb))
 

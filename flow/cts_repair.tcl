@@ -152,15 +152,17 @@ foreach sdc_file $::env(FLOW_SDC_FILES) {
 # core_clk and hif_clk paths are timed both ways, and in scan shift every
 # root is driven by the one test clock, so that crossings, lock-up hops
 # and port registers of all domains meet there. Every tree is therefore
-# balanced to core_clk's mean insertion delay, the latest: an earlier
+# balanced to the midpoint of core_clk's span, the latest: an earlier
 # tree gets delay cells at its root until it is within a few picoseconds.
+# The routed layout is balanced again on extracted wires.
+source [file join $flow_dir clock_span.tcl]
 set root_cell $::env(CLOCK_ROOT_DELAY_CELL)
-set target    [mean_clock_arrival core_clk slow]
-puts [format "cts_repair: mean insertion core_clk %.1f ps" $target]
+set target    [clock_midpoint core_clk slow]
+puts [format "cts_repair: core_clk span midpoint %.1f ps" $target]
 
 foreach clock {hif_clk p0_clk p1_clk ring_clk} {
   for {set step 0} {$step < 32} {incr step} {
-    set arrival [mean_clock_arrival $clock slow]
+    set arrival [clock_midpoint $clock slow]
     if {$target - $arrival < 6.0} {
       break
     }
@@ -170,7 +172,7 @@ foreach clock {hif_clk p0_clk p1_clk ring_clk} {
       -buffer_name ${clock}_balance -net_name ${clock}_balance
     estimate_parasitics -placement
   }
-  puts [format "cts_repair: mean insertion %s %.1f ps after %d delay cells" $clock $arrival $step]
+  puts [format "cts_repair: %s span midpoint %.1f ps after %d delay cells" $clock $arrival $step]
 }
 
 # ---------------------------------------------------------------- setup
