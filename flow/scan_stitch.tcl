@@ -5,8 +5,8 @@
 # Every chain starts and ends on ring_clk registers beside the scan pins, so
 # the scan ports keep their ring_clk budget in functional mode. Between the
 # two ends a chain takes a stretch of one global order: hif_clk, core_clk,
-# p0_clk and p1_clk registers, each clock's registers in vertical stripes
-# walked alternately north and south, west to east. A DLLx1 lock-up latch
+# p0_clk and p1_clk registers, each clock's registers gate by gate, in
+# vertical stripes walked alternately north and south, west to east. A DLLx1 lock-up latch
 # on the launching register's clock net sits at each change of clock root.
 # Synchronizer stages stay together in stage order, so that no chain ends
 # on a first stage and no lock-up latch follows one.
@@ -16,6 +16,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set chain_count  16
 set stripe_width 4.0
+set gate_stripe_width 20.0
 set body_order   {hif_clk core_clk p0_clk p1_clk}
 set end_clock    ring_clk
 set lockup_cell  DLLx1_ASAP7_75t_L
@@ -97,6 +98,34 @@ proc sorted_stripes {unit_list stripe_width} {
   lmap entry $keyed { lindex $entry 2 }
 }
 
+# Registers behind one clock gate share a branch of the tree, so a
+# clock's units go gate by gate, each gate's in stripes, and the gates in
+# the stripe order of their centres. Hops between branches, whose
+# arrivals differ most, then come once a gate instead of once a stripe.
+proc sorted_by_gate {unit_list stripe_width gate_stripe_width} {
+  set groups {}
+  foreach unit $unit_list {
+    set inst [lindex $unit 0 1]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $unit
+  }
+  set centres {}
+  dict for {gate members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach unit $members {
+      set sum_x [expr {$sum_x + [lindex $unit 0 2]}]
+      set sum_y [expr {$sum_y + [lindex $unit 0 3]}]
+    }
+    set count [llength $members]
+    lappend centres [list [list 0 $gate [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+  }
+  set ordered {}
+  foreach centre [sorted_stripes $centres $gate_stripe_width] {
+    lappend ordered {*}[sorted_stripes [dict get $groups [lindex $centre 0 1]] $stripe_width]
+  }
+  return $ordered
+}
+
 set by_clock {}
 dict for {name members} $units {
   set root [lindex $name 0]
@@ -147,7 +176,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # holds its share of all registers.
 set body_units {}
 foreach clock $body_order {
-  lappend body_units {*}[sorted_stripes [dict get $by_clock $clock] $stripe_width]
+  lappend body_units {*}[sorted_by_gate [dict get $by_clock $clock] $stripe_width $gate_stripe_width]
 }
 
 set register_total 0
