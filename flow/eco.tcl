@@ -40,19 +40,25 @@ extract_wires $::spef
 slack_summary "routed"
 
 # ---------------------------------------------------------------- tree balance
-# core_clk and hif_clk are timed both ways, so their registers are held
-# to one domain's skew. The trees were balanced on placement estimates;
-# the gap between the midpoints of their spans on extracted wires is
-# closed first by taking delay cells off the later root, where the tree
-# step put some, and then by adding cells at the earlier root.
-set delay_cell   $::env(CLOCK_ROOT_DELAY_CELL)
+# The tree step balanced every root to core_clk on placement estimates.
+# On extracted wires each other tree is brought back to the midpoint of
+# core_clk's span: a later tree first loses delay cells at its root, an
+# earlier one gains some. core_clk and hif_clk are timed both ways, so if
+# hif_clk stays late with no cell left to take, core_clk gains cells.
 set balance_step 6.0
+set other_clocks {hif_clk p0_clk p1_clk ring_clk}
 
-proc tree_gap {} {
+proc tree_gaps {clocks} {
   set core_mid [clock_midpoint core_clk slow]
-  set hif_mid  [clock_midpoint hif_clk slow]
-  puts [format "eco: tree midpoints at SS, core_clk %.1f ps, hif_clk %.1f ps" $core_mid $hif_mid]
-  expr {$hif_mid - $core_mid}
+  set gaps     {}
+  set line     [format "eco: tree midpoints at SS, core_clk %.1f ps" $core_mid]
+  foreach clock $clocks {
+    set mid [clock_midpoint $clock slow]
+    dict set gaps $clock [expr {$mid - $core_mid}]
+    append line [format ", %s %.1f ps" $clock $mid]
+  }
+  puts $line
+  return $gaps
 }
 
 # the delay cell that a clock's port drives, if any
@@ -90,6 +96,11 @@ proc remove_root_delay_cell {clock} {
   return 1
 }
 
+proc add_root_delay_cell {clock} {
+  insert_buffer -buffer_cell $::env(CLOCK_ROOT_DELAY_CELL) -net [get_nets -of_objects [get_ports $clock]] \
+    -buffer_name ${clock}_eco_balance -net_name ${clock}_eco_balance
+}
+
 proc route_changes {} {
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   set layers     [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
@@ -100,41 +111,76 @@ proc route_changes {} {
   }
 }
 
-# New nets carry no wire until they are routed, so each round changes the
-# roots by the timer's view of the cells alone, then routes, extracts and
-# measures again.
+proc gap_to_core {clock} {
+  expr {[clock_midpoint $clock slow] - [clock_midpoint core_clk slow]}
+}
+
+# One cell moves a tree by more than twice the step, so a tree is moved
+# one cell at a time while that brings it nearer, and a move that
+# overshoots farther than the gap it closed is undone. New nets carry no
+# wire until they are routed, so each round changes the roots by the
+# timer's view of the cells alone, then routes, extracts and measures again.
+proc move_tree {clock direction} {
+  if {$direction > 0} {
+    return [remove_root_delay_cell $clock]
+  }
+  add_root_delay_cell $clock
+  return 1
+}
+
 set removed  0
 set inserted 0
 for {set round 1} {$round <= 3} {incr round} {
-  set gap [tree_gap]
-  if {abs($gap) <= $balance_step} {
-    break
-  }
-  set early [expr {$gap > 0 ? "core_clk" : "hif_clk"}]
-  set late  [expr {$gap > 0 ? "hif_clk" : "core_clk"}]
+  tree_gaps $other_clocks
+  set moves   0
+  set touched 0
   global_route -start_incremental
-  for {set step 0} {$step < 12} {incr step} {
-    set left [expr {[clock_midpoint $late slow] - [clock_midpoint $early slow]}]
-    if {$left <= $balance_step} {
-      break
-    }
-    if {[remove_root_delay_cell $late]} {
-      incr removed
-    } else {
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [get_ports $early]] \
-        -buffer_name ${early}_eco_balance -net_name ${early}_eco_balance
-      incr inserted
+  foreach clock $other_clocks {
+    for {set step 0} {$step < 16} {incr step} {
+      set gap [gap_to_core $clock]
+      if {abs($gap) <= $balance_step} {
+        break
+      }
+      set direction [expr {$gap > 0 ? 1 : -1}]
+      set target    $clock
+      if {$direction > 0 && [root_delay_cell $clock] eq ""} {
+        if {$clock ne "hif_clk"} {
+          break
+        }
+        set target    core_clk
+        set direction -1
+      }
+      move_tree $target $direction
+      set touched 1
+      set after [gap_to_core $clock]
+      if {abs($after) > abs($gap)} {
+        move_tree $target [expr {-$direction}]
+        break
+      }
+      if {$direction > 0} {
+        incr removed
+      } else {
+        incr inserted
+      }
+      incr moves
     }
   }
-  puts [format "eco: round %d, %d delay cells removed and %d added in all, %.1f ps left before routing" \
-    $round $removed $inserted $left]
+  puts [format "eco: round %d, %d moves; %d delay cells removed and %d added in all" \
+    $round $moves $removed $inserted]
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  route_changes
-  extract_wires $::spef
+  if {$touched} {
+    route_changes
+    extract_wires $::spef
+  }
+  if {$moves == 0} {
+    break
+  }
 }
-if {abs([tree_gap]) > $balance_step} {
-  puts "eco: the trees are still more than $balance_step ps apart after three rounds"
+dict for {clock gap} [tree_gaps $other_clocks] {
+  if {abs($gap) > $balance_step} {
+    puts [format "eco: %s ends %.1f ps from core_clk" $clock $gap]
+  }
 }
 slack_summary "balanced"
 
