@@ -33,9 +33,9 @@ ci:
 	cat $(CI_DIR)/times.txt; echo "ci: $$passed passed, 0 failed"
 
 # ---------------------------------------------------------------- sign-off on the sources
-# coverage joins at RTL freeze
+# coverage is held from RTL freeze on
 ci-signoff:
-	signoff run $(CI_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- flow through placement
 # The placed stage is read again with each mode's constraints as written,

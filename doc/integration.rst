@@ -99,8 +99,10 @@ traffic.
 3 Pins
 ======
 
-The pins are grouped by interface, and the prefix fixes both the edge and the
-timing budget of each pin. The north edge has no pins. The groups lie on each
+The die is 211.086 um wide and 253.26 um tall (53,460 um\ :sup:`2`), fixed at
+RTL freeze, with west and east the long edges. The pins are grouped by
+interface, and the prefix fixes both the edge and the timing budget of each
+pin. The north edge has no pins. The groups lie on each
 edge in the order below, with the bits of a bus in ascending index order in
 the direction given. The exact positions are written out with the hand-off
 views.
@@ -243,6 +245,3 @@ appear.
   first clock-tree run measures it.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.
-* The cell count of 50,000 and the core of 204 um by 245 um are planning
-  estimates until the first synthesis and floorplan replace them. The outline
-  is fixed at RTL freeze.

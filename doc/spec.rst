@@ -977,11 +977,36 @@ synthesis.
 
 The outline is a rectangle at 1.2 to 1, with west and east as the long edges.
 Starting utilization is 54%, counted as the standard cells of the
-scan-inserted netlist, taps and macros over the core area. With an estimated
-8,000 um\ :sup:`2` of cells and 18,831 um\ :sup:`2` of macros, the core is
-26,831 / 0.54 = about 50,000 um\ :sup:`2`, or 204 um wide and 245 um tall. The
-measured figure replaces this estimate at the first floorplan, and the outline
-is fixed at RTL freeze.
+scan-inserted netlist, taps and macros over the core area. The plan's
+estimate of 8,000 um\ :sup:`2` of cells gave a core of about 50,000
+um\ :sup:`2`. The first floorplan of the scan-inserted netlist measured 9,249
+um\ :sup:`2` of standard cells, 236 um\ :sup:`2` of taps and 18,831
+um\ :sup:`2` of macros, so the core needs 28,316 / 0.54 = 52,437 um\ :sup:`2`.
+
+The outline is fixed at RTL freeze with the sizes in the table below. The
+core is rounded up to the site grid of 0.054 um by 0.27 um, and the die adds
+1.08 um on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Core
+     - 208.926
+     - 251.1
+     - 52,461
+   * - Die
+     - 211.086
+     - 253.26
+     - 53,460
+
+RTL freeze is declared at commit c45a8b6, the last change for idle power.
+From then on an RTL change needs a reason from a report, a review finding or
+a failing test, and the runs table names it.
 
 10.2 Macro bands
 ----------------
@@ -1083,6 +1108,14 @@ standard-cell power must stay within 15% of the sustained-workload power.
 Gated and free-running branches are balanced, and SRAM clock pins hang on the
 register tree.
 
+The trees are built of LVT BUFx12f, which leaks about a sixth of its SLVT
+twin at SS for about 17% more delay. The intake's 256 word-count row gates
+hang below its table gate, so that they are still at idle. Every root is
+balanced to the midpoint of core_clk's register span with delay cells at
+the root, first on placement estimates after the tree is built, and again
+on extracted wires after detailed routing, where a late root loses delay
+cells before an early one gains any.
+
 11.2 Hold budget
 ----------------
 
@@ -1124,8 +1157,10 @@ clock-tree run.
 Power, the idle ratio and the static drop are judged at SS, 0.63 V, 100 C.
 Leakage there is about ten times that at TT (an LVT inverter leaks 4.8 nW at SS
 against 0.5 nW at TT), and leakage makes up a large part of idle power. Cells are
-LVT, with SLVT on critical paths up to 35% of cells and RVT wherever slack
-allows.
+RVT wherever slack allows, LVT on the clock trees and faster paths, and SLVT
+on critical paths, up to 35% of cells. After routing, every SLVT cell whose
+pins all keep 60 ps of setup slack and their hold slack is swapped for its
+LVT twin, which has the same footprint.
 
 The grid uses the layers in the table below.
 
@@ -1206,10 +1241,16 @@ merger's room for three is exactly enough with the stall.
 
 The message model confirmed that the CTRL.ENABLE rule after a core reset is
 needed: without it a late good FCP_RSP from before the reset completes a new
-command as good. The core_reset bench run covers that case. The bench case
-derived from the pipeline fault (responses two cycles apart during a timeout
-visit, then a port reset with many open exchanges) is not in the bench yet;
-the port_reset and timeout runs cover its parts separately.
+command as good. The core_reset bench run covers that case. The context_stall run covers the case derived from the pipeline fault.
+With TIMEOUT at 1 it delivers FCP_RSPs back to back on port 0 while a round
+of timeout visits runs and new commands open exchanges across it. It then
+resets port 0 just after a tick with 200 exchanges open, while port 1
+delivers 200 FCP_RSPs back to back and the visits continue through the
+reset and the sweep. Every command completes once with its own status, and
+the port takes its first frame within the release latency of *maize_mre
+interface*, section 5.4. One port cannot deliver FCP_RSPs two core cycles
+apart, since a frame takes at least 6 port cycles (about 15 core cycles),
+so the run delivers them back to back instead.
 
 The models leave out frame splitting, the port crossings' latency, the
 register ring, and runs that combine port and core resets or hold more than
@@ -1241,7 +1282,8 @@ and what each checks are listed below.
        errored received frames, early FCP_RSP
    * - test=timeout
      - a dropped XFER_RDY and a dropped FCP_RSP end in TIMEOUT completions,
-       and traffic continues
+       and traffic continues; both exchanges of one command time out in one
+       cycle and are reported on port 0
    * - test=port_reset
      - port reset in mid-frame with pending bursts, the sweep, and an access
        in the first cycle after release
@@ -1260,6 +1302,47 @@ and what each checks are listed below.
    * - test=interleave
      - XFER_RDYs out of order across two exchanges on one port, one open
        data sequence, distinct SEQ_IDs
+   * - test=context_stall
+     - timeout visits, opens and back-to-back FCP_RSPs on one port, then a
+       port reset with 200 exchanges open, the sweep beside a visit round,
+       and an access on each side in the first cycle after release
 
 Each counterexample that the protocol models find becomes a further run of
 this testbench.
+
+Random runs of more than 75 commands get 8 us of drain time per command,
+with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
+every command completes, in 1.02 to 1.40 ms, since the bench's MACs take
+words only 54% to 73% of the time.
+
+13.1 Known gaps
+---------------
+
+The sign-off command's mutant check catches 28 of its 30 mutants over all
+modules and 20 of 20 in control logic. The two that survive are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run catches it
+   * - cmd_ready_q inverted in the intake's host-side gate activity term
+     - The term only keeps the host-side clock running while idle, since
+       cmd_ready_q is high only in states that already enable the gate. Every
+       word that both MACs take in all twelve runs is the same in time and
+       data. The effect is idle power alone, which the bench does not see.
+   * - bit 5 of port 1's transmit crossing free-word count stuck at 0
+     - The crossing then holds about 95 words ahead of the MAC instead of
+       128, and never overfills or runs dry. The workload run is cycle for
+       cycle the same. In test=large a burst's buffer release comes later,
+       so a later FCP_CMND can leave up to 30 port cycles later. The
+       interface does not state how far ahead of the MAC the crossing
+       releases space, so a run that caught it would fix unspecified timing.
+
+The reference model closes a port reset's window 300 ns after release,
+while the stated release latency with 200 exchanges open is 329 ns. In
+test=context_stall the sweep ended about 310 ns after release, so a failing
+FCP_RSP on the other port inside that gap could be reported as a false
+error. No run has shown one.
