@@ -42,7 +42,7 @@ BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(o
 MEASURES := hold power slvt clocks utilization scan reset
 
 .PHONY: MEASURE_FORCE measure measure-cases measure-power-activity measure-scan-build measure-reset-cells \
-        $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES))
+        $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES) wires)
 
 # ---------------------------------------------------------------- helpers
 # $(call measure_inputs,NAME,FILES): fail with the measurement's name when
@@ -253,18 +253,20 @@ measure-case-power:
 	@mkdir -p $(CASE_DIR)
 	@python3 scripts/bench_windows.py tests/cases/workload_without_idle.log $(CASE_DIR)/windows.txt
 
-measure-case-scan:
-	@$(MAKE) --no-print-directory measure-scan MEASURE_DIR=$(CASE_DIR) \
-	  MEASURE_NETLIST=tests/cases/scan_short_chain.v MEASURE_SUMMARY=tests/cases/scan_short_chain_summary.txt \
-	  MEASURE_CHAINS=tests/cases/scan_short_chain_order.txt
-
-measure-case-reset:
-	$(call reset_run,unreset,tests/cases/reset_x_unreset.sv)
+# the routed layout with nine nets in ten stripped of their wires: the
+# read-back of the extraction must find those drivers bare
+measure-case-wires:
+	@mkdir -p $(CASE_DIR)
+	python3 scripts/strip_routes.py $(MEASURE_FINAL_DEF) $(CASE_DIR)/partly_routed.def
+	$(call measure_layout,idle_power,case_wires,\
+	  MEASURE_DEF=$(CASE_DIR)/partly_routed.def MEASURE_SDC=$(MEASURE_SDC) MEASURE_SCOPE=dut \
+	  MEASURE_ACTIVITY_FROM=none MEASURE_WORKLOAD_ACTIVITY=$(CASE_DIR)/partly_routed.def \
+	  MEASURE_IDLE_ACTIVITY=$(CASE_DIR)/partly_routed.def,scripts/idle_power.tcl)
 
 measure-cases:
 	@mkdir -p $(CASE_DIR)
 	@passed=""; \
-	for step in $(MEASURES); do \
+	for step in $(MEASURES) wires; do \
 	  if $(MAKE) --no-print-directory measure-case-$$step > $(CASE_DIR)/$$step.out 2>&1; then \
 	    passed="$$passed $$step"; echo "measure-case-$$step: passed a bad input"; \
 	  else \
