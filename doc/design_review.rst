@@ -125,8 +125,10 @@ specification now contains, and the runs that cover them.
        and each bank's gated branch is balanced to within 20 ps of the
        registers that drive its pins.
      - hold-buffer share by category at the first clock-tree run (run 02:
-       3.2% of cell area) and on the routed layout (run 07: 5.30%, within
-       10%); the scan category used 83% of its share in run 05
+       3.2% of cell area) and on the routed layout; on run 10 the scan hops
+       took 18.2% of the budget against their 15% share, and once chains
+       were stitched gate by gate (run 12) the categories took 25.7%, 0.2%,
+       0.6% and 13.7% of the budget, 4.02% of cell area in all
 
 Two points were adopted without a finding of their own. Clock-gate enables
 are forced on while their domain is in reset, so that synchronous resets see

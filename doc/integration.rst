@@ -241,7 +241,5 @@ appear.
   hold 50 ps). Each macro path in the Liberty views at SS and FF is an
   estimate for that reason.
 * The SRAM power figures of section 4 are estimates at full rate.
-* The split of the hold-buffer budget among its categories is a plan until the
-  first clock-tree run measures it.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.

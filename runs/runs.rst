@@ -17,15 +17,25 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 05     fc06fe8  GDS, full sign-off  +99.8     0         +4.3   2 edges   0      10,491       56.3%
 06     fc06fe8  GDS, layout checks  +110.4    0         +2.8   6 edges   0      10,505       56.4%
 07     fc06fe8  full sign-off       +110.4    0         +2.8   6 edges   0      10,505       56.4%
+08     c45a8b6  GDS                 +100.0    0         +3.4   24 edges  0      10,495       56%
+09     c45a8b6  GDS, routed ECO     +60.0     0         +4.8   19 edges  0      10,550       56%
+10     c45a8b6  GDS, routed ECO     +59.9     0         +4.8   19 edges  0      10,550       56%
+11     c45a8b6  GDS, routed ECO     +59.7     0         +3.1   23 edges  0      10,413       56%
+12     c45a8b6  GDS, routed ECO     +59.7     0         +6.7   23 edges  0      10,409       56.2%
+13     c45a8b6  full sign-off       +64.7     0         +4.6   23 edges  0      10,409       56.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
 gcell edges over their capacity after global routing. WNS is the worst
 core_clk setup slack, on placement wires up to the clock trees, on global
 routes at run 03 and extracted from run 04 on; run 05 gives sign-off's
-own figures over both modes and all corners, and so do runs 06 and 07.
+own figures over both modes and all corners, and so do runs 06, 07 and 13.
 Hold is the worst hold slack at FF from the clock trees on; runs 05 to 07
-give the worst over both modes and all corners. DRC counts the router's violations after
+and 13 give the worst over both modes and all corners. DRC counts the router's violations after
 detailed routing. Cell area counts standard cells and taps up to run 01,
 and standard cells without taps and fill from run 02 on; utilization
-adds the taps and macros over the core area.
+adds the taps and macros over the core area. For runs 08 to 11 the cell
+area is the flow's design area less the macros and taps, and utilization
+is the flow's rounded figure. From run 09 on, WNS and hold are after the
+routed ECO, whose threshold swap stops at 60 ps of setup slack. The flow
+commits of runs 09 to 12 are listed in ``09_trees_and_eco.rst``.
