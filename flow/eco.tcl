@@ -2,8 +2,8 @@
 # eco.tcl : tree balance and threshold swap on the routed layout
 # ============================================================================
 
-# Reads the detailed route, measures the trees on extracted wires, delays
-# the earlier of core_clk and hif_clk at its root, routes the new cells,
+# Reads the detailed route, measures the trees on extracted wires, moves
+# each root back to core_clk's midpoint with delay cells, routes the change,
 # then gives SLVT cells with room to spare their LVT twins and places the
 # filler cells. The swap keeps every pin's footprint, so it needs no routing.
 source $::env(SCRIPTS_DIR)/load.tcl
