@@ -221,7 +221,7 @@ The Makefile builds the views below from the routed database.
      - one
    * - SPEF
      - extracted parasitics
-     - one per corner
+     - one, since the kit has one set of extraction rules for every corner
    * - SDC
      - constraints of the block
      - one per mode (func, shift)
