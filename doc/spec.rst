@@ -1341,8 +1341,8 @@ below.
        interface does not state how far ahead of the MAC the crossing
        releases space, so a run that caught it would fix unspecified timing.
 
-The reference model closes a port reset's window 300 ns after release,
-while the stated release latency with 200 exchanges open is 329 ns. In
-test=context_stall the sweep ended about 310 ns after release, so a failing
-FCP_RSP on the other port inside that gap could be reported as a false
-error. No run has shown one.
+The reference model accepts a PORT_RESET end up to 350 core cycles (329.4
+ns) after a port reset's release, the sweep's bound in section 4.4. Only
+test=context_stall reaches that window's edge: a window of 30 ns fails it,
+while test=port_reset passes with any window. The model takes the core
+period as 941.176 ps and not from the bench's period setting.
