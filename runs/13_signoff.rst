@@ -61,7 +61,20 @@ scan flush             16 chains, no wrong bit        every chain               
 reset from X           16 control outputs known       none unknown              pass
 =====================  =============================  ========================  ======
 
-3. Not checked here
+3. Rebuild from a clean checkout
+================================
+
+``make signoff`` was run in a fresh clone at 51e9c2f with an empty HOME
+and no build folder. It rebuilt every level from the RTL to GDS, and the
+routed ECO repeated run 12's figures exactly (12 delay cells removed,
+1,253 SLVT cells swapped, flow setup slack +59.7 ps). The sign-off command
+passed every check and compared its 21 figures with ``runs/signoff.csv``
+without a difference, and ``make measure`` passed every target. The whole
+target took 65 minutes. ``make ci`` passed in another fresh clone at
+2f9edfb in about 8 minutes, with the twelve bench runs, coverage and the
+mutant check.
+
+4. Not checked here
 ===================
 
 The run judged no frozen design, no hardened block and no fault list. The
