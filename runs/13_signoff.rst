@@ -79,6 +79,6 @@ mutant check.
 
 The run judged no frozen design, no hardened block and no fault list. The
 SRAM views are typical only, so every figure that touches them is an
-estimate. The bench with twelve runs, including test=context_stall, and
-its mutant check were run with ``--only lock,design,bench,coverage,mutants``
-after this run; the README gives that result.
+estimate. The bench with twelve runs, including test=context_stall, its
+coverage and its mutant check passed in the two runs of section 3, which
+read the list of runs after 029be90.
