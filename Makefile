@@ -150,9 +150,11 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.sha
 	$(PINNED) $(FLOW) do-5_2_route
 
 # ---------------------------------------------------------------- routed ECO
-# trees balanced on extracted wires, SLVT cells with room swapped to LVT,
+# trees balanced on extracted wires and SLVT cells with room swapped to LVT,
+# then hold of the input port paths in each mode at FF alone, and the
 # filler cells
-ECO_INPUTS := $(STAMPS)/route.sha flow/eco.tcl flow/clock_span.tcl
+ECO_INPUTS := $(STAMPS)/route.sha flow/eco.tcl flow/eco_ports.tcl flow/eco_route.tcl flow/clock_span.tcl \
+              $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call content_stamp,eco,$(ECO_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_2_route.odb))
 
@@ -163,11 +165,20 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sha
 	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(REPORTS)/5_4_eco.log 2>&1 \
 	  || { tail -n 20 $(REPORTS)/5_4_eco.log; exit 1; }
 	@grep '^eco:' $(REPORTS)/5_4_eco.log
+	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_5_ports_func CORNERS=fast \
+	  PORT_HOLD_MODE=func PORT_HOLD_INPUT=5_3_balance PORT_HOLD_OUTPUT=5_5_ports_func \
+	  > $(REPORTS)/5_5_ports_func.log 2>&1 || { tail -n 20 $(REPORTS)/5_5_ports_func.log; exit 1; }
+	@grep '^eco:' $(REPORTS)/5_5_ports_func.log
+	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_ports.tcl RUN_LOG_NAME_STEM=5_6_ports_shift CORNERS=fast \
+	  PORT_HOLD_MODE=shift PORT_HOLD_INPUT=5_5_ports_func PORT_HOLD_OUTPUT=5_route PORT_HOLD_FILL=1 \
+	  > $(REPORTS)/5_6_ports_shift.log 2>&1 || { tail -n 20 $(REPORTS)/5_6_ports_shift.log; exit 1; }
+	@grep '^eco:' $(REPORTS)/5_6_ports_shift.log
 	$(call stage_def,5_route)
 
 # ---------------------------------------------------------------- final
-# final database, DEF, netlist and parasitics, then the merged GDS
-FINAL_INPUTS := $(STAMPS)/eco.sha flow/final_layers.tcl
+# final database, DEF, netlist and parasitics, then the merged GDS, and
+# the timing of each mode at each corner in a session of its own
+FINAL_INPUTS := $(STAMPS)/eco.sha flow/final_layers.tcl flow/report_corner.tcl
 
 $(eval $(call content_stamp,final,$(FINAL_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/5_route.odb))
 
@@ -178,6 +189,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(PINNED) $(FLOW) do-gds
 	$(call stage_def,6_final)
 	$(call stage_timing,6_final)
+	for mode in func shift; do \
+	  for corner in slow:SS typical:TT fast:FF; do \
+	    $(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_corner.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$${corner#*:} \
+	      CORNERS=$${corner%:*} REPORT_MODE=$$mode REPORT_CORNER=$${corner#*:} \
+	      > $(REPORTS)/6_timing_$${mode}_$${corner#*:}.rpt 2>&1 || { tail -n 20 $(REPORTS)/6_timing_$${mode}_$${corner#*:}.rpt; exit 1; }; \
+	  done; \
+	done
+	@grep -h '^corner_timing:' $(REPORTS)/6_timing_*.rpt
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its

@@ -36,6 +36,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The final report and the port hold ECO take one corner a session, TT
+# included, as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform's bars, plus DFFHQx4, which has no scan twin, and the plain
 # DFFHQN flops, which the floorplan swaps for SDFH. The platform sets this
 # variable after the design, hence the override.

@@ -4,12 +4,13 @@
 
 # Reads the detailed route, measures the trees on extracted wires, moves
 # each root back to core_clk's midpoint with delay cells, routes the change,
-# then gives SLVT cells with room to spare their LVT twins and places the
-# filler cells. The swap keeps every pin's footprint, so it needs no routing.
+# then gives SLVT cells with room to spare their LVT twins. The swap keeps
+# every pin's footprint, so it needs no routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] dont_use.tcl]
 source [file join [file dirname [info script]] clock_span.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -19,16 +20,6 @@ set ::spef $::env(RESULTS_DIR)/5_4_eco.spef
 set ::clock_tree_built 1
 foreach sdc_file $::env(FLOW_SDC_FILES) {
   read_sdc $sdc_file
-}
-
-# extracted wires at both corners
-proc extract_wires {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
 }
 
 proc slack_summary {label} {
@@ -99,16 +90,6 @@ proc remove_root_delay_cell {clock} {
 proc add_root_delay_cell {clock} {
   insert_buffer -buffer_cell $::env(CLOCK_ROOT_DELAY_CELL) -net [get_nets -of_objects [get_ports $clock]] \
     -buffer_name ${clock}_eco_balance -net_name ${clock}_eco_balance
-}
-
-proc route_changes {} {
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  set layers     [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-  detailed_route -output_drc $drc_report {*}$layers -verbose 1
-  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -iterations 3
-    detailed_route -output_drc $drc_report {*}$layers -verbose 1
-  }
 }
 
 proc gap_to_core {clock} {
@@ -247,11 +228,8 @@ puts [format "eco: %d SLVT cells, %d to LVT, %d kept (setup floor %.0f ps, hold 
   [llength $candidates] $swapped $kept $setup_floor $hold_floor]
 slack_summary "swapped"
 
-# ---------------------------------------------------------------- finish
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-report_design_area
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# ---------------------------------------------------------------- write
+# Hold of the input port paths is repaired next, at FF alone, and the
+# filler cells are placed after that.
+orfs_write_db $::env(RESULTS_DIR)/5_3_balance.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_balance.sdc

@@ -41,7 +41,7 @@ BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(o
 
 MEASURES := hold power slvt clocks utilization scan reset
 
-.PHONY: MEASURE_FORCE measure measure-cases measure-power-activity measure-scan-build measure-reset-cells \
+.PHONY: MEASURE_FORCE measure timing-sides measure-cases measure-power-activity measure-scan-build measure-reset-cells \
         $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES) wires)
 
 # ---------------------------------------------------------------- helpers
@@ -233,6 +233,17 @@ measure-reset:
 	$(call reset_run,rtl,$(RTL_FILES) $(MACRO_MODELS))
 	@$(MAKE) --no-print-directory measure-reset-cells
 	$(call reset_run,netlist,$(RESET_DIR)/cells.v $(MEASURE_SYNTH) $(MACRO_MODELS))
+
+# ---------------------------------------------------------------- flow beside sign-off
+# the flow's worst slack of each mode, corner and check, one mode and corner
+# a session, beside the last sign-off run's; a table, not a target
+SIDES_FLOW    ?= $(REPORTS)
+SIDES_SIGNOFF ?= $(BUILD)/signoff/maize_mre
+
+timing-sides:
+	@mkdir -p $(MEASURE_DIR)
+	@python3 scripts/timing_sides.py --flow $(SIDES_FLOW) --signoff $(SIDES_SIGNOFF) > $(MEASURE_DIR)/timing_sides.txt 2>&1; \
+	  status=$$?; cat $(MEASURE_DIR)/timing_sides.txt; exit $$status
 
 # ---------------------------------------------------------------- bad inputs
 # Each measurement is run once on an input of tests/cases that misses its
