@@ -30,7 +30,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
         OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
-.PHONY: all synth synth-units floorplan place cts grt route eco final views images model sim signoff clean FORCE
+.PHONY: all synth synth-units floorplan place cts grt route eco final views images overview model sim signoff clean FORCE
 
 all: views
 
@@ -245,6 +245,20 @@ $(IMAGES)/routed.png: $(RESULTS)/6_final.gds
 	STAGE_DEF=$(DEFS)/6_final.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
+# ---------------------------------------------------------------- README picture
+# macros, centre-band cells and pin groups of the routed layout, drawn
+# small enough for the README's first screen
+OVERVIEW   := $(BUILD)/overview
+PYTHON_EXE ?= python3
+
+overview: doc/maize_mre_layout.png
+
+doc/maize_mre_layout.png: $(RESULTS)/6_final.gds flow/overview.py
+	mkdir -p $(OVERVIEW)
+	STAGE_DEF=$(DEFS)/6_final.def STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
+	cp $(OVERVIEW)/maize_mre_layout.png $@
+
 # ---------------------------------------------------------------- models and testbench
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -274,6 +288,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/maize_mre
 signoff: final views
 	status=0; \
 	signoff run signoff/maize_mre.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory timing-sides || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
 
