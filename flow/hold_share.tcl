@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_total [expr {$cell_total + [cell_area $inst]}]
-  if {[regexp {^(hold[0-9]+|write_data_trunk)} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|write_data_trunk|port_hold)} [$inst getName]]} {
     lappend hold_cells $inst
   }
 }

@@ -26,9 +26,10 @@ set shares {
 }
 
 # ---------------------------------------------------------------- cell kinds
-# Hold repair names each buffer it inserts holdN, and the padding of the
-# write data trunk is named after it; both use plain buffers.
-set hold_name_pattern  {^(hold[0-9]+|write_data_trunk[_0-9]*)$}
+# Hold repair names each buffer it inserts holdN, the padding of the write
+# data trunk is named after it, and the routed ECO's input port buffers
+# port_holdN; all are plain buffers.
+set hold_name_pattern  {^(hold[0-9]+|write_data_trunk[_0-9]*|port_hold[0-9]*)$}
 set buffer_pattern     {^(BUF|HB)[0-9]*x[0-9p]+[a-z]*_ASAP7_75t_(L|R|SL)$}
 set latch_pattern      {^(DHL|DLL)}
 set clock_gate_pattern {^ICG}
