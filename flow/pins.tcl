@@ -1,67 +1,104 @@
 # ============================================================================
-# pins.tcl : ports by edge, in interface order
+# pins.tcl : ports placed by edge from the pin order file
 # ============================================================================
 
 source [file join [file dirname [info script]] bands.tcl]
 
-# ---------------------------------------------------------------- port lists
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
+# ---------------------------------------------------------------- pin order
+# Returns one list {name edge layer from to pins} for each stretch of the
+# file, with every bus written out bit by bit.
+proc read_pin_order {path} {
+  set stretches {}
+  set input [open $path]
+  foreach line [split [read $input] "\n"] {
+    set words [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    switch -- [lindex $words 0] {
+      "" {
+      }
+      stretch {
+        if {[llength $words] != 6} {
+          error "pins: $path: a stretch needs a name, an edge, a layer and two ends: '$line'"
+        }
+        lappend stretches [concat [lrange $words 1 5] [list {}]]
+      }
+      group {
+        if {[llength $stretches] == 0} {
+          error "pins: $path: group before the first stretch: '$line'"
+        }
+        set pins [lindex $stretches end 5]
+        foreach word [lrange $words 2 end] {
+          if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+              lappend pins "$bus\[$bit\]"
+            }
+          } else {
+            lappend pins $word
+          }
+        }
+        lset stretches end 5 $pins
+      }
+      default {
+        error "pins: $path: unknown line '$line'"
+      }
+    }
   }
-  return $bits
+  close $input
+  return $stretches
 }
 
-set host_cmd  [concat host_cmd_valid host_cmd_ready [bus host_cmd_data 128]]
-set host_root [list core_clk hif_clk core_rst_n]
-set host_wr   [concat host_wr_tvalid host_wr_tready host_wr_tlast [bus host_wr_tdata 128]]
-set host_cpl  [concat host_cpl_valid host_cpl_ready [bus host_cpl_data 64]]
-
-proc link_ports {port} {
-  set tx [concat ${port}_tx_valid ${port}_tx_ready ${port}_tx_sof ${port}_tx_eof \
-    ${port}_tx_half ${port}_tx_abort [bus ${port}_tx_data 64]]
-  set rx [concat ${port}_rx_valid ${port}_rx_ready ${port}_rx_sof ${port}_rx_eof \
-    ${port}_rx_half ${port}_rx_error [bus ${port}_rx_data 64]]
-  concat $tx ${port}_clk ${port}_rst_n $rx
-}
-
-set ring_ports [concat ring_clk ring_rst_n ring_in_valid [bus ring_in_data 8] \
-  ring_out_valid [bus ring_out_data 8]]
-set scan_ports [concat scan_en [bus scan_in 16] [bus scan_out 16]]
+# ---------------------------------------------------------------- stretch ends
+# Each stretch keeps 2 um from the core corners and the macros behind its
+# edge, and the two port stretches keep 1 um either side of the middle.
+set middle [expr {($core_y0 + $core_y1) / 2.0}]
+set stretch_ends [dict create \
+  host      [dict create north [expr {$core_y1 - $queue_h - 2.0}] south [expr {$south_top + 2.0}]] \
+  port0     [dict create north [expr {$core_y1 - 2.0}]            south [expr {$middle + 1.0}]] \
+  port1     [dict create north [expr {$middle - 1.0}]             south [expr {$core_y0 + 2.0}]] \
+  test_ring [dict create west  [expr {$x_ctx1 + $small_w + 2.0}]  east  [expr {$core_x1 - 2.0}]]]
 
 # ---------------------------------------------------------------- placement
-# Pins are spread evenly over a stretch of an edge, in list order from
-# 'from' towards 'to'. Side pins are on M4, bottom pins on M5.
-proc place_stretch {edge from to pins} {
+# Pins are spread evenly over a stretch, in list order from 'from'
+# towards 'to'.
+proc place_stretch {edge layer from to pins} {
   set die_x    [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set step     [expr {($to - $from) / double([llength $pins])}]
   set position [expr {$from + $step / 2.0}]
   foreach pin $pins {
     switch $edge {
-      west  { place_pin -pin_name $pin -layer M4 -location [list 0 $position] -force_to_die_boundary }
-      east  { place_pin -pin_name $pin -layer M4 -location [list $die_x $position] -force_to_die_boundary }
-      south { place_pin -pin_name $pin -layer M5 -location [list $position 0] -force_to_die_boundary }
+      west  { place_pin -pin_name $pin -layer $layer -location [list 0 $position] -force_to_die_boundary }
+      east  { place_pin -pin_name $pin -layer $layer -location [list $die_x $position] -force_to_die_boundary }
+      south { place_pin -pin_name $pin -layer $layer -location [list $position 0] -force_to_die_boundary }
+      default { error "pins: no placement for the $edge edge" }
     }
     set position [expr {$position + $step}]
   }
 }
 
-# west: host between the south-west stack and the command queue, north to south
-set west_top    [expr {$core_y1 - $queue_h - 2.0}]
-set west_bottom [expr {$south_top + 2.0}]
-set west_pins   [concat $host_cmd $host_root $host_wr $host_cpl]
-place_stretch west $west_top $west_bottom $west_pins
+set order_file [file join [file dirname [info script]] pin_order.txt]
+set listed     {}
+set counts     [dict create west 0 east 0 south 0]
+foreach stretch [read_pin_order $order_file] {
+  lassign $stretch name edge layer from to pins
+  if {![dict exists $stretch_ends $name $from] || ![dict exists $stretch_ends $name $to]} {
+    error "pins: stretch $name has no ends '$from' and '$to' here"
+  }
+  place_stretch $edge $layer [dict get $stretch_ends $name $from] [dict get $stretch_ends $name $to] $pins
+  dict incr counts $edge [llength $pins]
+  lappend listed {*}$pins
+}
 
-# east: port 0 in the upper half, port 1 in the lower half
-set middle [expr {($core_y0 + $core_y1) / 2.0}]
-place_stretch east [expr {$core_y1 - 2.0}] [expr {$middle + 1.0}] [link_ports p0]
-place_stretch east [expr {$middle - 1.0}] [expr {$core_y0 + 2.0}] [link_ports p1]
+# ---------------------------------------------------------------- completeness
+# A port missing from the order file would be left where the flow puts it.
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing] > 0} {
+  error "pins: [llength $missing] ports are not in $order_file, such as [lindex $missing 0]"
+}
 
-# south: ring and scan east of the port 1 contexts, ring in the corner
-set south_west [expr {$x_ctx1 + $small_w + 2.0}]
-set south_east [expr {$core_x1 - 2.0}]
-place_stretch south $south_west $south_east [concat $scan_ports $ring_ports]
-
-puts "pins: [llength $west_pins] west, [expr {2 * [llength [link_ports p0]]}] east,\
- [expr {[llength $scan_ports] + [llength $ring_ports]}] south"
+puts "pins: [dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south,\
+ from $order_file"
