@@ -47,13 +47,13 @@ MACRO_PLAN = [
     (r"^u_[tr]xc1\.",                    "fakeregfile_128x64", "N",  "centre_lower"),
 ]
 
-# Port sides by name; clock and reset pins go with their interface.
-PIN_SIDES = [
-    (r"^(host_|core_clk$|hif_clk$|core_rst_n$)", "west",  None),
-    (r"^p0_",                                    "east",  "upper"),
-    (r"^p1_",                                    "east",  "lower"),
-    (r"^(ring_|scan_)",                          "south", None),
-]
+# The two ends that a stretch of each edge runs between
+EDGE_ENDS = {
+    "west":  ("north", "south"),
+    "east":  ("north", "south"),
+    "south": ("west",  "east"),
+    "north": ("west",  "east"),
+}
 
 SETTINGS = ["DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
             "MIN_CLK_ROUTING_LAYER", "MAX_CLK_ROUTING_LAYER", "MACRO_PLACE_HALO",
@@ -366,46 +366,129 @@ def check_halos(verdict, settings, masters, macros, placed):
         verdict.passed("halos", f"{HALO_UM:g} um halo round every macro in the settings, and no cell inside one")
 
 
-def check_pins(verdict, placed):
+# ---------------------------------------------------------------- pin order
+def read_pin_order(path):
+    """Stretches of the pin order file, each with its groups written out bit by bit."""
+    stretches = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "stretch" and len(words) == 6:
+            name, edge, layer, start, end = words[1:]
+            if edge not in EDGE_ENDS or sorted((start, end)) != sorted(EDGE_ENDS[edge]):
+                raise SystemExit(f"floorplan: {path}:{number}: stretch {name} must run along a die edge "
+                                 f"between its two ends, such as west from north to south")
+            stretches.append({"name": name, "edge": edge, "layer": layer, "from": start, "to": end, "groups": []})
+        elif words[0] == "group" and len(words) >= 3 and stretches:
+            pins = []
+            for word in words[2:]:
+                bus = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", word)
+                if bus:
+                    first, last = int(bus.group(2)), int(bus.group(3))
+                    step = 1 if last >= first else -1
+                    pins += [f"{bus.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+                else:
+                    pins.append(word)
+            stretches[-1]["groups"].append((words[1], pins))
+        else:
+            raise SystemExit(f"floorplan: {path}:{number}: cannot read '{line.strip()}'")
+    return stretches
+
+
+def placed_pins(placed):
+    """Signal pins of a DEF by name: edge, layer, x and y in um, or a reason why none."""
     x0, y0, x1, y1 = placed.die
-    middle = (y0 + y1) / 2
-    faults = []
-    counted = {"west": 0, "east": 0, "south": 0, "north": 0}
+    pins = {}
     for statement in placed.pins:
-        words = statement.split()
-        name = words[1].replace("\\", "")
+        name = statement.split()[1].replace("\\", "")
         if "+ SPECIAL" in statement or re.search(r"\+ USE (POWER|GROUND)", statement):
             continue
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        layer = re.search(r"\+ LAYER (\S+)", statement)
         if not place:
-            faults.append(f"{name} is not placed")
+            pins[name] = "is not placed"
             continue
         x, y = int(place.group(1)) / placed.units, int(place.group(2)) / placed.units
         distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
         side = min(distances, key=distances.get)
         if distances[side] > EDGE_TOL_UM:
-            faults.append(f"{name} at ({x:.3f}, {y:.3f}) is on no edge")
+            pins[name] = f"at ({x:.3f}, {y:.3f}) is on no edge"
             continue
+        pins[name] = (side, layer.group(1) if layer else "", x, y)
+    return pins
+
+
+def along(stretch, pin):
+    """Distance of a placed pin from the first end of its stretch, in um."""
+    side, layer, x, y = pin
+    coordinate = y if stretch["edge"] in ("west", "east") else x
+    return coordinate if stretch["from"] in ("south", "west") else -coordinate
+
+
+def check_pins(verdict, placed, stretches, order_path):
+    faults = []
+    pins = placed_pins(placed)
+    for name, pin in pins.items():
+        if isinstance(pin, str):
+            faults.append(f"{name} {pin}")
+
+    planned = {}
+    for stretch in stretches:
+        if layer_index(stretch["layer"]) > TOP_SIGNAL_LAYER:
+            faults.append(f"stretch {stretch['name']} is on {stretch['layer']}, above the signal layers")
+        for group, names in stretch["groups"]:
+            for name in names:
+                if name in planned:
+                    faults.append(f"{name} is listed twice in {order_path}")
+                planned[name] = stretch
+    faults += [f"{name} is a port of the layout and not in {order_path}" for name in sorted(set(pins) - set(planned))]
+    faults += [f"{name} of {order_path} is not a port of the layout" for name in sorted(set(planned) - set(pins))]
+
+    # edge and layer of each pin
+    counted = {side: 0 for side in EDGE_ENDS}
+    for name, pin in pins.items():
+        if isinstance(pin, str) or name not in planned:
+            continue
+        side, layer, x, y = pin
+        stretch = planned[name]
         counted[side] += 1
-        rules = [rule for rule in PIN_SIDES if re.search(rule[0], name)]
-        if not rules:
-            faults.append(f"{name} has no side in the plan")
-            continue
-        pattern, expected, half = rules[0]
-        if side != expected:
-            faults.append(f"{name} at ({x:.3f}, {y:.3f}) is on the {side} edge, the plan puts it {expected}")
-        elif half == "upper" and y < middle:
-            faults.append(f"{name} at y {y:.3f} is in the lower half of the east edge, the plan puts it in the upper")
-        elif half == "lower" and y > middle:
-            faults.append(f"{name} at y {y:.3f} is in the upper half of the east edge, the plan puts it in the lower")
-        layer = re.search(r"\+ LAYER (\S+)", statement)
-        if layer and layer_index(layer.group(1)) > TOP_SIGNAL_LAYER:
-            faults.append(f"{name} is on {layer.group(1)}, above the signal layers")
-    summary = ", ".join(f"{count} {side}" for side, count in counted.items())
+        if side != stretch["edge"]:
+            faults.append(f"{name} at ({x:.3f}, {y:.3f}) is on the {side} edge, the pin order puts it {stretch['edge']}")
+        elif layer != stretch["layer"]:
+            faults.append(f"{name} is on {layer}, the pin order puts it on {stretch['layer']}")
+
+    # order along each stretch, and stretches of one edge in file order
+    previous = {}
+    for stretch in stretches:
+        listed = [name for group, names in stretch["groups"] for name in names
+                  if isinstance(pins.get(name), tuple) and pins[name][0] == stretch["edge"]]
+        ranked = sorted(listed, key=lambda name: along(stretch, pins[name]))
+        for rank, (expected, found) in enumerate(zip(listed, ranked), 1):
+            if expected != found:
+                faults.append(f"pin {rank} of stretch {stretch['name']} from the {stretch['from']} is {found}, "
+                              f"the pin order has {expected}")
+        for before, after in zip(ranked, ranked[1:]):
+            if along(stretch, pins[after]) - along(stretch, pins[before]) < EPS:
+                faults.append(f"{before} and {after} share a place on the {stretch['edge']} edge")
+        earlier = previous.get(stretch["edge"])
+        if earlier and ranked and earlier["ranked"]:
+            if earlier["from"] == stretch["from"]:
+                apart = along(stretch, pins[ranked[0]]) - along(stretch, pins[earlier["ranked"][-1]])
+            else:
+                spans = [sorted(along(stretch, pins[name]) for name in (group[0], group[-1]))
+                         for group in (earlier["ranked"], ranked)]
+                apart = max(spans[0][0] - spans[1][1], spans[1][0] - spans[0][1])
+            if apart < EPS:
+                faults.append(f"stretch {stretch['name']} overlaps or precedes stretch {earlier['name']} "
+                              f"on the {stretch['edge']} edge")
+        previous[stretch["edge"]] = dict(stretch, ranked=ranked)
+
+    summary = ", ".join(f"{count} {side}" for side, count in counted.items() if count)
     if faults:
-        verdict.failed("pins", f"{len(faults)} pins off their planned edge ({summary})", faults)
+        verdict.failed("pins", f"the placed pins differ from {order_path} in {len(faults)} places ({summary})", faults)
     else:
-        verdict.passed("pins", f"every pin on its planned edge: {summary}")
+        verdict.passed("pins", f"every pin on the edge, layer and place of {order_path}: {summary}")
 
 
 def layer_index(layer):
@@ -587,6 +670,8 @@ def main():
     parser.add_argument("--floorplan-def", type=Path, required=True, help="DEF of the floorplan, for utilization")
     parser.add_argument("--placed-def", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True, help="cell and macro views")
+    parser.add_argument("--pin-order", type=Path, default=Path("flow/pin_order.txt"),
+                        help="edges, stretches and order of the pins")
     args = parser.parse_args()
 
     verdict = Verdict()
@@ -594,6 +679,7 @@ def main():
     masters = read_lefs(args.lef)
     floorplan = Def(args.floorplan_def)
     placed = Def(args.placed_def)
+    stretches = read_pin_order(args.pin_order)
 
     unknown = sorted({master for design in (floorplan, placed)
                       for _, master, *_ in design.placed_components() if master not in masters})
@@ -607,7 +693,7 @@ def main():
         check_utilization(verdict, masters, core, floorplan, placed)
         macros = check_macros(verdict, masters, core, placed)
         check_halos(verdict, settings, masters, macros, placed)
-    check_pins(verdict, placed)
+    check_pins(verdict, placed, stretches, args.pin_order)
     check_layers(verdict, settings, placed)
     check_scan(verdict, masters, placed)
 
