@@ -200,32 +200,57 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
-# own, the netlist with scan, parasitics and the SDC of each mode
-VIEWS       := $(BUILD)/views
-VIEW_LIBS   := $(foreach corner,SS TT FF,$(VIEWS)/maize_mre_$(corner).lib)
-VIEW_FILES  := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIEWS)/maize_mre.v \
-               $(VIEWS)/maize_mre.spef $(VIEWS)/maize_mre_func.sdc $(VIEWS)/maize_mre_shift.sdc
-VIEW_INPUTS := $(STAMPS)/final.sha flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+# own, the netlist with scan, parasitics, the SDC of each mode and the pin
+# order. The views read the routed layout as it stands and start no stage
+# of the flow: make final comes first. They are redone when the content of
+# the layout or of their own inputs changes.
+VIEWS        := $(BUILD)/views
+VIEW_LAYOUT  := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+                $(DEFS)/6_final.def
+VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
+                $(FUNC_SDC) $(SHIFT_SDC)
+VIEW_LIBS    := $(foreach corner,SS TT FF,$(VIEWS)/maize_mre_$(corner).lib)
+VIEW_FILES   := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIEWS)/maize_mre.v \
+                $(VIEWS)/maize_mre.spef $(VIEWS)/maize_mre_func.sdc $(VIEWS)/maize_mre_shift.sdc \
+                $(VIEWS)/maize_mre_pins.txt
 
-$(eval $(call content_stamp,views,$(VIEW_INPUTS),$(LAYOUT_VERSION),$(RESULTS)/6_final.gds))
+# The layout sessions keep their logs and work files under the views
+# folder and read the results folder in place.
+VIEW_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(VIEWS)/work \
+             RESULTS_DIR=$(CURDIR)/$(RESULTS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
+
+# $(call view_session,NAME,SETTINGS): one session of views.tcl
+define view_session
+	$(PINNED) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) $(2) \
+	  VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
+	  > $(VIEWS)/views_$(1).log 2>&1 || { tail -n 20 $(VIEWS)/views_$(1).log; exit 1; }
+endef
 
 views: $(VIEWS)/views.done
 
-$(VIEWS)/views.done: $(STAMPS)/views.sha
-	mkdir -p $(VIEWS)
+# the hash of the routed layout and the view scripts
+$(VIEWS)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@for input in $(VIEW_LAYOUT); do \
+	  test -f $$input || { echo "views: $$input is missing, run make final first"; exit 1; }; \
+	done
+	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/views.done: $(VIEWS)/inputs.sha
+	rm -f $(VIEW_FILES) $@
 	cp $(RESULTS)/6_final.gds  $(VIEWS)/maize_mre.gds
 	cp $(RESULTS)/6_final.v    $(VIEWS)/maize_mre.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/maize_mre.spef
-	for corner in SS TT FF; do \
-	  $(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	$(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift \
-	  VIEW_CORNER=SS VIEW_MODE=shift VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
-	  > $(VIEWS)/views_shift.log 2>&1 || { tail -n 20 $(VIEWS)/views_shift.log; exit 1; }
-	touch $@
+	$(call view_session,SS,VIEW_CORNER=SS)
+	$(call view_session,TT,VIEW_CORNER=TT)
+	$(call view_session,FF,VIEW_CORNER=FF)
+	$(call view_session,func,VIEW_CORNER=SS VIEW_MODE=func)
+	$(call view_session,shift,VIEW_CORNER=SS VIEW_MODE=shift)
+	python3 flow/pin_table.py --def $(DEFS)/6_final.def --output $(VIEWS)/maize_mre_pins.txt
 	@ls -l $(VIEW_FILES)
+	touch $@
 
 # ---------------------------------------------------------------- pictures
 images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png $(IMAGES)/routed.png

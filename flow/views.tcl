@@ -4,11 +4,11 @@
 
 # VIEW_CORNER is SS, TT or FF. Only that corner's libraries are read, so
 # that each Liberty view carries its own corner's clock-to-output. The SS
-# session also writes the abstract LEF and the functional SDC; a session
-# with VIEW_MODE shift writes the shift SDC alone, since its test clock
-# replaces every functional clock.
+# session also writes the abstract LEF. A session with VIEW_MODE func or
+# shift writes that mode's SDC alone, at SS, with the port budgets fixed
+# to the routed clock trees.
 set corner   $::env(VIEW_CORNER)
-set mode     [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set mode     [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 set view_dir $::env(VIEW_DIR)
 set sdc_dir  $::env(PROJECT_SDC_DIR)
 
@@ -25,21 +25,23 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 
 # ---------------------------------------------------------------- layout
+# The kit has one set of extraction rules, so one SPEF serves every corner.
 read_db   $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# ---------------------------------------------------------------- shift constraints
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  read_sdc $sdc_dir/shift.sdc
-  write_sdc -no_timestamp $view_dir/maize_mre_shift.sdc
+
+# ---------------------------------------------------------------- mode constraints
+if {$mode ne ""} {
+  read_sdc $sdc_dir/$mode.sdc
+  write_sdc -no_timestamp $view_dir/maize_mre_$mode.sdc
   exit
 }
 
-# ---------------------------------------------------------------- constraints
+# ---------------------------------------------------------------- model constraints
 # The timing model counts a port's driving cell into every arc, and the
-# chip's own drivers are timed at the top, so the view's constraints are
-# the functional ones without set_driving_cell.
+# chip's own drivers are timed at the top, so the model is written from
+# the functional constraints without set_driving_cell.
 proc without_driving_cell {source target} {
   set input  [open $source]
   set output [open $target w]
@@ -59,11 +61,7 @@ read_sdc $view_sdc
 # ---------------------------------------------------------------- liberty
 write_timing_model -library_name maize_mre_$corner $view_dir/maize_mre_$corner.lib
 
-# ---------------------------------------------------------------- abstract and functional constraints
+# ---------------------------------------------------------------- abstract
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/maize_mre.lef
-
-  read_sdc $sdc_dir/func.sdc
-  write_sdc -no_timestamp $view_dir/maize_mre_func.sdc
 }
-
