@@ -227,6 +227,8 @@ define view_session
 	  > $(VIEWS)/views_$(1).log 2>&1 || { tail -n 20 $(VIEWS)/views_$(1).log; exit 1; }
 endef
 
+.PHONY: views-readback
+
 views: $(VIEWS)/views.done
 
 # the hash of the routed layout and the view scripts
@@ -251,6 +253,35 @@ $(VIEWS)/views.done: $(VIEWS)/inputs.sha
 	python3 flow/pin_table.py --def $(DEFS)/6_final.def --output $(VIEWS)/maize_mre_pins.txt
 	@ls -l $(VIEW_FILES)
 	touch $@
+
+# ---------------------------------------------------------------- view read-back
+# Each view is read once by the open tools: the abstract and each Liberty
+# view with one instance of the block, the netlist with its parasitics and
+# both modes' SDC, the ports of netlist, LEF, Liberty and pin order side by
+# side, and the GDS's top cell and layers.
+READBACK     := $(VIEWS)/readback
+READBACK_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+views-readback: $(VIEWS)/views.done
+	@mkdir -p $(READBACK)
+	@for corner in SS TT FF; do \
+	  READBACK_CORNER=$$corner READBACK_TECH_LEF=$(READBACK_LEF) READBACK_VIEWS=$(VIEWS) \
+	    $(PINNED) openroad -no_init -threads 4 -exit flow/readback_block.tcl > $(READBACK)/block_$$corner.log 2>&1 \
+	    || { tail -n 20 $(READBACK)/block_$$corner.log; exit 1; }; \
+	  sed -n '/^readback:/p' $(READBACK)/block_$$corner.log; \
+	  grep -q 'clock to output times$$' $(READBACK)/block_$$corner.log || exit 1; \
+	done
+	@for session in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${session%:*}; corner=$${session#*:}; log=$(READBACK)/netlist_$${mode}_$$corner.log; \
+	  READBACK_VIEWS=$(VIEWS) READBACK_MODE=$$mode READBACK_CORNER=$$corner \
+	    $(PINNED) sta -no_init -no_splash -threads 4 -exit flow/readback_netlist.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
+	  sed -n '/^readback:/p' $$log; \
+	  grep -q '^readback: .* worst setup slack' $$log || { tail -n 20 $$log; exit 1; }; \
+	done
+	@$(PYTHON_EXE) flow/readback_files.py --views $(VIEWS) --pin-order flow/pin_order.txt > $(READBACK)/files.log 2>&1 \
+	  || { tail -n 20 $(READBACK)/files.log; exit 1; }
+	@cat $(READBACK)/files.log
 
 # ---------------------------------------------------------------- pictures
 images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png $(IMAGES)/routed.png
