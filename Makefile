@@ -227,7 +227,7 @@ define view_session
 	  > $(VIEWS)/views_$(1).log 2>&1 || { tail -n 20 $(VIEWS)/views_$(1).log; exit 1; }
 endef
 
-.PHONY: views-readback
+.PHONY: views-readback views-scan-enable handoff
 
 views: $(VIEWS)/views.done
 
@@ -282,6 +282,25 @@ views-readback: $(VIEWS)/views.done
 	@$(PYTHON_EXE) flow/readback_files.py --views $(VIEWS) --pin-order flow/pin_order.txt > $(READBACK)/files.log 2>&1 \
 	  || { tail -n 20 $(READBACK)/files.log; exit 1; }
 	@cat $(READBACK)/files.log
+
+# ---------------------------------------------------------------- scan enable
+# scan_en is a constant in both modes, so no sign-off check times its tree;
+# this reads its arrival and slew at every scan-enable pin, SS and FF.
+views-scan-enable: $(VIEWS)/views.done
+	@mkdir -p $(VIEWS)/scan_enable
+	@for corner in SS FF; do \
+	  SCAN_ENABLE_VIEWS=$(VIEWS) SCAN_ENABLE_CORNER=$$corner $(PINNED) sta -no_init -no_splash -threads 4 -exit \
+	    scripts/scan_enable.tcl > $(VIEWS)/scan_enable/$$corner.log 2>&1; \
+	  sed -n '/^scan_enable:/,$$p' $(VIEWS)/scan_enable/$$corner.log; \
+	  test "$$(tail -n 1 $(VIEWS)/scan_enable/$$corner.log)" = "scan_enable: PASS" || exit 1; \
+	done
+
+# ---------------------------------------------------------------- integration figures
+# the views, their read-back, scan_en and the clock trees at every corner
+handoff: views
+	$(MAKE) --no-print-directory views-readback
+	$(MAKE) --no-print-directory views-scan-enable
+	$(MAKE) --no-print-directory measure-clocks MEASURE_DIR=$(VIEWS)/clocks
 
 # ---------------------------------------------------------------- pictures
 images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png $(IMAGES)/routed.png
