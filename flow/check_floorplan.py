@@ -454,7 +454,7 @@ def check_pins(verdict, placed, stretches, order_path):
         stretch = planned[name]
         counted[side] += 1
         if side != stretch["edge"]:
-            faults.append(f"{name} at ({x:.3f}, {y:.3f}) is on the {side} edge, the pin order puts it {stretch['edge']}")
+            faults.append(f"{name} at ({x:.3f}, {y:.3f}) is on the {side} edge, the plan puts it {stretch['edge']}")
         elif layer != stretch["layer"]:
             faults.append(f"{name} is on {layer}, the pin order puts it on {stretch['layer']}")
 
@@ -486,7 +486,8 @@ def check_pins(verdict, placed, stretches, order_path):
 
     summary = ", ".join(f"{count} {side}" for side, count in counted.items() if count)
     if faults:
-        verdict.failed("pins", f"the placed pins differ from {order_path} in {len(faults)} places ({summary})", faults)
+        places = "place" if len(faults) == 1 else "places"
+        verdict.failed("pins", f"the placed pins differ from {order_path} in {len(faults)} {places} ({summary})", faults)
     else:
         verdict.passed("pins", f"every pin on the edge, layer and place of {order_path}: {summary}")
 
