@@ -9,9 +9,18 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
+Every figure below comes from the routed layout of run 12, either from the
+sign-off of run 13 or from the project's own scripts on that layout, and the
+source is named with each table. The make target ``handoff`` writes the views
+and repeats every figure that a script gives, so a rebuilt layout is described
+again by that one target.
+
 
 1 Clocks
 ========
+
+1.1 Clock pins
+--------------
 
 The block needs the clocks below, all running during reset.
 
@@ -42,19 +51,122 @@ The block needs the clocks below, all running during reset.
      - asynchronous to all others
 
 The host ports are timed on hif_clk. The chip therefore brings the divided
-clock itself to the hif_clk pin, with its phase at the boundary, and the DMA
-engine launches and captures the host signals on that same clock. The block
-balances core_clk and hif_clk to the same insertion delay, and the two must
-also arrive edge-aligned at their pins. Each clock tree in the block has at
-most 350 ps of insertion delay and 80 ps of skew, and the Liberty views give
-the insertion delay of each clock pin.
+clock itself to the hif_clk pin, and the DMA engine launches and captures the
+host signals on that same clock.
+
+1.2 core_clk and hif_clk at the boundary
+----------------------------------------
+
+Inside the block the core_clk and hif_clk trees are balanced to each other,
+and paths between the two domains are timed with both rising edges aligned at
+the pins. The slacks of those paths therefore bound how far apart the chip may
+deliver the two edges. The table below gives them as read back from the
+netlist, the flow's extraction and the functional SDC view
+(``make views-readback``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Paths
+     - Check
+     - SS (ps)
+     - FF (ps)
+   * - hif_clk to core_clk
+     - setup
+     - 132.7
+     - 500.4
+   * - hif_clk to core_clk
+     - hold
+     - 53.6
+     - 8.4
+   * - core_clk to hif_clk
+     - setup
+     - 212.8
+     - 542.9
+   * - core_clk to hif_clk
+     - hold
+     - 152.7
+     - 77.8
+
+A late hif_clk edge eats into the hif_clk to core_clk setup and the core_clk to
+hif_clk hold, and an early one into the other two. The rising edge of hif_clk
+must therefore reach its pin no more than 8.4 ps before and no more than
+77.8 ps after the coincident rising edge of core_clk, both limits set by hold
+at FF. The chip should aim at equal arrival.
+
+1.3 Insertion delays
+--------------------
+
+Each port budget counts from the mean clock arrival at the block's port
+registers, so the chip's own registers on an interface must be clocked at that
+same latency for the budgets of section 4 to hold. The table below gives the
+mean arrival at the port registers from sign-off run 13, and the earliest and
+latest arrival over each whole domain from the clock tree measurement on run
+12's layout (``make measure-clocks``). Both leave the derates out, but they
+come from two extractions of the layout, so they may differ by a picosecond
+or two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - SS port mean (ps)
+     - SS least (ps)
+     - SS most (ps)
+     - FF port mean (ps)
+     - FF least (ps)
+     - FF most (ps)
+   * - core_clk
+     - 265.6
+     - 233.6
+     - 300.2
+     - 163.7
+     - 141.1
+     - 193.8
+   * - hif_clk
+     - 268.8
+     - 250.7
+     - 273.5
+     - 163.2
+     - 149.2
+     - 163.0
+   * - p0_clk
+     - 265.0
+     - 238.7
+     - 293.7
+     - 159.6
+     - 143.9
+     - 179.1
+   * - p1_clk
+     - 267.2
+     - 244.0
+     - 295.2
+     - 161.2
+     - 147.2
+     - 179.1
+   * - ring_clk
+     - 263.8
+     - 246.1
+     - 278.5
+     - 162.9
+     - 147.0
+     - 176.2
+
+Every domain stays within the specification's 350 ps of insertion delay and
+80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.8 ps apart,
+and at FF 11.3 ps. The Liberty views carry each clock pin's insertion delay
+as a clock tree path, for a chip tool that balances to them.
 
 
 2 Resets
 ========
 
 The four resets are active low, asynchronous at the pins and synchronized
-inside the block. Each must be held for the minimum below with all clocks
+inside the block. Their pins are bounded only by one core period to the first
+synchronizer stage, so the chip needs no timing relation between a reset and
+any clock. Each reset must be held for the minimum below with all clocks
 running. The derivation is given in *maize_mre specification*, section 4.3.
 
 .. list-table::
@@ -100,51 +212,250 @@ traffic.
 ======
 
 The die is 211.086 um wide and 253.26 um tall (53,460 um\ :sup:`2`), fixed at
-RTL freeze, with west and east the long edges. The pins are grouped by
-interface, and the prefix fixes both the edge and the timing budget of each
-pin. The north edge has no pins. The groups lie on each
-edge in the order below, with the bits of a bus in ascending index order in
-the direction given. The exact positions are written out with the hand-off
-views.
+RTL freeze, with west and east the long edges. The north edge has no pins.
+
+The pin order is kept in one file, ``flow/pin_order.txt``. It names each
+stretch of an edge with its layer and direction, and the groups on it in
+order with the bit order of every bus. The pin placement reads it, and the
+floorplan check in CI holds the placed pins to it, edge, layer and rank. The
+order was made the input rather than a list written back from the routed
+layout, because it is a floorplan decision fixed at RTL freeze. A file that
+placement reads cannot drift from the layout, while a copy written after
+routing would only record what placement did, and could be compared only once
+a layout is routed. The exact position of every pin follows from that order
+and the macro bands, and is written from the routed layout into
+``maize_mre_pins.txt`` with the views.
+
+The table below gives the order. On each stretch the pins are spread evenly
+from its first end to its second in the order listed, a bus in ascending bit
+order. The first and last positions are the centres of the group's first and
+last pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 48 12
+   :widths: 14 12 44 22 8
 
-   * - Edge
-     - Span and direction
-     - Groups in order
+   * - Edge, layer
+     - Group
+     - Pins in order
+     - First to last (um)
      - Pins
-   * - West
-     - 114.2 um above the south-west macro stack, south to north
-     - host_cpl\_, host_wr\_, core_clk, hif_clk, core_rst_n, host_cmd\_
-     - 330
-   * - East
-     - whole edge, port 0 in the upper half and port 1 in the lower, north
-       to south
-     - p0_tx\_, p0_clk, p0_rst_n, p0_rx\_, p1_tx\_, p1_clk, p1_rst_n, p1_rx\_
-     - 284
-   * - South
-     - 33.8 um at the east end, west to east
-     - scan_en, scan_in, scan_out, ring_rst_n, ring_clk, ring_in\_,
-       ring_out\_
-     - 53
+   * - West, M4, north to south
+     - host_cmd
+     - host_cmd_valid, host_cmd_ready, host_cmd_data[0] to [127]
+     - y 203.196 to 157.740
+     - 130
+   * -
+     - host_root
+     - core_clk, hif_clk, core_rst_n
+     - y 157.404 to 156.684
+     - 3
+   * -
+     - host_wr
+     - host_wr_tvalid, host_wr_tready, host_wr_tlast, host_wr_tdata[0] to
+       [127]
+     - y 156.348 to 110.508
+     - 131
+   * -
+     - host_cpl
+     - host_cpl_valid, host_cpl_ready, host_cpl_data[0] to [63]
+     - y 110.172 to 87.276
+     - 66
+   * - East upper half, M4, north to south
+     - p0_tx
+     - p0_tx_valid, p0_tx_ready, p0_tx_sof, p0_tx_eof, p0_tx_half,
+       p0_tx_abort, p0_tx_data[0] to [63]
+     - y 249.756 to 190.188
+     - 70
+   * -
+     - p0_root
+     - p0_clk, p0_rst_n
+     - y 189.324 to 188.460
+     - 2
+   * -
+     - p0_rx
+     - p0_rx_valid, p0_rx_ready, p0_rx_sof, p0_rx_eof, p0_rx_half,
+       p0_rx_error, p0_rx_data[0] to [63]
+     - y 187.596 to 128.076
+     - 70
+   * - East lower half, M4, north to south
+     - p1_tx
+     - p1_tx_valid, p1_tx_ready, p1_tx_sof, p1_tx_eof, p1_tx_half,
+       p1_tx_abort, p1_tx_data[0] to [63]
+     - y 125.196 to 65.628
+     - 70
+   * -
+     - p1_root
+     - p1_clk, p1_rst_n
+     - y 64.764 to 63.900
+     - 2
+   * -
+     - p1_rx
+     - p1_rx_valid, p1_rx_ready, p1_rx_sof, p1_rx_eof, p1_rx_half,
+       p1_rx_error, p1_rx_data[0] to [63]
+     - y 63.084 to 3.516
+     - 70
+   * - South, M5, west to east
+     - scan
+     - scan_en, scan_in[0] to [15], scan_out[0] to [15]
+     - x 173.436 to 194.508
+     - 33
+   * -
+     - ring
+     - ring_clk, ring_rst_n, ring_in_valid, ring_in_data[0] to [7],
+       ring_out_valid, ring_out_data[0] to [7]
+     - x 195.180 to 207.660
+     - 20
 
-Each port's budget at the boundary is given in *maize_mre specification*,
-section 3.3. The block's constraints assume that every input is driven by
-BUFx4_ASAP7_75t_R and that every output drives 10 fF.
+Side pins lie on the die edge on M4 and bottom pins on M5. The VDD and VSS pins
+are the M9 straps of section 5.
 
 
-4 Power
+4 Port timing
+=============
+
+Each group of ports leaves part of its clock period to the logic outside the
+block, counted from the mean clock arrival at its port registers (section
+1.3). The table below gives that outside share and the clock that each group
+is timed against in both modes. The derivation is given in *maize_mre
+specification*, section 3.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 20 18
+
+   * - Ports
+     - Functional clock
+     - Outside (ps)
+     - Shift clock
+     - Outside (ps)
+   * - host\_
+     - hif_clk
+     - 850
+     - test clock
+     - 4,500
+   * - p0\_
+     - p0_clk
+     - 1,180
+     - test clock
+     - 5,000
+   * - p1\_
+     - p1_clk
+     - 1,180
+     - test clock
+     - 5,000
+   * - ring_in\_, ring_out\_
+     - ring_clk
+     - 4,000
+     - test clock
+     - 4,000
+   * - scan_in, scan_out
+     - ring_clk
+     - 4,000
+     - test clock
+     - 4,000
+   * - scan_en
+     - constant 0
+     - none
+     - constant 1
+     - none
+   * - resets
+     - asynchronous
+     - none
+     - asynchronous
+     - none
+
+The block was signed off with every input driven by BUFx4_ASAP7_75t_R and every
+output loaded with 10 fF. The Liberty views are written without that driving
+cell, so that the chip's own drivers are timed at the top.
+
+The Liberty views give each port's needs at the block's pins, clock tree
+included. The table below gives them as read back with one instance of the
+block (``make views-readback``), for each group the worst input setup before
+and hold after the clock edge at the pin, and the longest and shortest clock to
+output time. Setup and the longest output are taken at SS, hold and the
+shortest output at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Ports
+     - Clock
+     - Input setup, SS (ps)
+     - Input hold, FF (ps)
+     - Output max, SS (ps)
+     - Output min, FF (ps)
+   * - host\_
+     - hif_clk
+     - 259.0
+     - 132.4
+     - 505.1
+     - 217.6
+   * - p0\_
+     - p0_clk
+     - 245.1
+     - 123.4
+     - 469.6
+     - 211.5
+   * - p1\_
+     - p1_clk
+     - 325.4
+     - 139.1
+     - 462.6
+     - 215.5
+   * - ring\_
+     - ring_clk
+     - 295.5
+     - 93.0
+     - 507.0
+     - 219.4
+
+The hold needs are larger than a flop's because the block's tree delays its
+capturing clock. A chip register that is clocked at the latency of section 1.3
+launches late enough to meet them.
+
+
+5 Power
 =======
 
-M8 and M9 carry power only and signals use M1 to M7. Chip signals are not
-routed over the block for that reason. The standard-cell rails are on M1 and M2 with straps on
+M8 and M9 carry power only and signals use M1 to M7, so chip signals are not
+routed over the block. The standard-cell rails are on M1 and M2 with straps on
 M5 and M6, and the SRAM supply pins on M4 are strapped on M5. The chip connects
-its grid to the block's mesh on M9.
+its grid to the block's mesh on M9, whose straps are the block's VDD and VSS
+pins.
 
-The static drop analysis uses the SRAM power figures below, estimated at full
-rate.
+The static drop was analysed with ideal sources at 60 VDD and 48 VSS feed
+points on M9. They stand for the chip's bump array: each rail's bumps lie on a
+50 um grid, VSS offset from VDD by 25 um in both directions, and each bump is
+moved to the nearest M9 strap of its rail, where its 16 um pad covers three
+points 6 um apart. The table below gives the block's own drop from those
+points, from sign-off run 13, at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Block drop
+     - Left to the chip
+     - Worst point
+   * - VDD
+     - 2.65% (16.7 mV)
+     - 0.35% (2.2 mV)
+     - u_txc0.u_store.u_macro, (163.466, 150.288)
+   * - VSS
+     - 2.48% (15.6 mV)
+     - 0.52% (3.3 mV)
+     - u_txc0.u_store.u_macro, (163.466, 149.904)
+
+The drops of the levels add, so the chip's drop from its supply to the block's
+feed points must stay within what the block leaves of the 3% limit on each
+rail. That share is small, and it holds only for bumps at the positions above.
+A chip with other bump positions must repeat the block's drop analysis with
+its own feed points.
+
+The drop analysis takes the SRAM power figures below, estimated at full rate.
 
 .. list-table::
    :header-rows: 1
@@ -175,71 +486,162 @@ rate.
      -
      - 23.5
 
-The block keeps its static drop within 3% on each rail (18.9 mV at 0.63 V),
-judged at SS, 0.63 V, 100 C, with feed points on M9 that stand for the chip's
-bump array. In a hierarchy the drops of the levels add. The chip's drop from
-its bumps to the block's M9 mesh and the block's own drop therefore share the
-chip's total limit, and the chip must budget its own part so that the sum stays
-within it.
+In the sustained workload the block draws 43.6 mW at SS (sign-off run 13), of
+which 36.9 mW is in the macros. That share is an estimate, as the macros' views
+are typical only.
 
 
-5 Scan
+6 Scan
 ======
 
-The block has 16 scan chains, from scan_in[i] to scan_out[i]. In the shift mode
-scan_en is held at 1 and one test clock of 10 ns (100 MHz) drives all five
-clock pins. scan_en also opens each clock gate of the block to let gated
-branches shift. The chains cross clock domains, with a lock-up latch at each
-change of clock tree. In functional operation scan_en is held at 0. The scan
-ports have 40% of the test period outside the block, the host ports 45% and
-the array ports 50%.
+6.1 Chains
+----------
 
+The block has 16 scan chains, from scan_in[i] to scan_out[i], holding all
+15,542 registers, 971 or 972 to a chain. In the shift mode scan_en is held
+at 1 and one test clock of 10 ns (100 MHz) drives all five clock pins. scan_en
+also opens each of the 294 clock gates, so that gated branches shift. The
+chains cross clock domains, with 35 lock-up latches where a chain changes
+clock tree. Each scan flop passes its scan input on inverted, so chains 0, 2,
+4, 5, 7, 8, 10, 12, 13 and 15, which have an odd number of flops, deliver the
+complement of what entered them. In functional operation scan_en is held
+at 0. These counts come from the scan stitching of run 12's placement.
 
-6 Hand-off views
-================
+6.2 scan_en
+-----------
 
-The Makefile builds the views below from the routed database.
+scan_en is a constant in both sign-off modes, and a false path in the layout
+flow so that the scan hops get their hold repair. The delay of its buffer tree
+is therefore timed nowhere, and the change of scan_en is not timed by the
+sign-off of this block. The table below gives its arrival and slew at every
+scan-enable pin, read from the routed netlist with the flow's extraction
+(``make views-scan-enable``). Arrivals count from a change at the scan_en pin,
+driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 10 18 10 20 20 22
+
+   * - Corner
+     - Pins
+     - Count
+     - Latest arrival (ps)
+     - Earliest arrival (ps)
+     - Worst slew (ps)
+   * - SS
+     - scan flops
+     - 15,542
+     - 1,927.8
+     - 230.0
+     - 182.6
+   * - SS
+     - clock gates
+     - 294
+     - 1,497.9
+     - 278.6
+     - 182.7
+   * - FF
+     - scan flops
+     - 15,542
+     - 950.5
+     - 117.2
+     - 90.2
+   * - FF
+     - clock gates
+     - 294
+     - 748.7
+     - 145.3
+     - 94.2
+
+With the flop's setup time and the test clock's 300 ps uncertainty, scan_en
+needs 2,053.9 ps at SS (1,133.1 ps at FF) from a change at its pin to the next
+rising edge of the test clock at the block's pins. A change made at a rising
+edge itself would miss hold at the scan flops by 66.8 ps at SS and 74.9 ps at
+FF, because the earliest branches of the scan_en tree are faster than the
+clock trees. The tester must therefore change scan_en at least 0.1 ns after
+one rising edge of the test clock and at least 2.1 ns before the next. One
+test clock cycle between the change and the next capture or shift edge is
+enough. A change on the falling edge of the test clock leaves 4.9 ns after the
+last edge and 2.9 ns before the next.
+
+
+7 Hand-off views
+================
+
+``make views`` builds the views below into ``build/views`` from the routed
+layout as it stands, and starts no stage of the flow. The Liberty views are
+written one corner a session, so that each carries its own corner's
+clock-to-output times. ``make views-readback`` reads each view back once with
+the open tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
 
    * - View
-     - Content
-     - Variants
+     - File
+     - Made by
+     - Rests on
    * - GDS
-     - merged layout of the block with its macros
-     - one
+     - maize_mre.gds
+     - the flow's merge of the routed layout with the cell layouts
+     - the memories' cells are empty, as the kit has no layout for them
    * - LEF
-     - abstract with pins and obstructions
-     - one
+     - maize_mre.lef
+     - the router's abstract writer, pins and obstructions on M1 to M9
+     - the routed layout
    * - Liberty
-     - timing model of the block's ports
-     - one per corner (SS, TT, FF)
+     - maize_mre_SS.lib, maize_mre_TT.lib, maize_mre_FF.lib
+     - the timer's model writer, one corner a session, from the functional
+       SDC without set_driving_cell
+     - the memories' typical-only views and the one extraction
    * - Netlist
-     - gate-level Verilog with scan inserted
-     - one
+     - maize_mre.v
+     - the flow's final netlist, scan flops, chains and lock-up latches
+       included
+     - the routed layout
    * - SPEF
-     - extracted parasitics
-     - one, since the kit has one set of extraction rules for every corner
+     - maize_mre.spef
+     - the flow's extraction of the routed layout
+     - the kit's one set of extraction rules, used at every corner
    * - SDC
-     - constraints of the block
-     - one per mode (func, shift)
+     - maize_mre_func.sdc, maize_mre_shift.sdc
+     - each mode's constraints read at SS on the routed layout and written
+       out, with the port budgets tied to a register clock pin
+     - the routed clock trees
    * - Pin order
-     - position of every pin on its edge
-     - one
+     - maize_mre_pins.txt, from ``flow/pin_order.txt``
+     - the routed DEF's pins listed in the order of the pin order file
+     - the routed layout
 
 
-7 Estimated figures
-===================
+8 Estimates and limitations
+===========================
 
-The figures below rest on estimates and are marked as such wherever they
-appear.
+The figures and views of this document rest on the estimates and limitations
+below.
 
 * The kit's SRAM and regfile views are typical only. Their timing carries a
   10% derate (clock to output 240 ps against 218 ps in the abstract, setup and
-  hold 50 ps). Each macro path in the Liberty views at SS and FF is an
+  hold 50 ps), and each macro path in the Liberty views at SS and FF is an
   estimate for that reason.
-* The SRAM power figures of section 4 are estimates at full rate.
+* The SRAM power figures of section 5, and the drop and block power that rest
+  on them, are estimates. The activity comes from a simulation without cell
+  delays, so glitch power is left out.
+* The kit has one set of extraction rules, so one SPEF serves every corner.
+* The four memory types have no layout in the kit, and their cells in the GDS
+  are empty. The chip's GDS must take their layouts from the memory supplier.
+* The timing model writer leaves out path exceptions with -through or -to,
+  so the Liberty views may be tighter than the block's sign-off.
+* The figures of sections 1.2, 4, and 6.2 come from the flow's extraction and
+  OpenSTA, not from the sign-off's own extraction. The functional setup slack
+  read that way is 59.8 ps at SS against sign-off's 64.7 ps.
+* The change of scan_en is not timed by the sign-off of this block. Section
+  6.2 gives the figures that the tester must respect.
+* The drop left to the chip in section 5 holds only for bumps at the feed
+  points assumed there.
+* Every figure here describes run 12's layout. A rebuilt layout needs
+  ``make handoff`` again, and the tables of sections 1, 3, 4 and 6 follow its
+  output.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.
