@@ -202,8 +202,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
 # own, the netlist with scan, parasitics, the SDC of each mode and the pin
 # order. The views read the routed layout as it stands and start no stage
-# of the flow: make final comes first. They are redone when the content of
-# the layout or of their own inputs changes.
+# of the flow, so make final comes first. They are redone when the content
+# of the layout or of their own inputs changes.
 VIEWS        := $(BUILD)/views
 VIEW_LAYOUT  := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
                 $(DEFS)/6_final.def
@@ -284,8 +284,8 @@ views-readback: $(VIEWS)/views.done
 	@cat $(READBACK)/files.log
 
 # ---------------------------------------------------------------- scan enable
-# scan_en is a constant in both modes, so no sign-off check times its tree;
-# this reads its arrival and slew at every scan-enable pin, SS and FF.
+# scan_en is a constant in both modes, so no sign-off check times its tree.
+# The script reads its arrival and slew at every scan-enable pin, SS and FF.
 views-scan-enable: $(VIEWS)/views.done
 	@mkdir -p $(VIEWS)/scan_enable
 	@for corner in SS FF; do \

@@ -37,7 +37,7 @@ report_parasitic_annotation
 
 # ---------------------------------------------------------------- constraints
 # Shift mode as signed off, with scan_en free and changing at the test
-# clock's rising edge at the pin: arrivals then count from that edge.
+# clock's rising edge at the pin, so that arrivals count from that edge.
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints shift.sdc]
 unset_case_analysis [get_ports scan_en]
