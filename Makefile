@@ -32,7 +32,7 @@ FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth synth-units floorplan place cts grt route eco final views images overview model sim signoff clean FORCE
 
-all: views
+all: final views
 
 # ---------------------------------------------------------------- content stamps
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -83,7 +83,7 @@ synth-units:
 # ---------------------------------------------------------------- floorplan
 # outline, pins, scan flops, macros, taps and power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/maize_mre.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk flow/dont_use.tcl \
-                    flow/bands.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl \
+                    flow/bands.tcl flow/pins.tcl flow/pin_order.txt flow/scan_replace.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/write_def.tcl
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION)))
