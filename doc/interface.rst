@@ -759,6 +759,29 @@ The engine sends no ABTS. Bursts already queued for an exchange that has
 ended are still sent to their end, and the target discards them. Any later
 XFER_RDY or FCP_RSP for the ended exchange is stale.
 
+3.11 Transmit buffering and release
+-----------------------------------
+
+Each port's transmit crossing holds up to 130 words that its MAC has not
+taken: 128 in its two-clock store, one read ahead, and the word on
+pP_tx_data. The frame builder writes a header word when the store has one free
+word, and reads a buffer word, two frame words, when it has two. When the MAC
+holds pP_tx_ready low, the crossing therefore fills to 130 words, or to 129
+when the store has one word left for a buffer word.
+
+A port's share of a command's buffer space is released (*maize_mre
+specification*, section 6.3) once the frame builder has read the last buffer
+word of the command's last burst on that port, and not when the MAC takes it.
+Once pP_tx_ready has been low long enough for the crossing to fill, a port has
+released a command if at most 130 words lie between the first word that the
+MAC has not taken and the end word of the command's last frame, both
+included. With 131 or more, the port releases the command only after the MAC
+has taken the words beyond 130. The intake frees the space once both ports
+have released the command and its data has all been written, and a
+descriptor that waits for that space is then accepted (section 2.2). Up to
+130 words of a command can therefore still wait in each port's crossing when
+the next command is accepted into its space.
+
 
 4 Register ring
 ===============

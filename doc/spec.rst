@@ -1298,7 +1298,10 @@ and what each checks are listed below.
      - each reset at its minimum length, alone and together, from a random
        start and in each cycle of a transfer between clocks
    * - test=large
-     - 32 KB commands with newest-first service, no deadlock, rate printed
+     - 32 KB commands with newest-first service, no deadlock, rate printed;
+       each MAC stops once 131 and once 130 words before the end of a
+       command, and the next command's descriptor is taken only at 130
+       (*maize_mre interface*, section 3.11)
    * - test=interleave
      - XFER_RDYs out of order across two exchanges on one port, one open
        data sequence, distinct SEQ_IDs
