@@ -1108,6 +1108,110 @@ standard-cell power must stay within 15% of the sustained-workload power.
 Gated and free-running branches are balanced, and SRAM clock pins hang on the
 register tree.
 
+Every clock gate is closed at idle. The gates are listed below by unit, with
+the conditions that hold their enables low. The state holds while no
+descriptor, write beat, register access or received frame is offered, and
+outside the visit round of 256 tags that each timeout tick starts (every
+TIMEOUT x 4,096 core cycles), which opens the sequencer's two port gates for
+that round. What toggles at idle is the clock trunks, the synchronizers, the
+ring interface on ring_clk, the timeout tick counter, and the registers on
+free-running clocks that capture host_cmd_valid, host_wr_tvalid and each
+rx_valid, so that an offered transfer opens its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 7 14 45
+
+   * - Gates
+     - Count
+     - Clock
+     - Closed at idle because
+   * - intake host side (u_gate_hif)
+     - 1
+     - hif_clk
+     - no descriptor or write beat offered, descriptor state idle, no ready
+       raised
+   * - intake core side (u_gate_core)
+     - 1
+     - core_clk
+     - no descriptor pending, no write data buffered, no queue read, release
+       walk idle, no grant due
+   * - intake tag table (u_gate_table)
+     - 1
+     - core_clk
+     - no allocation, free, release or completion taken
+   * - intake word-count rows (g_words[0..255].u_gate_row)
+     - 256
+     - table gate
+     - no allocation of the row's tag, and the row's clock is the closed
+       table gate's output
+   * - buffer banks (g_bank[0..7].u_gate)
+     - 8
+     - core_clk
+     - no request for the bank and no read in flight
+   * - buffer read returns (g_port[0..1].u_gate)
+     - 2
+     - core_clk
+     - no read request, grant or return in flight
+   * - sequencer control and command entry (u_gate_control, u_gate_entry)
+     - 2
+     - core_clk
+     - no command popped or held, initialization ended
+   * - sequencer port pipelines (u_gate_port0, u_gate_port1)
+     - 2
+     - core_clk
+     - no event, burst end, open, output, sweep or visit round
+   * - sequencer event registers (u_port0, u_port1 u_gate_event)
+     - 2
+     - core_clk
+     - no event taken
+   * - frame builders (u_framer0, u_framer1 u_gate)
+     - 2
+     - core_clk
+     - no FCP_CMND, burst, frame or buffer read in progress
+   * - pending-burst queues (u_queue.u_gate)
+     - 2
+     - core_clk
+     - no push or pop, and no entry waits for host data
+   * - receive parsers (u_parser0, u_parser1 u_gate)
+     - 2
+     - core_clk
+     - no received word, event or drop
+   * - transmit crossings, core side (u_core_gate)
+     - 2
+     - core_clk
+     - store and length FIFO empty, free count 128, open flag settled
+   * - transmit crossings, port side (u_port_gate)
+     - 2
+     - p0_clk, p1_clk
+     - no length entry, no word fetched or on the port, no frame open, no
+       cut pending
+   * - receive crossings, port side (u_port_gate)
+     - 2
+     - p0_clk, p1_clk
+     - no rx_valid seen and rx_ready low
+   * - receive crossings, core side (u_core_gate)
+     - 2
+     - core_clk
+     - no length entry or word in flight, open flag settled
+   * - status merger (u_gate_hif, u_gate_core, u_gate_table)
+     - 3
+     - hif_clk, core_clk
+     - no exchange end, reject or completion in flight, completion queue
+       empty
+   * - ring registers (u_register_gate)
+     - 1
+     - core_clk
+     - no register access in progress
+   * - ring counters (u_counter_gate)
+     - 1
+     - core_clk
+     - no counter event
+
+The idle gate check of section 13 confirms the table in simulation. In the
+idle window of test=workload it counts no edge at any of the 294 gate outputs,
+on the RTL and on the synthesized and final netlists.
+
 The trees are built of LVT BUFx12f, which leaks about a sixth of its SLVT
 twin at SS for about 17% more delay. The intake's 256 word-count row gates
 hang below its table gate, so that they are still at idle. Every root is
@@ -1312,6 +1416,14 @@ and what each checks are listed below.
 
 Each counterexample that the protocol models find becomes a further run of
 this testbench.
+
+The idle gate check (``make sim-idle-gates``) runs test=workload on the RTL
+and on the synthesized and final netlists with a monitor bound to every clock
+gate cell. It fails when a gate of the table in section 11.1 passes a clock
+edge in the idle window, when the monitors find a gate that the table does not
+list or a group with another count, or when a gate with a free-running clock
+sees no edge. The sign-off bench observes only the ports, so this check
+stands beside it and is not one of its twelve runs.
 
 Random runs of more than 75 commands get 8 us of drain time per command,
 with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
