@@ -357,12 +357,14 @@ include ci.mk
 
 # ---------------------------------------------------------------- sign-off
 # every stage to GDS and the views, then the sign-off run and the project's
-# own measurements; each runs whatever the other's verdict
-SIGNOFF_OUT := $(BUILD)/signoff/maize_mre
+# own measurements; each runs whatever the other's verdict. SIGNOFF_FLAGS
+# takes --record, which renews runs/signoff.csv, or --release.
+SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	status=0; \
-	signoff run signoff/maize_mre.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/maize_mre.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory timing-sides || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
