@@ -1375,7 +1375,7 @@ and what each checks are listed below.
      - Checks
    * - test=workload
      - sustained workload of 8 KB commands, ``FIGURE frame_cycles`` against
-       the goal, activity for power, and an idle window
+       the goal, activity for power, and an idle window of 4 us
    * - test=random,seed=1
      - random traffic, XFER_RDY and FCP_RSP out of order, failing statuses
    * - test=random,seed=2
@@ -1400,7 +1400,8 @@ and what each checks are listed below.
        register changed
    * - test=reset_min
      - each reset at its minimum length, alone and together, from a random
-       start and in each cycle of a transfer between clocks
+       start and in each cycle of a transfer between clocks, with commands
+       open at each reset
    * - test=large
      - 32 KB commands with newest-first service, no deadlock, rate printed;
        each MAC stops once 131 and once 130 words before the end of a
@@ -1429,6 +1430,11 @@ Random runs of more than 75 commands get 8 us of drain time per command,
 with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
 every command completes, in 1.02 to 1.40 ms, since the bench's MACs take
 words only 54% to 73% of the time.
+
+Run one after another on one core, the twelve runs took 30 to 43 s of
+processor time in five rounds on a shared machine, and 35 to 41 s with
+copies of test=large running on the other three cores or on all four. The
+worst of these figures leaves 28% of the bench's budget of 60 s in hand.
 
 13.1 Known gaps
 ---------------
