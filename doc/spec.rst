@@ -1439,9 +1439,13 @@ worst of these figures leaves 28% of the bench's budget of 60 s in hand.
 13.1 Known gaps
 ---------------
 
-The sign-off command's mutant check catches 28 of its 30 mutants over all
-modules and 20 of 20 in control logic. The two that survive are listed
-below.
+The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches
+in the sign-off command's coverage check. Its mutant check catches 29 of
+its 30 mutants over all modules and 20 of 20 in control logic. Bit 5 of
+port 1's transmit crossing free-word count stuck at 0 leaves that crossing
+97 or 98 words instead of 130. test=large catches it, because the command
+is then not released with 130 of its words left on port 1. The one
+survivor is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1450,17 +1454,15 @@ below.
    * - Mutant
      - Why no run catches it
    * - cmd_ready_q inverted in the intake's host-side gate activity term
-     - The term only keeps the host-side clock running while idle, since
-       cmd_ready_q is high only in states that already enable the gate. Every
-       word that both MACs take in all twelve runs is the same in time and
-       data. The effect is idle power alone, which the bench does not see.
-   * - bit 5 of port 1's transmit crossing free-word count stuck at 0
-     - The crossing then holds about 95 words ahead of the MAC instead of
-       128, and never overfills or runs dry. The workload run is cycle for
-       cycle the same. In test=large a burst's buffer release comes later,
-       so a later FCP_CMND can leave up to 30 port cycles later. The
-       interface does not state how far ahead of the MAC the crossing
-       releases space, so a run that caught it would fix unspecified timing.
+     - The term then keeps the host-side clock running at idle. cmd_ready_q
+       is high only in states that already enable the gate, so no output
+       changes in any run and only idle power rises. The sign-off bench sees
+       only the ports. Binding a monitor to the gate cells would break the
+       sign-off's rule against reaching inside the design, and its netlist
+       simulation flattens the gate cells, which leaves nothing to bind to.
+       The idle gate check of section 13 fails on this mutant, on the RTL and
+       on the sign-off's mutated netlist, because the host-side gate passes
+       all 2,125 edges of the 4 us idle window.
 
 The reference model accepts a PORT_RESET end up to 350 core cycles (329.4
 ns) after a port reset's release, the sweep's bound in section 4.4. Only
