@@ -248,7 +248,8 @@ timing-sides:
 # ---------------------------------------------------------------- bad inputs
 # Each measurement is run once on an input of tests/cases that misses its
 # target or cannot be read, and must fail on it. measure-case-NAME shows
-# the failure; measure-cases passes only when all of them fail.
+# the failure; measure-cases passes only when all of them fail, each with
+# its measurement's verdict line.
 CASE_DIR := $(MEASURE_DIR)/cases
 
 measure-case-hold measure-case-slvt measure-case-clocks:
@@ -264,6 +265,14 @@ measure-case-power:
 	@mkdir -p $(CASE_DIR)
 	@python3 scripts/bench_windows.py tests/cases/workload_without_idle.log $(CASE_DIR)/windows.txt
 
+measure-case-scan:
+	@$(MAKE) --no-print-directory measure-scan MEASURE_DIR=$(CASE_DIR) \
+	  MEASURE_NETLIST=tests/cases/scan_short_chain.v MEASURE_SUMMARY=tests/cases/scan_short_chain_summary.txt \
+	  MEASURE_CHAINS=tests/cases/scan_short_chain_order.txt
+
+measure-case-reset:
+	$(call reset_run,unreset,tests/cases/reset_x_unreset.sv)
+
 # the routed layout with nine nets in ten stripped of their wires: the
 # read-back of the extraction must find those drivers bare
 measure-case-wires:
@@ -276,13 +285,16 @@ measure-case-wires:
 
 measure-cases:
 	@mkdir -p $(CASE_DIR)
-	@passed=""; \
+	@wrong=""; \
 	for step in $(MEASURES) wires; do \
 	  if $(MAKE) --no-print-directory measure-case-$$step > $(CASE_DIR)/$$step.out 2>&1; then \
-	    passed="$$passed $$step"; echo "measure-case-$$step: passed a bad input"; \
+	    wrong="$$wrong $$step"; echo "measure-case-$$step: passed a bad input"; \
+	  elif verdict=$$(grep -h ': FAIL$$' $(CASE_DIR)/$$step.out | head -n 1) && [ -n "$$verdict" ]; then \
+	    echo "measure-case-$$step: $$verdict, as it must"; \
 	  else \
-	    echo "measure-case-$$step: $$(grep -h ': FAIL$$' $(CASE_DIR)/$$step.out | head -n 1), as it must"; \
+	    wrong="$$wrong $$step"; echo "measure-case-$$step: failed without its verdict line"; \
+	    tail -n 5 $(CASE_DIR)/$$step.out; \
 	  fi; \
 	done; \
-	if [ -n "$$passed" ]; then echo "measure-cases: FAIL:$$passed"; exit 1; fi; \
+	if [ -n "$$wrong" ]; then echo "measure-cases: FAIL:$$wrong"; exit 1; fi; \
 	echo "measure-cases: PASS"
