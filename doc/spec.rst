@@ -1424,7 +1424,10 @@ gate cell. It fails when a gate of the table in section 11.1 passes a clock
 edge in the idle window, when the monitors find a gate that the table does not
 list or a group with another count, or when a gate with a free-running clock
 sees no edge. The sign-off bench observes only the ports, so this check
-stands beside it and is not one of its twelve runs.
+stands beside it and is not one of its twelve runs. ``make measure`` runs it
+as the measurement idle_gates (``make measure-gates``), and
+``make measure-cases`` shows it failing on a copy of the intake with
+cmd_ready_q inverted in the host-side gate term.
 
 Random runs of more than 75 commands get 8 us of drain time per command,
 with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
@@ -1462,7 +1465,8 @@ survivor is listed below.
        simulation flattens the gate cells, which leaves nothing to bind to.
        The idle gate check of section 13 fails on this mutant, on the RTL and
        on the sign-off's mutated netlist, because the host-side gate passes
-       all 2,125 edges of the 4 us idle window.
+       all 2,125 edges of the 4 us idle window. This change is the check's
+       bad input in ``make measure-cases``.
 
 The reference model accepts a PORT_RESET end up to 350 core cycles (329.4
 ns) after a port reset's release, the sweep's bound in section 4.4. Only

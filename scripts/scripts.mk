@@ -39,7 +39,7 @@ MACRO_MODELS      := $(sort $(wildcard macros/*.sv))
 PACKAGE_FILES     := $(filter %_pkg.sv,$(RTL_FILES))
 BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-MEASURES := hold power slvt clocks utilization scan reset
+MEASURES := hold power slvt clocks utilization scan reset gates
 
 .PHONY: MEASURE_FORCE measure timing-sides measure-cases measure-power-activity measure-scan-build measure-reset-cells \
         $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES) wires)
@@ -234,6 +234,34 @@ measure-reset:
 	@$(MAKE) --no-print-directory measure-reset-cells
 	$(call reset_run,netlist,$(RESET_DIR)/cells.v $(MEASURE_SYNTH) $(MACRO_MODELS))
 
+# ---------------------------------------------------------------- idle clock gates
+# The idle gate check of the testbench on the RTL and on the synthesized and
+# final netlists, built in the measurement's own folder. Every view must
+# give both its gate verdict and the bench's.
+GATES_DIR    := $(MEASURE_DIR)/gates
+GATES_VIEWS  ?= rtl synth final
+GATES_RTL    ?= $(RTL_FILES)
+GATES_INPUTS := $(GATES_RTL) $(if $(filter synth,$(GATES_VIEWS)),$(MEASURE_SYNTH)) \
+                $(if $(filter final,$(GATES_VIEWS)),$(MEASURE_NETLIST))
+
+measure-gates:
+	$(call measure_inputs,idle_gates,$(GATES_INPUTS))
+	@mkdir -p $(GATES_DIR)
+	@echo "idle_gates: views $(GATES_VIEWS)"
+	@$(PINNED) $(MAKE) --no-print-directory sim-idle-gates IDLE_DIR=$(GATES_DIR) IDLE_VIEWS="$(GATES_VIEWS)" \
+	  IDLE_RTL="$(GATES_RTL)" IDLE_SYNTH=$(MEASURE_SYNTH) IDLE_FINAL=$(MEASURE_NETLIST) > $(GATES_DIR)/check.log 2>&1; \
+	  status=$$?; passed=0; found=0; \
+	  for view in $(GATES_VIEWS); do \
+	    line=$$(grep "^$$view: " $(GATES_DIR)/check.log | tail -n 1); \
+	    test -n "$$line" && found=$$((found + 1)); \
+	    echo "idle_gates: $${line:-$$view: no verdict}"; \
+	    grep -h -m 3 '^ERROR .*idle gates: ' $(GATES_DIR)/$$view/run.log 2>/dev/null | sed 's/^/idle_gates:   /'; \
+	    case "$$line" in *"IDLE GATES PASS"*"; BENCH PASS") passed=$$((passed + 1)) ;; esac; \
+	  done; \
+	  if [ $$found -eq 0 ]; then tail -n 20 $(GATES_DIR)/check.log; fi; \
+	  if [ $$status -ne 0 ] || [ $$passed -ne $(words $(GATES_VIEWS)) ]; then echo "idle_gates: FAIL"; exit 1; fi; \
+	  echo "idle_gates: PASS"
+
 # ---------------------------------------------------------------- flow beside sign-off
 # the flow's worst slack of each mode, corner and check, one mode and corner
 # a session, beside the last sign-off run's; a table, not a target
@@ -272,6 +300,19 @@ measure-case-scan:
 
 measure-case-reset:
 	$(call reset_run,unreset,tests/cases/reset_x_unreset.sv)
+
+# The intake with cmd_ready_q inverted in its host-side gate term, on the
+# RTL view alone. The host-side gate then passes every edge of the idle
+# window. The edit must match, or the case ends without a verdict.
+GATES_CASE     := tests/cases/gates_cmd_ready_inverted.sed
+GATES_CASE_RTL := $(CASE_DIR)/gates_rtl/mre_intake.sv
+
+measure-case-gates:
+	@mkdir -p $(dir $(GATES_CASE_RTL))
+	@sed -f $(GATES_CASE) rtl/mre_intake.sv > $(GATES_CASE_RTL) \
+	  || { echo "idle_gates: $(GATES_CASE) matched nothing in rtl/mre_intake.sv"; exit 1; }
+	@$(MAKE) --no-print-directory measure-gates MEASURE_DIR=$(CASE_DIR) GATES_VIEWS=rtl \
+	  GATES_RTL="$(patsubst rtl/mre_intake.sv,$(GATES_CASE_RTL),$(RTL_FILES))"
 
 # the routed layout with nine nets in ten stripped of their wires: the
 # read-back of the extraction must find those drivers bare
