@@ -9,11 +9,11 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-Every figure below comes from the routed layout of run 12, either from the
-sign-off of run 13 or from the project's own scripts on that layout, and the
-source is named with each table. The make target ``handoff`` writes the views
-and repeats every figure that a script gives, so a rebuilt layout is described
-again by that one target.
+Every figure below comes from run 15's layout, either from sign-off run 16
+or from the project's own scripts on that layout, and the source is named
+with each table. The make target ``handoff`` writes the views and repeats
+every figure that a script gives, so a rebuilt layout is described again by
+that one target.
 
 
 1 Clocks
@@ -101,9 +101,9 @@ at FF. The chip should aim at equal arrival.
 Each port budget counts from the mean clock arrival at the block's port
 registers, so the chip's own registers on an interface must be clocked at that
 same latency for the budgets of section 4 to hold. The table below gives the
-mean arrival at the port registers from sign-off run 13, and the earliest and
+mean arrival at the port registers from sign-off run 16, and the earliest and
 latest arrival over each whole domain from the clock tree measurement on run
-12's layout (``make measure-clocks``). Both leave the derates out, but they
+15's layout (``make measure-clocks``). Both leave the derates out, but they
 come from two extractions of the layout, so they may differ by a picosecond
 or two.
 
@@ -389,7 +389,7 @@ shortest output at FF.
    * - host\_
      - hif_clk
      - 259.0
-     - 132.4
+     - 131.2
      - 505.1
      - 217.6
    * - p0\_
@@ -401,7 +401,7 @@ shortest output at FF.
    * - p1\_
      - p1_clk
      - 325.4
-     - 139.1
+     - 130.3
      - 462.6
      - 215.5
    * - ring\_
@@ -430,7 +430,7 @@ points on M9. They stand for the chip's bump array: each rail's bumps lie on a
 50 um grid, VSS offset from VDD by 25 um in both directions, and each bump is
 moved to the nearest M9 strap of its rail, where its 16 um pad covers three
 points 6 um apart. The table below gives the block's own drop from those
-points, from sign-off run 13, at SS, 0.63 V, 100 C.
+points, from sign-off run 16, at SS, 0.63 V, 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +441,12 @@ points, from sign-off run 13, at SS, 0.63 V, 100 C.
      - Left to the chip
      - Worst point
    * - VDD
-     - 2.65% (16.7 mV)
-     - 0.35% (2.2 mV)
+     - 2.81% (17.7 mV)
+     - 0.19% (1.2 mV)
      - u_txc0.u_store.u_macro, (163.466, 150.288)
    * - VSS
-     - 2.48% (15.6 mV)
-     - 0.52% (3.3 mV)
+     - 2.63% (16.5 mV)
+     - 0.37% (2.4 mV)
      - u_txc0.u_store.u_macro, (163.466, 149.904)
 
 The drops of the levels add, so the chip's drop from its supply to the block's
@@ -486,8 +486,8 @@ The drop analysis takes the SRAM power figures below, estimated at full rate.
      -
      - 23.5
 
-In the sustained workload the block draws 43.6 mW at SS (sign-off run 13), of
-which 36.9 mW is in the macros. That share is an estimate, as the macros' views
+In the sustained workload the block draws 44.9 mW at SS (sign-off run 16), of
+which 37.7 mW is in the macros. That share is an estimate, as the macros' views
 are typical only.
 
 
@@ -505,7 +505,8 @@ chains cross clock domains, with 35 lock-up latches where a chain changes
 clock tree. Each scan flop passes its scan input on inverted, so chains 0, 2,
 4, 5, 7, 8, 10, 12, 13 and 15, which have an odd number of flops, deliver the
 complement of what entered them. In functional operation scan_en is held
-at 0. These counts come from the scan stitching of run 12's placement.
+at 0. These counts were read again on run 15's final netlist, by the scan
+flush of ``make measure`` and the scan_en timing of section 6.2.
 
 6.2 scan_en
 -----------
@@ -640,7 +641,7 @@ below.
   6.2 gives the figures that the tester must respect.
 * The drop left to the chip in section 5 holds only for bumps at the feed
   points assumed there.
-* Every figure here describes run 12's layout. A rebuilt layout needs
+* Every figure here describes run 15's layout. A rebuilt layout needs
   ``make handoff`` again, and the tables of sections 1, 3, 4 and 6 follow its
   output.
 * The target turnaround of about 1,800 port cycles for full rate includes an

@@ -153,3 +153,11 @@ core_clk and hif_clk cross slacks, the port needs and the scan_en figures rest
 on the flow's extraction and OpenSTA rather than on sign-off's own, and the
 SRAM views are typical only, so every figure that touches a macro is an
 estimate. The GDS lacks the memories' layouts, which the kit does not have.
+
+The views were written again from run 15's layout by ``make views`` and read
+back again by ``make handoff``. The read-back found 62,517 instances, 234 of
+64,758 drivers without wires and 64,959 nets in the SPEF, each 40 more than
+above for the port hold buffers of run 15. Pins, arcs, clock tree paths, pin
+order, GDS cells, the cross slacks and the scan_en figures read as above, and
+the functional hold at FF now reads +8.4 ps. The input hold needs at FF fell
+from 132.4 to 131.2 ps for host\_ and from 139.1 to 130.3 ps for p1\_.
