@@ -194,3 +194,92 @@ Each is fixed in the design as specified.
      - The receiver stores at most 64 words, takes the rest of the frame to
        its end word and marks the frame dropped.
      - test=errors
+
+
+3 Review of ECO 1
+=================
+
+The change request of ECO 1 (release 1.1, port activity bits in STATUS) was
+reviewed once before it was written, in one reading of the request, the
+requirements, the released specification and interface, and the sequencer,
+frame builder and ring RTL. The review looked for faults in ordinary
+operation, at limits and at mode changes, and against the ECO's budgets. The
+faults are listed below with their fixes, which *maize_mre interface*,
+section 4.3, and *maize_mre specification*, section 5.8, now contain. E6
+was found while the change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - An 8 KB burst builds its first frame and then waits between frames
+       for host data or for tx_ready. An FCP_RSP closes the exchange early
+       and the completion is taken. With activity taken as queue head valid,
+       a held request or a frame in progress, the bit reads 0, the host
+       writes P0_D_ID, and frames 2 to 4 carry the new address, because the
+       header takes the addresses at each frame. Head valid also misses
+       queued bursts whose data is not in the buffer yet, and a second
+       FCP_CMND request can wait in the sequencer.
+     - high
+     - A port is active while it is held, an exchange is OPEN, any queue
+       entry is occupied, a burst is open, an FCP_CMND request waits
+       anywhere, or a frame is in progress.
+     - bench cases of a stalled multi-frame burst after an early FCP_RSP
+       (data late, and tx_ready low) and of a queued burst whose data is
+       absent
+   * - E2
+     - Ten exchanges are open at a core reset. The context macros keep
+       OPEN, and initialization writes IDLE without passing stage 2, so a
+       count that treats initialization as a close goes to minus 10 and
+       wraps, and one without a reset fails gate simulation from random
+       starts. The sweep writes at stage 0, so a count hooked to stage 2's
+       write-back never counts it.
+     - high
+     - The count is cleared by core reset, and initialization is not
+       counted. The sweep's decrement is taken at stage 2 from the old word
+       that it read. The specification states the invariant and why the
+       count cannot wrap or go below 0.
+     - bench core reset with exchanges open (test=reset_min), the 256-tag
+       open and close case, gate simulation from random starts
+   * - E3
+     - Port 0 has tags 0 to 9 open when p0_rst_n pulses. The count reaches
+       0 about 12 cycles into the sweep, and the bit would read 0 for the
+       remaining 245 tags while the held bit still reads 1, so a bench case
+       that asks for activity through the sweep fails against a correct
+       build.
+     - high
+     - The port's hold is one of the activity terms, which also covers
+       initialization.
+     - bench port reset with exchanges open, read through the sweep
+       (test=port_reset)
+   * - E4
+     - The request asked for an open and a close in one cycle on one port.
+       An open enters both pipelines together and each pipeline holds one
+       operation in stage 2, so no close meets an open on a port, and a
+       summed count could not give per-port bits.
+     - low
+     - The case is replaced by back-to-back opens and closes on one port,
+       and one port sweeping while the other closes exchanges.
+     - those bench cases
+   * - E5
+     - The request put the row for a concurrent STATUS read in the register
+       map section, while concurrent requests are tabled in section 6 of
+       the interface.
+     - low
+     - The row is in section 6's table.
+     - bench case of a STATUS read as a bit changes
+   * - E6
+     - A descriptor waits in the command queue, not yet taken by the
+       sequencer, while the host reads both bits 0 and writes new addresses.
+       Its exchanges open after the write.
+     - low
+     - None needed. Both of its exchanges open after the write and carry
+       the new addresses throughout, which the interface states.
+     - the address change case, whose later exchanges must carry the new
+       addresses

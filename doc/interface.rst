@@ -8,6 +8,11 @@ ring on the south edge configures it and reads its counters. This document
 specifies what is seen at these ports and registers. The design behind them is
 given in *maize_mre specification*.
 
+This is the interface of release 1.1. Release 1.1 is release 1.0 with one
+change made as an ECO on its routed layout (ECO 1), which adds the port
+activity bits of STATUS (sections 4.2 and 4.3). Text that holds for release
+1.1 alone is marked ECO 1.
+
 
 1 Ports
 =======
@@ -866,7 +871,8 @@ count one per event.
      - STATUS
      - RO
      - live
-     - bit 0 initialization busy, bit 1 port 0 held, bit 2 port 1 held
+     - bit 0 initialization busy, bit 1 port 0 held, bit 2 port 1 held,
+       bit 3 port 0 active, bit 4 port 1 active (bits 3 and 4: ECO 1)
    * - 0x08
      - P0_STALE
      - RO
@@ -920,8 +926,73 @@ count one per event.
 
 Clearing CTRL.ENABLE stops new exchanges from opening and makes both parsers
 drop every received frame. Exchanges that are open then end by timeout. The
-host sets S_ID, P0_D_ID and P1_D_ID while no exchange is open, because frames
-built while they change may carry either value.
+host changes S_ID, P0_D_ID and P1_D_ID only while neither port is active
+(section 4.3), because each frame header takes the addresses as the frame is
+built, and a frame built while they change may carry either value.
+
+4.3 Port activity (ECO 1)
+-------------------------
+
+STATUS bit 3 (port 0) and bit 4 (port 1) read 1 while anything remains on the
+port that can still build a frame with the configured addresses. That is the
+case while any of the conditions below holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Covers
+   * - the port is held (STATUS bit 1 or 2), or its reset is asserted
+     - initialization after a core reset, the port's reset and its sweep
+   * - an exchange of the port is OPEN
+     - every exchange from its open to its FCP_RSP, PROTOCOL, TIMEOUT or
+       PORT_RESET end
+   * - the port's pending-burst queue holds an entry
+     - a queued burst, whether or not its data is in the buffer yet
+   * - a burst of the port has started
+     - a burst between its frames, waiting for host data or for the MAC,
+       until its end has been reported to the sequencer
+   * - an FCP_CMND request of the port waits
+     - a command taken from the command queue that has not yet opened (for
+       both ports, also while a port hold delays it), and the port's
+       FCP_CMND until its frame is built
+   * - a frame of the port is being built
+     - from its header to its last word into the transmit crossing
+
+A frame that has been built and waits in the port's transmit crossing already
+carries its addresses and does not count. Both bits read 0 once
+initialization has ended with nothing open, and a port's bit reads 0 after
+its sweep once nothing of it remains. Each bit follows its own port alone,
+apart from a command that has not yet opened, which counts for both.
+
+The bits are live. A read takes their value at one core clock edge after the
+last byte of its request and before the first byte of its response. A
+condition that ends at a core clock edge no longer counts at the next, so a
+read whose request ends on the ring after the port's last activity has ended
+reads 0, and a read captured while a condition holds reads 1.
+
+The host changes the addresses as follows.
+
+1. Stop sending descriptors.
+2. Take every completion.
+3. Read STATUS until bits 3 and 4 both read 0.
+4. Write S_ID, P0_D_ID and P1_D_ID.
+
+Every frame of the older exchanges, including the bursts that are still
+queued or running after their exchange ended early (section 6), then carries
+the old addresses, and every frame of an exchange opened after the writes
+carries the new ones. Taking every completion alone is not enough, because
+those bursts still build FCP_DATA frames after the command has completed. A
+descriptor that is still in the command queue does not count. Its exchanges
+open later and take the addresses of that time, the new ones if the host has
+written them.
+
+Clearing CTRL.ENABLE in place of steps 1 and 2 also brings both bits to 0
+once the open exchanges have ended by timeout and their bursts have been
+sent. With TIMEOUT 0 the exchanges never time out, so the host must then
+wait for their FCP_RSPs, and a target that never answers keeps the port
+active until a port reset.
 
 
 5 Resets
@@ -949,8 +1020,9 @@ open-frame state. While it is asserted, the rules below apply.
   the engine during the reset gets no response.
 
 After release, the engine initializes its contexts for at most 270 core cycles
-(254 ns), with STATUS bit 0 set. The registers hold their reset values, and the
-host writes S_ID, P0_D_ID, P1_D_ID and, where needed, TIMEOUT again.
+(254 ns), with STATUS bit 0 set (ECO 1: bits 3 and 4 read 1 as well). The
+registers hold their reset values, and the host writes S_ID, P0_D_ID, P1_D_ID
+and, where needed, TIMEOUT again.
 Descriptors are accepted into the command queue, but no exchange opens and
 every received frame is dropped (counted in PP_RX_DROP) until the host sets
 CTRL.ENABLE.
@@ -973,7 +1045,8 @@ until the port's sweep has ended, the port is held, and the rules below apply.
 * rx_ready is low.
 * The port's pending bursts and any FCP_CMND not yet sent are lost.
 * No command is popped from the command queue, and no exchange opens on
-  either port. STATUS bit 1 (port 0) or bit 2 (port 1) is set.
+  either port. STATUS bit 1 (port 0) or bit 2 (port 1) is set, and so is
+  the port's active bit (ECO 1).
 * After the reset is released, every OPEN exchange of the port ends with
   PORT_RESET, and the port's hold on buffer words is released.
 
@@ -1093,5 +1166,9 @@ below, or it is stated that the order is free.
        backs up behind it
    * - ring request while another is pending
      - taken off the ring and not answered
+   * - STATUS read in the same cycle as one of its bits changes
+     - each bit that changes reads its value before or after the change,
+       order free, and the other bits read their value (ECO 1: bits 3 and 4
+       likewise)
    * - port reset while the command's exchange on the other port is open
      - the other exchange continues, and the command completes when it ends

@@ -13,6 +13,11 @@ integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
 The ports, frame formats and registers are specified in the document
 *maize_mre interface*. This document gives the design behind them.
 
+This is the specification of release 1.1, which is release 1.0 with one
+change made as an ECO on its routed layout (ECO 1, section 5.8). Release
+1.0's RTL and flow scripts stay as they were, so that its layout is rebuilt
+exactly, and the change is a patch to a copy of the sources.
+
 
 1 Function and data flow
 ========================
@@ -743,6 +748,130 @@ tag and cannot overflow. Completions leave it in the order in which they were
 written. The merger tells the intake when the host has taken a completion,
 because a tag is free again only after that and after its buffer space has
 been released.
+
+
+5.8 Port activity (ECO 1, release 1.1)
+--------------------------------------
+
+STATUS bits 3 and 4 show whether a port can still build a frame with the
+configured addresses (*maize_mre interface*, section 4.3). Each port's bit is
+the OR of the terms below, all registers or decodes of registers in core_clk,
+and the ring node reads it live into the access's read value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Term
+     - Unit
+     - Signal
+   * - port held
+     - sequencer
+     - port_hold
+   * - exchange OPEN
+     - sequencer
+     - open_count of the port not 0
+   * - open in the pipeline
+     - sequencer
+     - an open in stage 1 or 2 of the port's pipeline (open_busy)
+   * - command not yet opened
+     - sequencer
+     - entry held, not issued and not a reject (entry_waiting), both ports
+   * - frame builder busy
+     - frame builder
+     - its clock-gate enable (FCP_CMND request offered or held, burst
+       present or open, burst end offered, frame state not IDLE, words in
+       flight, transmit writes, buffer returns) or its reset
+   * - queue holds an entry
+     - frame builder
+     - the queue's free count below PENDING_BURSTS
+
+5.8.1 Open exchange count
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port pipeline keeps open_count, a 9-bit count of its contexts in state
+OPEN (0 to 256). It is cleared by the core reset and updated at stage 2, at
+the same clock edge as the context write that it follows.
+
+* An open whose old context is not OPEN adds 1.
+* A close by FCP_RSP, a refused XFER_RDY or a timeout subtracts 1. Each of
+  these requires the old state OPEN.
+* A sweep operation whose old word is OPEN subtracts 1. The sweep writes at
+  stage 0 and reads the old word in the same access, so the decrement is
+  taken at stage 2 from that old word. It is exactly the case that sends a
+  PORT_RESET end to the merger.
+
+Initialization is not counted. It runs only after a core reset, which has
+cleared the count, and it writes IDLE into every context, so after it the
+count and the number of OPEN contexts are both 0. From then on every write
+that takes a context into OPEN adds 1 and every write that takes one out
+subtracts 1, so the count equals the number of OPEN contexts after every
+edge. No other write changes a context's state from or to OPEN: a burst done,
+an accepted XFER_RDY, a stale event and an aging visit keep the state, and
+the tag interlock of section 5.2 makes every stage 2 update start from the
+current context. Each pipeline holds one operation in stage 2, so an increment
+and a decrement never meet in one cycle. The count therefore stays between 0
+and 256, and it can neither wrap nor go below 0.
+
+5.8.2 Hand-over between terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Work moves from one term to the next at one clock edge, with the old term
+still true in the cycle before it and the new one true in the cycle after.
+
+* A command entry is waiting until its open issues, when the open enters
+  stage 1 and open_busy holds it. At the stage 2 edge the count rises and
+  the port's FCP_CMND request is raised, which the frame builder's enable
+  covers. The request is taken at the edge at which the builder's held
+  request becomes full, and the held request clears at the edge at which the
+  FCP_CMND header's last word is written.
+* An accepted XFER_RDY is written at stage 2 while its exchange is OPEN and
+  pushes the burst one edge later. The interlock lets a close of the same tag
+  reach stage 2 no sooner than two edges after the push has been counted in
+  the queue's free count, so the count covers the push.
+* A burst leaves the queue at the edge at which the builder's open-burst flag
+  is set, and the flag clears with the grant of its last read, when the
+  burst's end is offered. The offer and the frame's words in flight are
+  covered by the enable until the last word is written.
+
+A port reset asserts the frame builder's reset at once, and the port's hold
+follows one edge later and lasts until its sweep has ended. The reset term
+covers that first cycle.
+
+5.8.3 Size of the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate below counts the cells of one port and of the shared logic, and
+gives 125 cells in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Logic
+     - Per port
+     - Shared
+   * - count flops, scan flops in the port's pipeline chain
+     - 9
+     -
+   * - count next state, up or down by 1 with hold and clear, 4 per bit
+     - 36
+     -
+   * - open decode, count not 0, open in stages 1 and 2
+     - 9
+     -
+   * - queue occupancy and the OR of the port's terms
+     - 5
+     -
+   * - waiting entry, STATUS decode and the two read bits
+     -
+     - 7
+   * - Total, two ports and the shared logic
+     - 118
+     - 7
+
+The ECO's sign-off takes twice this estimate, 250 cells, as its bound on the
+cells that it adds.
 
 
 6 Buffer allocation and release
