@@ -13,6 +13,10 @@ SYNTH_VERSION   := $(shell gatesyn --version 2>/dev/null | head -n 1)
 LAYOUT_EXE      := $(shell command -v laypnr)
 LAYOUT_VERSION  := $(shell laypnr -version 2>/dev/null | head -n 1)
 
+# sourced by layout scripts for wiring_faults, the count of open and
+# dangling wires
+WIRING_CHECK    := tools/wiring.tcl
+
 # ---------------------------------------------------------------- simulation
 # $(SIMULATE) -f FILES.f --top TOP --seed N, four-state
 SIMULATE        := poppy sim
