@@ -1,0 +1,72 @@
+# ============================================================================
+# mutants.mk : hand mutants of the ECO 1 logic against the bench
+# ============================================================================
+
+# Each eco/mutants/NAME.sed names the file that it edits on its first
+# comment line. It is applied to a copy of the release with every patch of
+# eco/, and some bench run must then fail. The copy without a mutant (base)
+# runs first. When it already fails, a mutant counts as caught only where
+# the verdict of a run differs from the base's, and the summary says so.
+# ECO_PATCHES may add a patch file for a trial base.
+ECO_MUTANT_DIR   := build/eco1_mutants
+ECO_MUTANT_SEDS  := $(sort $(wildcard eco/mutants/*.sed))
+ECO_MUTANT_NAMES := $(basename $(notdir $(ECO_MUTANT_SEDS)))
+ECO_PATCHES      ?= $(sort $(wildcard eco/*.patch))
+ECO_RELEASE      := rtl tb model macros design.json
+ECO_RUN_LIMIT_S  := 120
+
+ECO_MUTANT_INPUTS := $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv macros/*.sv) design.json \
+                     tb/tb.mk eco/mutants.mk
+
+.PHONY: eco-mutants
+
+# one copy, built and run: verdicts.txt holds one line per run
+$(foreach name,$(ECO_MUTANT_NAMES),$(eval $(ECO_MUTANT_DIR)/$(name)/verdicts.txt: eco/mutants/$(name).sed))
+
+$(ECO_MUTANT_DIR)/%/verdicts.txt: $(ECO_MUTANT_INPUTS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/src
+	@cp -r $(ECO_RELEASE) $(@D)/src/
+	@for patch in $(ECO_PATCHES); do patch -d $(@D)/src -p1 -s < $$patch || exit 1; done
+	@if [ "$*" != base ]; then \
+	  file=$$(sed -n '1s/^# *\([^ :]*\).*/\1/p' eco/mutants/$*.sed); \
+	  test -f $(@D)/src/$$file || { echo "eco-mutants: $*: no file '$$file'"; exit 1; }; \
+	  cp $(@D)/src/$$file $(@D)/original.sv; \
+	  sed -i -f eco/mutants/$*.sed $(@D)/src/$$file; \
+	  if cmp -s $(@D)/original.sv $(@D)/src/$$file; then echo "eco-mutants: $* changes nothing in $$file"; exit 1; fi; \
+	fi
+	@echo "eco-mutants: building $*"
+	@cd $(@D)/src && $(PINNED) $(MAKE) --no-print-directory -f tb/tb.mk build/tb/verilator/maize_mre_tb \
+	  > ../build.log 2>&1 || { tail -n 20 ../build.log; exit 1; }
+	@cd $(@D)/src && for run in $(TB_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ':' ' '); \
+	  timeout $(ECO_RUN_LIMIT_S) $(PINNED) build/tb/verilator/maize_mre_tb $$args +period_ns=$(TB_PERIOD_NS) \
+	    > ../$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' ../$$name.log | tail -1); \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	done > ../verdicts.new
+	@mv $(@D)/verdicts.new $@
+
+eco-mutants: $(foreach name,base $(ECO_MUTANT_NAMES),$(ECO_MUTANT_DIR)/$(name)/verdicts.txt)
+	@base=$(ECO_MUTANT_DIR)/base/verdicts.txt; \
+	failing=$$(grep -vc ': BENCH PASS$$' $$base); \
+	if [ $$failing -gt 0 ]; then \
+	  echo "eco-mutants: $$failing runs fail without a mutant, so caught means a changed verdict"; \
+	fi; \
+	survivors=0; \
+	for name in $(ECO_MUTANT_NAMES); do \
+	  verdicts=$(ECO_MUTANT_DIR)/$$name/verdicts.txt; \
+	  if [ $$failing -gt 0 ]; then \
+	    runs=$$(diff $$base $$verdicts | grep -c '^>'); \
+	  else \
+	    runs=$$(grep -vc ': BENCH PASS$$' $$verdicts); \
+	  fi; \
+	  if [ $$runs -gt 0 ]; then \
+	    echo "$$name: caught by $$runs runs: $$(diff $$base $$verdicts | sed -n 's/^> \([^:]*\):.*/\1/p' | tr '\n' ' ')"; \
+	  else \
+	    echo "$$name: survives"; \
+	    survivors=$$((survivors + 1)); \
+	  fi; \
+	done; \
+	echo "eco-mutants: $$survivors of $(words $(ECO_MUTANT_NAMES)) survive"; \
+	test $$survivors -eq 0
