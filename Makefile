@@ -198,6 +198,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	done
 	@grep -h '^corner_timing:' $(REPORTS)/6_timing_*.rpt
 
+include eco/eco.mk
+
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
 # own, the netlist with scan, parasitics, the SDC of each mode and the pin
