@@ -4,6 +4,7 @@
 
 CI_DIR    := $(BUILD)/ci
 CI_CONFIG := signoff/maize_mre.toml
+CI_ECO1   := signoff/maize_mre_eco1.toml
 CI_MODES  := func shift
 CI_JOBS   ?= $(if $(CI),8,4)
 CI_STEPS  := ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
@@ -33,9 +34,12 @@ ci:
 	cat $(CI_DIR)/times.txt; echo "ci: $$passed passed, 0 failed"
 
 # ---------------------------------------------------------------- sign-off on the sources
-# coverage is held from RTL freeze on
-ci-signoff:
-	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
+# The sources that ship are release 1.0's with ECO 1's patches applied, so
+# these checks run on the patched copy. Release 1.0's own sources are
+# unchanged since its release run, and running them again would take CI
+# past its time. Coverage is held from RTL freeze on.
+ci-signoff: eco1-src
+	signoff run $(CI_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- flow through placement
 # The placed stage is read again with each mode's constraints as written,
