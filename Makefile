@@ -204,11 +204,16 @@ include eco/eco.mk
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
 # own, the netlist with scan, parasitics, the SDC of each mode and the pin
 # order. The views read the routed layout as it stands and start no stage
-# of the flow, so make final comes first. They are redone when the content
-# of the layout or of their own inputs changes.
-VIEWS        := $(BUILD)/views
-VIEW_LAYOUT  := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-                $(DEFS)/6_final.def
+# of the flow, so make final and make eco1 come first. They are redone when
+# the content of the layout or of their own inputs changes. They are
+# release 1.1's, from ECO 1's layout; VIEW_RELEASE=1.0 writes release
+# 1.0's from its own.
+VIEW_RELEASE ?= 1.1
+VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(ECO1_RESULTS))
+VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(ECO1_DEF))
+VIEWS        := $(BUILD)/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0)
+VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
+                $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
                 $(FUNC_SDC) $(SHIFT_SDC)
 VIEW_LIBS    := $(foreach corner,SS TT FF,$(VIEWS)/maize_mre_$(corner).lib)
@@ -220,7 +225,7 @@ VIEW_FILES   := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIE
 # folder and read the results folder in place.
 VIEW_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(VIEWS)/work \
-             RESULTS_DIR=$(CURDIR)/$(RESULTS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
+             RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
 # $(call view_session,NAME,SETTINGS): one session of views.tcl
 define view_session
@@ -237,22 +242,22 @@ views: $(VIEWS)/views.done
 $(VIEWS)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for input in $(VIEW_LAYOUT); do \
-	  test -f $$input || { echo "views: $$input is missing, run make final first"; exit 1; }; \
+	  test -f $$input || { echo "views: $$input is missing, run make final and make eco1 first"; exit 1; }; \
 	done
-	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION)'; } | sha256sum > $@.new
+	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION) $(VIEW_RELEASE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/views.done: $(VIEWS)/inputs.sha
 	rm -f $(VIEW_FILES) $@
-	cp $(RESULTS)/6_final.gds  $(VIEWS)/maize_mre.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS)/maize_mre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/maize_mre.spef
+	cp $(VIEW_RESULTS)/6_final.gds  $(VIEWS)/maize_mre.gds
+	cp $(VIEW_RESULTS)/6_final.v    $(VIEWS)/maize_mre.v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/maize_mre.spef
 	$(call view_session,SS,VIEW_CORNER=SS)
 	$(call view_session,TT,VIEW_CORNER=TT)
 	$(call view_session,FF,VIEW_CORNER=FF)
 	$(call view_session,func,VIEW_CORNER=SS VIEW_MODE=func)
 	$(call view_session,shift,VIEW_CORNER=SS VIEW_MODE=shift)
-	python3 flow/pin_table.py --def $(DEFS)/6_final.def --output $(VIEWS)/maize_mre_pins.txt
+	python3 flow/pin_table.py --def $(VIEW_DEF) --output $(VIEWS)/maize_mre_pins.txt
 	@ls -l $(VIEW_FILES)
 	touch $@
 
@@ -302,7 +307,7 @@ views-scan-enable: $(VIEWS)/views.done
 handoff: views
 	$(MAKE) --no-print-directory views-readback
 	$(MAKE) --no-print-directory views-scan-enable
-	$(MAKE) --no-print-directory measure-clocks MEASURE_DIR=$(VIEWS)/clocks
+	$(MAKE) --no-print-directory measure-clocks MEASURE_DIR=$(VIEWS)/clocks MEASURE_FINAL_DEF=$(VIEW_DEF)
 
 # ---------------------------------------------------------------- pictures
 images: $(IMAGES)/floorplan.png $(IMAGES)/placement.png $(IMAGES)/routed.png
@@ -323,16 +328,16 @@ $(IMAGES)/routed.png: $(RESULTS)/6_final.gds
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
 # ---------------------------------------------------------------- README picture
-# macros, centre-band cells and pin groups of the routed layout, drawn
-# small enough for the README's first screen
+# macros, centre-band cells and pin groups of release 1.1's routed layout,
+# drawn small enough for the README's first screen
 OVERVIEW   := $(BUILD)/overview
 PYTHON_EXE ?= python3
 
 overview: doc/maize_mre_layout.png
 
-doc/maize_mre_layout.png: $(RESULTS)/6_final.gds flow/overview.py
+doc/maize_mre_layout.png: $(ECO1_GDS) flow/overview.py
 	mkdir -p $(OVERVIEW)
-	STAGE_DEF=$(DEFS)/6_final.def STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	STAGE_DEF=$(ECO1_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
 	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
 	cp $(OVERVIEW)/maize_mre_layout.png $@
 
@@ -358,15 +363,46 @@ include scripts/scripts.mk
 include ci.mk
 
 # ---------------------------------------------------------------- sign-off
-# every stage to GDS and the views, then the sign-off run and the project's
-# own measurements; each runs whatever the other's verdict. SIGNOFF_FLAGS
-# takes --record, which renews runs/signoff.csv, or --release.
-SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre
+# Release 1.1 is ECO 1 on release 1.0's layout. make signoff builds every
+# stage of release 1.0 to GDS, the ECO and its views, then runs the ECO's
+# sign-off and the project's measurements of the ECO's layout side by
+# side, each whatever the other's verdict, and the flow's timing beside
+# sign-off's. SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv,
+# or --release. make signoff-1.0 does the same for release 1.0 alone.
+SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco1
 SIGNOFF_FLAGS ?=
 
-signoff: final views
+ECO1_BENCH   := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
+ECO1_MEASURE := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_FINAL_DEF=$(ECO1_DEF) MEASURE_NETLIST=$(ECO1_NETLIST) \
+                MEASURE_SYNTH=$(ECO1_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO1_CHAINS) MEASURE_SUMMARY=$(ECO1_SUMMARY) \
+                RTL_FILES="$(ECO1_RTL)" TB_RTL="$(ECO1_RTL)" BENCH_FILES="$(ECO1_BENCH)" TB_BENCH="$(ECO1_BENCH)" \
+                IDLE_FILES="$(addprefix $(ECO1_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+
+.PHONY: signoff-1.0 measure-eco1 timing-sides-eco1
+
+# every measurement on the ECO's layout, with the patched sources and bench
+measure-eco1: eco1
+	@$(MAKE) --no-print-directory measure $(ECO1_MEASURE)
+
+timing-sides-eco1:
+	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO1_DIR)/measure SIDES_FLOW=$(ECO1_REPORTS) \
+	  SIDES_SIGNOFF=$(SIGNOFF_OUT)
+
+signoff: final eco1 views
+	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run signoff/maize_mre.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/maize_mre_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
+	run=$$!; \
+	$(MAKE) --no-print-directory measure-eco1 || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory timing-sides-eco1 || status=1; \
+	exit $$status
+
+signoff-1.0: final
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.0
+	status=0; \
+	signoff run signoff/maize_mre.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/maize_mre || status=1; \
 	$(MAKE) --no-print-directory timing-sides || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	exit $$status
