@@ -13,8 +13,8 @@ gds   = "build/flow/results/asap7/maize_mre/eco1/6_final.gds"
 [frozen]
 start  = "build/flow/def/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_sequencer.u_port0.open_count*", "u_sequencer.u_port1.open_count*", "eco1_*"]
-reason = "the open-exchange count flops are new registers of the RTL change and new sinks of their port's gated pipeline clock; eco1_* are the ECO's new gates"
+except = ["u_sequencer.u_port0.open_count*", "u_sequencer.u_port1.open_count*"]
+reason = "the open-exchange count flops are new registers of the RTL change, and new sinks of their port's gated pipeline clock on existing leaves"
 
 # ---------------------------------------------------------------- goals
 # The specification estimates the change at 125 cells (section 5.8.3).
