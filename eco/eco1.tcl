@@ -271,11 +271,17 @@ index_rows
 set targets [place_targets $eco_cells]
 set flops   [concat [dict get $count_flops 0] [dict get $count_flops 1]]
 set fillers_removed 0
+set offsets {}
 foreach inst [concat $flops [lrange $eco_cells 0 end]] {
   if {![$inst isPlaced]} {
     incr fillers_removed [take_site $inst [dict get $targets $inst]]
+    lassign [dict get $targets $inst] target_x target_y
+    lassign [cell_centre $inst] x y
+    lappend offsets [expr {(abs($x - $target_x) + abs($y - $target_y)) / $dbu}]
   }
 }
+puts [format "eco1: new cells %.2f um from their targets on average, %.2f um at most" \
+  [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [tcl::mathfunc::max {*}$offsets]]
 
 # ---------------------------------------------------------------- isolating buffers
 # A register output that had little setup slack in release 1.0 keeps its
