@@ -158,10 +158,8 @@ foreach port {0 1} {
   set s2_open_low [gate NOR3x1 ${prefix}s2_open_low A [inverse "$pipe.s2_op\[1\]"] \
     B [inverse "$pipe.s2_op\[0\]"] C [inverse $pipe.s2_valid]]
 
-  # an open whose context is not already OPEN (state 2'd1 in s2_dynamic[1:0])
-  set state_high [gate INVx1 ${prefix}state_high A [inverse "$pipe.s2_dynamic\[1\]"]]
-  set opening    [gate OA211x2 ${prefix}opening A1 [inverse "$pipe.s2_dynamic\[0\]"] A2 $state_high \
-    B [inverse "$pipe.s2_op\[2\]"] C $s2_open_low]
+  # every open in stage 2, since an open always finds its context not OPEN
+  set opening [gate AND2x2 ${prefix}opening A [inverse "$pipe.s2_op\[2\]"] B $s2_open_low]
 
   # leaving OPEN is exactly the next value of rsp_valid
   set leaving [[[register $pipe.rsp_valid] findITerm D] getNet]

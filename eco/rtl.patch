@@ -104,7 +104,7 @@ diff -ru a/rtl/mre_ring.sv b/rtl/mre_ring.sv
        REG_P0_RX_DROP:  read_value = counter[2];
 diff -ru a/rtl/mre_seq_pipe.sv b/rtl/mre_seq_pipe.sv
 --- a/rtl/mre_seq_pipe.sv	2026-12-23 18:05:49.302976533 +0000
-+++ b/rtl/mre_seq_pipe.sv	2026-12-23 18:05:57.072495700 +0000
++++ b/rtl/mre_seq_pipe.sv	2026-12-23 20:10:56.984798543 +0000
 @@ -53,6 +53,7 @@
  
    // status
@@ -113,7 +113,7 @@ diff -ru a/rtl/mre_seq_pipe.sv b/rtl/mre_seq_pipe.sv
    output logic              stat_stale,
    output logic              stat_timeout,
    output logic              stat_proto,
-@@ -546,6 +547,32 @@
+@@ -546,6 +547,35 @@
      end
    end
  
@@ -124,11 +124,14 @@ diff -ru a/rtl/mre_seq_pipe.sv b/rtl/mre_seq_pipe.sv
 +  // The count follows every write that takes a context into or out of
 +  // OPEN. Initialization is not counted, because the core reset clears the
 +  // count, and the sweep's close is taken from the old word that it reads.
++  // An open reads no low word, so s2_dynamic is not its context. Every
++  // open counts, because a tag opens again only after its command's
++  // completion, when neither exchange is OPEN.
 +  logic             opening;
 +  logic             leaving_open;
 +  logic [TAG_W:0]   open_count;
 +
-+  assign opening      = s2_valid && s2_op == OP_OPEN && s2_dynamic.state != STATE_OPEN;
++  assign opening      = s2_valid && s2_op == OP_OPEN;
 +  assign leaving_open = s2_valid && (closing || swept_open);
 +
 +  always_ff @(posedge pipe_clk) begin
