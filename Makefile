@@ -199,6 +199,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	@grep -h '^corner_timing:' $(REPORTS)/6_timing_*.rpt
 
 include eco/eco.mk
+include eco/mutants.mk
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its

@@ -5,9 +5,7 @@
 # Each eco/mutants/NAME.sed names the file that it edits on its first
 # comment line. It is applied to a copy of the release with every patch of
 # eco/, and some bench run must then fail. The copy without a mutant (base)
-# runs first. When it already fails, a mutant counts as caught only where
-# the verdict of a run differs from the base's, and the summary says so.
-# ECO_PATCHES may add a patch file for a trial base.
+# runs too, and every one of its runs must pass, or no mutant is judged.
 ECO_MUTANT_DIR   := build/eco1_mutants
 ECO_MUTANT_SEDS  := $(sort $(wildcard eco/mutants/*.sed))
 ECO_MUTANT_NAMES := $(basename $(notdir $(ECO_MUTANT_SEDS)))
@@ -49,20 +47,14 @@ $(ECO_MUTANT_DIR)/%/verdicts.txt: $(ECO_MUTANT_INPUTS)
 
 eco-mutants: $(foreach name,base $(ECO_MUTANT_NAMES),$(ECO_MUTANT_DIR)/$(name)/verdicts.txt)
 	@base=$(ECO_MUTANT_DIR)/base/verdicts.txt; \
-	failing=$$(grep -vc ': BENCH PASS$$' $$base); \
-	if [ $$failing -gt 0 ]; then \
-	  echo "eco-mutants: $$failing runs fail without a mutant, so caught means a changed verdict"; \
+	if grep -v ': BENCH PASS$$' $$base; then \
+	  echo "eco-mutants: the copy without a mutant fails, so no mutant can be judged"; exit 1; \
 	fi; \
 	survivors=0; \
 	for name in $(ECO_MUTANT_NAMES); do \
-	  verdicts=$(ECO_MUTANT_DIR)/$$name/verdicts.txt; \
-	  if [ $$failing -gt 0 ]; then \
-	    runs=$$(diff $$base $$verdicts | grep -c '^>'); \
-	  else \
-	    runs=$$(grep -vc ': BENCH PASS$$' $$verdicts); \
-	  fi; \
-	  if [ $$runs -gt 0 ]; then \
-	    echo "$$name: caught by $$runs runs: $$(diff $$base $$verdicts | sed -n 's/^> \([^:]*\):.*/\1/p' | tr '\n' ' ')"; \
+	  runs=$$(grep -v ': BENCH PASS$$' $(ECO_MUTANT_DIR)/$$name/verdicts.txt | sed 's/:.*//' | tr '\n' ' '); \
+	  if [ -n "$$runs" ]; then \
+	    echo "$$name: caught by $$runs"; \
 	  else \
 	    echo "$$name: survives"; \
 	    survivors=$$((survivors + 1)); \
