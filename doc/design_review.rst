@@ -206,7 +206,7 @@ frame builder and ring RTL. The review looked for faults in ordinary
 operation, at limits and at mode changes, and against the ECO's budgets. The
 faults are listed below with their fixes, which *maize_mre interface*,
 section 4.3, and *maize_mre specification*, section 5.8, now contain. E6
-was found while the change was written.
+was found while the change was written, and E7 by the testbench after it.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,16 @@ was found while the change was written.
        the new addresses throughout, which the interface states.
      - the address change case, whose later exchanges must carry the new
        addresses
+   * - E7
+     - The first RTL of the change counted an open only when its stage 2
+       word was not OPEN. An open reads no low context word, so that word
+       belongs to an earlier access, often an OPEN exchange of another tag.
+       In test=workload the open of tag 4 was not counted, every later
+       close was, and the count wrapped to 511, so STATUS read 0x18 at idle.
+     - high
+     - Every open counts. A tag opens again only after its command's
+       completion, so an open never finds its context OPEN. The
+       specification states this in the invariant.
+     - every run's closing read of both bits 0, test=workload; the hand
+       mutant open_state_tested puts the old term back
+

@@ -98,12 +98,14 @@ at FF. The chip should aim at equal arrival.
 1.3 Insertion delays
 --------------------
 
-Each port budget counts from the mean clock arrival at the block's port
-registers, so the chip's own registers on an interface must be clocked at that
-same latency for the budgets of section 4 to hold. The table below gives the
-mean arrival at the port registers from sign-off run 16, and the earliest and
-latest arrival over each whole domain from the clock tree measurement on run
-15's layout (``make measure-clocks``). Both leave the derates out, but they
+Each port budget counts from the clock arrival at one register of its
+domain, the one whose arrival is nearest the mean over all the domain's
+registers, so the chip's own registers on an interface must be clocked at
+that same latency for the budgets of section 4 to hold. The table below
+gives each domain's mean arrival from sign-off run 16, which lies within
+about 1 ps of that register's, and the earliest and latest arrival over each
+whole domain from the clock tree measurement on run 15's layout (``make
+measure-clocks``). Both leave the derates out, but they
 come from two extractions of the layout, so they may differ by a picosecond
 or two.
 
@@ -195,6 +197,13 @@ the engine into operation.
 5. Write S_ID, P0_D_ID, P1_D_ID and, where the default does not suit,
    TIMEOUT.
 6. Set CTRL.ENABLE.
+
+To change S_ID, P0_D_ID or P1_D_ID later, the host stops sending
+descriptors, takes every completion, reads STATUS until bits 3 and 4 (port 0
+and port 1 active, release 1.1) both read 0, and then writes the addresses
+(*maize_mre interface*, section 4.3). Taking the completions alone is not
+enough, because bursts of exchanges that ended early still build frames
+afterwards.
 
 A core reset in operation loses every command in the engine without a
 completion and returns the registers to their reset values. The host must
@@ -315,9 +324,9 @@ are the M9 straps of section 5.
 =============
 
 Each group of ports leaves part of its clock period to the logic outside the
-block, counted from the mean clock arrival at its port registers (section
-1.3). The table below gives that outside share and the clock that each group
-is timed against in both modes. The derivation is given in *maize_mre
+block, counted from the reference arrival of its domain (section 1.3). The
+table below gives that outside share and the clock that each group is timed
+against in both modes. The derivation is given in *maize_mre
 specification*, section 3.3.
 
 .. list-table::

@@ -793,7 +793,11 @@ Each port pipeline keeps open_count, a 9-bit count of its contexts in state
 OPEN (0 to 256). It is cleared by the core reset and updated at stage 2, at
 the same clock edge as the context write that it follows.
 
-* An open whose old context is not OPEN adds 1.
+* An open adds 1. The open writes the whole context and reads no low word,
+  so its stage 2 data is not its context and is not tested. An open always
+  finds its context not OPEN, because the intake gives a tag to a new
+  command only after the host has taken the completion of the tag's last
+  command, and that completion follows the end of both its exchanges.
 * A close by FCP_RSP, a refused XFER_RDY or a timeout subtracts 1. Each of
   these requires the old state OPEN.
 * A sweep operation whose old word is OPEN subtracts 1. The sweep writes at
@@ -808,8 +812,8 @@ that takes a context into OPEN adds 1 and every write that takes one out
 subtracts 1, so the count equals the number of OPEN contexts after every
 edge. No other write changes a context's state from or to OPEN: a burst done,
 an accepted XFER_RDY, a stale event and an aging visit keep the state, and
-the tag interlock of section 5.2 makes every stage 2 update start from the
-current context. Each pipeline holds one operation in stage 2, so an increment
+the tag interlock of section 5.2 makes every other stage 2 update start from
+the current context. Each pipeline holds one operation in stage 2, so an increment
 and a decrement never meet in one cycle. The count therefore stays between 0
 and 256, and it can neither wrap nor go below 0.
 
@@ -871,7 +875,9 @@ gives 125 cells in all.
      - 7
 
 The ECO's sign-off takes twice this estimate, 250 cells, as its bound on the
-cells that it adds.
+cells that it adds. The ECO as built adds 134 cells (run 18): the count
+takes the late close term three gates before its flops, which costs 9 more
+gates.
 
 
 6 Buffer allocation and release
@@ -1547,6 +1553,40 @@ and what each checks are listed below.
 Each counterexample that the protocol models find becomes a further run of
 this testbench.
 
+With ECO 1 (release 1.1) the reference model also predicts STATUS bits 3
+and 4. It keeps each condition of *maize_mre interface*, section 4.3, with
+the span in which it surely holds and the wider span in which it may, and
+judges every STATUS read over its capture window: a bit must read 1, must
+read 0, or may read either. Every run ends with both bits read 0. The cases
+below are added to the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - ECO 1 case
+   * - test=errors
+     - a multi-frame burst after an early FCP_RSP and its completion, once
+       with the next frame's host data late (which also reads a queued burst
+       whose data is absent) and once with the MAC holding tx_ready low,
+       each followed by the address change procedure, with old frames
+       checked for the old addresses and new exchanges for the new ones
+   * - test=timeout
+     - FCP_CMND requests behind a MAC that holds tx_ready low, the last in
+       the sequencer, read active before and after their exchanges time out
+   * - test=port_reset
+     - a port 1 reset with exchanges open on both ports, read through the
+       reset and the sweep, while port 0 closes exchanges back to back
+   * - test=reset_min
+     - both bits during initialization and after it, with commands open at
+       the reset
+   * - test=large
+     - all 256 tags open on both ports, then closed
+   * - test=interleave, test=random
+     - back-to-back STATUS reads across bit changes, at least 4 of them in
+       test=interleave
+
 The idle gate check (``make sim-idle-gates``) runs test=workload on the RTL
 and on the synthesized and final netlists with a monitor bound to every clock
 gate cell. It fails when a gate of the table in section 11.1 passes a clock
@@ -1570,6 +1610,9 @@ worst of these figures leaves 28% of the bench's budget of 60 s in hand.
 
 13.1 Known gaps
 ---------------
+
+The figures below are those of release 1.0 on its own sources. The ECO 1
+figures follow at the end of this section.
 
 The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches
 in the sign-off command's coverage check. Its mutant check catches 29 of
@@ -1602,3 +1645,18 @@ ns) after a port reset's release, the sweep's bound in section 4.4. Only
 test=context_stall reaches that window's edge: a window of 30 ns fails it,
 while test=port_reset passes with any window. The model takes the core
 period as 941.176 ps and not from the bench's period setting.
+
+On the patched sources of release 1.1, ``make eco-mutants`` applies each
+hand mutant of ``eco/mutants`` to a copy and requires some run to fail, and
+run 18 records the result. The waiting command entry dropped from the
+activity terms survives. An entry waits visibly only when the sequencer takes a
+descriptor from the command queue in the cycle or two before a port hold
+begins, or in the cycle before the open issues, and the ports show neither
+when a descriptor is taken nor when the hold begins to the cycle. No run can
+therefore be sure that a read fell in that window. A bound on the latency
+from descriptor acceptance to the open would make a test possible.
+
+The twelve runs with the ECO 1 cases took 33.4 s one after another on one
+core and 40 s under sign-off on a loaded machine, so 33% of the budget is
+left.
+
