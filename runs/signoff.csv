@@ -18,3 +18,22 @@ maize_mre,setup_slack_ns,0.064708
 maize_mre,synth_cells,49943
 maize_mre,timed_endpoints,67366
 maize_mre,wire_length_um,691015
+maize_mre_eco1,bench_frame_cycles,259
+maize_mre_eco1,bench_idle_end_ns,65918
+maize_mre_eco1,bench_idle_start_ns,61918
+maize_mre_eco1,bench_large_bytes_per_us,3277
+maize_mre_eco1,bench_workload_end_ns,60634
+maize_mre_eco1,bench_workload_start_ns,1798
+maize_mre_eco1,cell_area_um2,10432.2
+maize_mre_eco1,core_area_um2,52461.3
+maize_mre_eco1,die_area_um2,53459.6
+maize_mre_eco1,excepted_endpoints,646
+maize_mre_eco1,exceptions,26
+maize_mre_eco1,hold_slack_ns,0.006233
+maize_mre_eco1,max_delays_ns,15.1765
+maize_mre_eco1,period_ns,0.941176
+maize_mre_eco1,power_mw,44.6114
+maize_mre_eco1,setup_slack_ns,0.064319
+maize_mre_eco1,synth_cells,50331
+maize_mre_eco1,timed_endpoints,67438
+maize_mre_eco1,wire_length_um,692432
