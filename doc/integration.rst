@@ -9,11 +9,15 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-Every figure below comes from run 15's layout, either from sign-off run 16
-or from the project's own scripts on that layout, and the source is named
-with each table. The make target ``handoff`` writes the views and repeats
-every figure that a script gives, so a rebuilt layout is described again by
-that one target.
+These notes describe release 1.1, which is ECO 1 made on release 1.0's
+routed layout. Every figure below comes from the ECO's layout, either from
+its sign-off, run 18, or from the project's own scripts on that layout, and
+the source is named with each table. The few figures that were not
+measured again on the ECO's layout are marked as release 1.0's (run 15's
+layout and sign-off run 16). ``make views`` writes release 1.1's views from
+the ECO's layout. The make target ``handoff`` writes them, reads them back
+and repeats every figure that a script gives, so a rebuilt layout is
+described again by that one target.
 
 
 1 Clocks
@@ -102,12 +106,11 @@ Each port budget counts from the clock arrival at one register of its
 domain, the one whose arrival is nearest the mean over all the domain's
 registers, so the chip's own registers on an interface must be clocked at
 that same latency for the budgets of section 4 to hold. The table below
-gives each domain's mean arrival from sign-off run 16, which lies within
+gives each domain's mean arrival from sign-off run 18, which lies within
 about 1 ps of that register's, and the earliest and latest arrival over each
-whole domain from the clock tree measurement on run 15's layout (``make
-measure-clocks``). Both leave the derates out, but they
-come from two extractions of the layout, so they may differ by a picosecond
-or two.
+whole domain from the clock tree measurement on the ECO's layout (``make
+measure-clocks``). Both leave the derates out, but they come from two
+extractions of the layout, so they may differ by a picosecond or two.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +124,7 @@ or two.
      - FF least (ps)
      - FF most (ps)
    * - core_clk
-     - 265.6
+     - 265.7
      - 233.6
      - 300.2
      - 163.7
@@ -149,12 +152,18 @@ or two.
      - 147.2
      - 179.1
    * - ring_clk
-     - 263.8
-     - 246.1
+     - 263.9
+     - 246.2
      - 278.5
      - 162.9
      - 147.0
      - 176.2
+
+The 1 ps between the mean and that register's arrival is release 1.0's
+figure (sign-off run 16), and it was not measured again on the ECO's layout.
+It still holds, because the ECO kept the clock trees, adding only 18 sinks
+on existing leaves and no clock buffer, and moved no mean arrival by as
+much as 0.1 ps.
 
 Every domain stays within the specification's 350 ps of insertion delay and
 80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.8 ps apart,
@@ -197,6 +206,12 @@ the engine into operation.
 5. Write S_ID, P0_D_ID, P1_D_ID and, where the default does not suit,
    TIMEOUT.
 6. Set CTRL.ENABLE.
+
+Release 1.1 adds STATUS bit 3 (port 0 active) and bit 4 (port 1 active).
+Each reads 1 while anything remains on its port that can still build a frame
+with the configured addresses, and while the port is held, so both read 1
+during the initialization of step 4 (*maize_mre interface*, section 4.3).
+The other STATUS bits and every other register are as in release 1.0.
 
 To change S_ID, P0_D_ID or P1_D_ID later, the host stops sending
 descriptors, takes every completion, reads STATUS until bits 3 and 4 (port 0
@@ -409,15 +424,15 @@ shortest output at FF.
      - 211.5
    * - p1\_
      - p1_clk
-     - 325.4
+     - 325.0
      - 130.3
      - 462.6
      - 215.5
    * - ring\_
      - ring_clk
-     - 295.5
+     - 295.7
      - 93.0
-     - 507.0
+     - 507.1
      - 219.4
 
 The hold needs are larger than a flop's because the block's tree delays its
@@ -439,7 +454,7 @@ points on M9. They stand for the chip's bump array: each rail's bumps lie on a
 50 um grid, VSS offset from VDD by 25 um in both directions, and each bump is
 moved to the nearest M9 strap of its rail, where its 16 um pad covers three
 points 6 um apart. The table below gives the block's own drop from those
-points, from sign-off run 16, at SS, 0.63 V, 100 C.
+points, from sign-off run 18, at SS, 0.63 V, 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +465,12 @@ points, from sign-off run 16, at SS, 0.63 V, 100 C.
      - Left to the chip
      - Worst point
    * - VDD
-     - 2.81% (17.7 mV)
-     - 0.19% (1.2 mV)
+     - 2.78% (17.5 mV)
+     - 0.22% (1.4 mV)
      - u_txc0.u_store.u_macro, (163.466, 150.288)
    * - VSS
-     - 2.63% (16.5 mV)
-     - 0.37% (2.4 mV)
+     - 2.60% (16.4 mV)
+     - 0.40% (2.5 mV)
      - u_txc0.u_store.u_macro, (163.466, 149.904)
 
 The drops of the levels add, so the chip's drop from its supply to the block's
@@ -495,8 +510,8 @@ The drop analysis takes the SRAM power figures below, estimated at full rate.
      -
      - 23.5
 
-In the sustained workload the block draws 44.9 mW at SS (sign-off run 16), of
-which 37.7 mW is in the macros. That share is an estimate, as the macros' views
+In the sustained workload the block draws 44.6 mW at SS (sign-off run 18), of
+which 37.5 mW is in the macros. That share is an estimate, as the macros' views
 are typical only.
 
 
@@ -507,15 +522,21 @@ are typical only.
 ----------
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], holding all
-15,542 registers, 971 or 972 to a chain. In the shift mode scan_en is held
-at 1 and one test clock of 10 ns (100 MHz) drives all five clock pins. scan_en
-also opens each of the 294 clock gates, so that gated branches shift. The
-chains cross clock domains, with 35 lock-up latches where a chain changes
-clock tree. Each scan flop passes its scan input on inverted, so chains 0, 2,
-4, 5, 7, 8, 10, 12, 13 and 15, which have an odd number of flops, deliver the
-complement of what entered them. In functional operation scan_en is held
-at 0. These counts were read again on run 15's final netlist, by the scan
-flush of ``make measure`` and the scan_en timing of section 6.2.
+15,560 registers, 971 or 972 to a chain apart from chain 13, which holds
+989. In the shift mode scan_en is held at 1 and one test clock of 10 ns
+(100 MHz) drives all five clock pins. scan_en also opens each of the 294
+clock gates, so that gated branches shift. The chains cross clock domains,
+with 35 lock-up latches where a chain changes clock tree. Each scan flop
+passes its scan input on inverted, so chains 0, 2, 4, 5, 7, 8, 10, 12, 13
+and 15, which have an odd number of flops, deliver the complement of what
+entered them. In functional operation scan_en is held at 0.
+
+The ECO placed its 18 new flops in chain 13, whose parity stays odd, and
+added no clock gate and no lock-up latch. The counts above come from the
+ECO's scan chain record and agree with the scan_en timing of section 6.2 on
+the ECO's netlist. The scan flush of ``make measure``, which shifts a
+pattern through every chain, is release 1.0's (run 15's final netlist) and
+was not run again on the ECO's netlist.
 
 6.2 scan_en
 -----------
@@ -540,7 +561,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
      - Worst slew (ps)
    * - SS
      - scan flops
-     - 15,542
+     - 15,560
      - 1,927.8
      - 230.0
      - 182.6
@@ -552,7 +573,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
      - 182.7
    * - FF
      - scan flops
-     - 15,542
+     - 15,560
      - 950.5
      - 117.2
      - 90.2
@@ -566,7 +587,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
 With the flop's setup time and the test clock's 300 ps uncertainty, scan_en
 needs 2,053.9 ps at SS (1,133.1 ps at FF) from a change at its pin to the next
 rising edge of the test clock at the block's pins. A change made at a rising
-edge itself would miss hold at the scan flops by 66.8 ps at SS and 74.9 ps at
+edge itself would miss hold at the scan flops by 66.8 ps at SS and 75.0 ps at
 FF, because the earliest branches of the scan_en tree are faster than the
 clock trees. The tester must therefore change scan_en at least 0.1 ns after
 one rising edge of the test clock and at least 2.1 ns before the next. One
@@ -578,10 +599,11 @@ last edge and 2.9 ns before the next.
 7 Hand-off views
 ================
 
-``make views`` builds the views below into ``build/views`` from the routed
-layout as it stands, and starts no stage of the flow. The Liberty views are
-written one corner a session, so that each carries its own corner's
-clock-to-output times. ``make views-readback`` reads each view back once with
+``make views`` builds release 1.1's views below into ``build/views`` from
+the ECO's routed layout as it stands, and starts no stage of the flow.
+``make views VIEW_RELEASE=1.0`` writes release 1.0's into ``build/views_1.0``
+from its own layout. The Liberty views are written one corner a session, so
+that each carries its own corner's clock-to-output times. ``make views-readback`` reads each view back once with
 the open tools.
 
 .. list-table::
@@ -645,13 +667,14 @@ below.
   so the Liberty views may be tighter than the block's sign-off.
 * The figures of sections 1.2, 4, and 6.2 come from the flow's extraction and
   OpenSTA, not from the sign-off's own extraction. The functional setup slack
-  read that way is 59.8 ps at SS against sign-off's 64.7 ps.
+  read that way is 59.8 ps at SS against sign-off's 64.3 ps (run 18).
 * The change of scan_en is not timed by the sign-off of this block. Section
   6.2 gives the figures that the tester must respect.
 * The drop left to the chip in section 5 holds only for bumps at the feed
   points assumed there.
-* Every figure here describes run 15's layout. A rebuilt layout needs
-  ``make handoff`` again, and the tables of sections 1, 3, 4 and 6 follow its
-  output.
+* Every figure here describes release 1.1, the ECO's layout of run 18,
+  apart from the two that sections 1.3 and 6.1 give as release 1.0's. A
+  rebuilt layout needs ``make handoff`` again, and the tables of sections 1,
+  3, 4 and 6 follow its output.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.
