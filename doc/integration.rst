@@ -534,9 +534,9 @@ entered them. In functional operation scan_en is held at 0.
 The ECO placed its 18 new flops in chain 13, whose parity stays odd, and
 added no clock gate and no lock-up latch. The counts above come from the
 ECO's scan chain record and agree with the scan_en timing of section 6.2 on
-the ECO's netlist. The scan flush of ``make measure``, which shifts a
-pattern through every chain, is release 1.0's (run 15's final netlist) and
-was not run again on the ECO's netlist.
+the ECO's netlist. The scan flush of ``make measure-eco1``, which shifts a
+pattern through every chain, passed on the ECO's final netlist in run 18,
+with chain 13 at 989 flops.
 
 6.2 scan_en
 -----------

@@ -1647,9 +1647,9 @@ while test=port_reset passes with any window. The model takes the core
 period as 941.176 ps and not from the bench's period setting.
 
 On the patched sources of release 1.1, ``make eco-mutants`` applies each
-hand mutant of ``eco/mutants`` to a copy and requires some run to fail, and
-run 18 records the result. The waiting command entry dropped from the
-activity terms survives. An entry waits visibly only when the sequencer takes a
+hand mutant of ``eco/mutants`` to a copy and requires some run to fail. It
+catches 9 of its 10 (run 18). The survivor is the waiting command entry
+dropped from the activity terms. An entry waits visibly only when the sequencer takes a
 descriptor from the command queue in the cycle or two before a port hold
 begins, or in the cycle before the open issues, and the ports show neither
 when a descriptor is taken nor when the hold begins to the cycle. No run can
