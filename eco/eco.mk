@@ -50,6 +50,66 @@ $(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sha
 	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|model|macros)/#"$(ECO1_SRC)/\1/#g' $(ECO1_SRC)/design.json
 
+# ---------------------------------------------------------------- port activity check
+# The sign-off bench with a monitor bound into the patched design, which
+# holds STATUS bits 3 and 4 to every term of the port activity table in
+# each core cycle and counts the cycles in which each term alone is true.
+# The sign-off bench sees only the ports, so this check stands beside it.
+# Each run must reach every term of both ports and give both verdicts.
+ECO1_ACTIVITY_DIR     := $(ECO1_DIR)/activity
+ECO1_ACTIVITY_TOP     := mre_activity_tb
+ECO1_ACTIVITY_FILES   := tb/mre_activity_monitor.sv tb/mre_activity_tb.sv
+ECO1_ACTIVITY_RUNS    := errors:+test=errors \
+                         timeout:+test=timeout \
+                         port_reset:+test=port_reset \
+                         interleave:+test=interleave
+ECO1_ACTIVITY_LIMIT_S := 120
+
+# The C++ is compiled without optimization, in 30 s in place of 160 s,
+# and the four runs then take 31 s in place of 7 s.
+ECO1_ACTIVITY_FLAGS  = $(TB_VERILATOR_FLAGS) -MAKEFLAGS OPT_FAST=-O0
+
+# file list of a patched copy: design and bench files of its design.json,
+# memory models, then the monitor; $(1) is the copy's folder with a slash,
+# empty from inside the copy
+define eco1_activity_list
+{ python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' $(1)design.json \
+  && printf '%s\n' $(1)macros/*.sv $(addprefix $(1),$(ECO1_ACTIVITY_FILES)); }
+endef
+
+# one run: $(call eco1_activity_run,BINARY,PLUSARGS,LOG) prints
+# "ACTIVITY TERMS PASS, BENCH PASS" or what the run gave instead
+define eco1_activity_run
+timeout $(ECO1_ACTIVITY_LIMIT_S) $(PINNED) $(1) $(2) +period_ns=$(TB_PERIOD_NS) > $(3) 2>&1; \
+status=$$?; \
+activity=$$(grep -oE '^ACTIVITY TERMS (PASS|FAIL)' $(3) | tail -1); \
+verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(3) | tail -1); \
+echo "$${activity:-no activity verdict}, $${verdict:-no verdict}$$(test $$status -eq 0 || echo ", exit $$status")"
+endef
+
+.PHONY: eco1-activity
+
+$(ECO1_ACTIVITY_DIR)/files.f: $(ECO1_SRC)/design.json eco/eco.mk
+	@mkdir -p $(@D)
+	@$(call eco1_activity_list,$(ECO1_SRC)/) > $@
+
+$(ECO1_ACTIVITY_DIR)/$(ECO1_ACTIVITY_TOP): $(ECO1_ACTIVITY_DIR)/files.f
+	@echo "eco1-activity: building"
+	@$(PINNED) verilator $(ECO1_ACTIVITY_FLAGS) --top-module $(ECO1_ACTIVITY_TOP) -f $< \
+	  --Mdir $(@D)/obj -o ../$(ECO1_ACTIVITY_TOP) > $(@D)/build.log 2>&1 || { tail -n 20 $(@D)/build.log; exit 1; }
+
+eco1-activity: $(ECO1_ACTIVITY_DIR)/$(ECO1_ACTIVITY_TOP)
+	@failed=0; \
+	for run in $(ECO1_ACTIVITY_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ':' ' '); \
+	  log=$(ECO1_ACTIVITY_DIR)/$$name.log; \
+	  result=$$($(call eco1_activity_run,$(ECO1_ACTIVITY_DIR)/$(ECO1_ACTIVITY_TOP),$$args,$$log)); \
+	  echo "$$name: $$result"; \
+	  grep -E '^activity' $$log | sed 's/^/  /'; \
+	  test "$$result" = "ACTIVITY TERMS PASS, BENCH PASS" || failed=1; \
+	done; \
+	exit $$failed
+
 # ---------------------------------------------------------------- synthesis
 # the equivalence reference of the ECO
 $(eval $(call content_stamp,eco1_synth,$(STAMPS)/eco1_src.sha $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS),$(ECO1_SRC)/design.json))
