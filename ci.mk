@@ -7,7 +7,7 @@ CI_CONFIG := signoff/maize_mre.toml
 CI_ECO1   := signoff/maize_mre_eco1.toml
 CI_MODES  := func shift
 CI_JOBS   ?= $(if $(CI),8,4)
-CI_STEPS  := ci-signoff ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS  := ci-signoff ci-activity ci-flow ci-equivalence ci-early ci-floorplan
 
 LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
 CI_LEFS   := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -40,6 +40,12 @@ ci:
 # past its time. Coverage is held from RTL freeze on.
 ci-signoff: eco1-src
 	signoff run $(CI_ECO1) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
+
+# ---------------------------------------------------------------- port activity terms
+# The sign-off bench sees only the ports; this check holds STATUS bits 3
+# and 4 to each term of the port activity table inside the patched design.
+ci-activity: eco1-src
+	$(MAKE) --no-print-directory eco1-activity
 
 # ---------------------------------------------------------------- flow through placement
 # The placed stage is read again with each mode's constraints as written,
