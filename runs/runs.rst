@@ -30,6 +30,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 18     4cfb376  ECO 1, sign-off     +64.3     0         +6.2   --        0      10,432       56.2%
 19     4cfb376  release, clean      +64.3     0         +6.2   --        0      10,432       56.2%
 20     4cfb376  release, clean      +64.3     0         +6.2   --        0      10,432       56.2%
+21     4cfb376  activity check      --        --        --     --        --     --           --
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -42,7 +43,9 @@ run 19 one of commit 97767a4, whose RTL is 4cfb376's: its sign-off
 passed, and its measurements were lost with the machine
 (``19_release.rst``). Run 20 is the release run of release 1.1, commit
 5896b79, with the same RTL, sign-off and every measurement
-(``20_release.rst``).
+(``20_release.rst``). Run 21 adds the port activity check and runs the
+hand mutants of ECO 1 against it, with no change to the layout
+(``21_activity.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
