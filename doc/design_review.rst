@@ -232,7 +232,9 @@ was found while the change was written, and E7 by the testbench after it.
        anywhere, or a frame is in progress.
      - bench cases of a stalled multi-frame burst after an early FCP_RSP
        (data late, and tx_ready low) and of a queued burst whose data is
-       absent
+       absent; the port activity check (``make eco1-activity``), which
+       holds the bit to every term in each cycle, including a request
+       waiting in the sequencer
    * - E2
      - Ten exchanges are open at a core reset. The context macros keep
        OPEN, and initialization writes IDLE without passing stage 2, so a

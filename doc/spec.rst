@@ -1598,6 +1598,18 @@ as the measurement idle_gates (``make measure-gates``), and
 ``make measure-cases`` shows it failing on a copy of the intake with
 cmd_ready_q inverted in the host-side gate term.
 
+The port activity check of release 1.1 (``make eco1-activity``) runs
+test=errors, test=timeout, test=port_reset and test=interleave on the
+patched RTL with a monitor bound into the design. In every core cycle out
+of core reset, each port's bit as the ring node reads it must be 1 when any
+term of the table in section 5.8 is true for the port, and 0 when none is.
+The terms are taken from the registers that the table names. A run fails
+when a term of either port is never true in it, and the check reports, for
+each term, the cycles in which it alone was true. Like the idle gate check,
+it stands beside the sign-off bench and is not one of its twelve runs; it
+runs on the RTL only, since it reads the design's own register names. CI
+runs it (step ci-activity).
+
 Random runs of more than 75 commands get 8 us of drain time per command,
 with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
 every command completes, in 1.02 to 1.40 ms, since the bench's MACs take
@@ -1647,14 +1659,20 @@ while test=port_reset passes with any window. The model takes the core
 period as 941.176 ps and not from the bench's period setting.
 
 On the patched sources of release 1.1, ``make eco-mutants`` applies each
-hand mutant of ``eco/mutants`` to a copy and requires some run to fail. It
-catches 9 of its 10 (run 18). The survivor is the waiting command entry
-dropped from the activity terms. An entry waits visibly only when the sequencer takes a
+hand mutant of ``eco/mutants`` to a copy and requires some bench run or
+some run of the port activity check to fail. The bench alone caught 9 of
+the 10 (run 18); with the activity check, all 10 are caught (run 21). The
+one that every bench run passes is the waiting command entry dropped from
+the activity terms. An entry waits visibly only when the sequencer takes a
 descriptor from the command queue in the cycle or two before a port hold
 begins, or in the cycle before the open issues, and the ports show neither
-when a descriptor is taken nor when the hold begins to the cycle. No run can
-therefore be sure that a read fell in that window. A bound on the latency
-from descriptor acceptance to the open would make a test possible.
+when a descriptor is taken nor when the hold begins to the cycle. No bench
+run can therefore be sure that a STATUS read fell in that window. The
+activity check catches it in all four of its runs, each of which finds 8
+to 40 port cycles in which the entry term alone was true and the bit read
+0. The check holds the
+bit to the OR of the terms; how each term is derived (the open count, for
+example) is left to the bench, which catches every mutant of it.
 
 The twelve runs with the ECO 1 cases took 33.4 s one after another on one
 core and 40 s under sign-off on a loaded machine, so 33% of the budget is
