@@ -298,3 +298,149 @@ was found while the change was written, and E7 by the testbench after it.
      - every run's closing read of both bits 0, test=workload; the hand
        mutant open_state_tested puts the old term back
 
+
+
+4 Review of ECO 2
+=================
+
+The change request of ECO 2 (release 1.2, spare cells) was reviewed once
+before it was filed, in one reading of the request, the requirements, the
+plan, the released specification and integration notes, run records 18 and
+22, ECO 1's make rules and script, the sign-off configurations and the
+sign-off command's description. Its faults are S1 to S5 below, and the
+request was fixed for each. The plan of *maize_mre specification*, section
+14, was then reviewed once more before the ECO was built, by a reader who
+had no part in it and got the requirements, the request and the plan; its
+faults are S6 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - One sign-off check cannot judge a correct spare, and its item goes on
+       the pending list with a reason that starts with 'tool:'. The run
+       then ends SIGNOFF OPEN, and a release run with --release allows
+       nothing open, so the release could never be signed off.
+     - high
+     - With such a row the release run is made without --release, and the
+       README says that release 1.2 is signed off except for that row.
+     - the release run's record in runs/
+   * - S2
+     - The worst path, sequencer to context macro address at +64.3 ps at
+       func SS, fixed through a spare 25 um away, gains up to 50 um of wire,
+       about 75 ps at 1.5 ps/um, and ends near -11 ps before the spare's
+       own delay.
+     - high
+     - The reach is derived from each cell's slack, with the spare's delay
+       and a margin, and the grid is cut down to 8.7 by 9.0 um squares of
+       LVT spares where slack is little (specification, section 14.2).
+     - the measured reach per kind and region in ECO 2's run record
+       (``make measure-spares``)
+   * - S3
+     - A spare flop stitched between chain flops A and B changes B's scan-in
+       driver from A to the spare, which the frozen netlist item records by
+       B's name, and the chain's length and parity change. A flop on a
+       clock leaf adds a sink to a frozen tree.
+     - high
+     - Spare flops have CLK, D, SE and SI tied and stay outside the chains;
+       the specification, section 14.4, says what a metal-only change must
+       connect to use one.
+     - the frozen check of ECO 2's sign-off, and the scan flush on
+       unchanged chain lengths
+   * - S4
+     - The kit's scan flop SDFH has CLK, D, SE, SI and QN only, and this
+       block's registers take their synchronous reset through a gate, so a
+       spare flop put to use would have no spare reset gate near it.
+     - low
+     - Each spare flop has a reset gate of its own in its cluster, and the
+       specification names the reset-tree connection.
+     - the mix table of section 14.1 and the spare table view
+   * - S5
+     - runs/signoff.csv holds rows for maize_mre and maize_mre_eco1 only, so
+       the release run's record check on ECO 2's configuration cannot run,
+       and once rows exist it compares ECO 2 with itself.
+     - low
+     - ECO 2's configuration is run once with --record in the working tree
+       and committed before the release run, and the comparison with
+       release 1.1 is the run record's before-and-after table.
+     - the committed record rows and run 23's record
+   * - S6
+     - A spare flop's CLK is tied, and OpenSTA's check_setup lists a
+       register clock pin that no clock reaches as unclocked, even with
+       set_case_analysis on it. Should sign-off's constrained check count
+       it, 276 such pins would keep release 1.2 from SIGNOFF PASS.
+     - high
+     - The pins are tied through tie cells and reach no clock by design,
+       so they are not removed or clocked to pass a check. Where the check
+       fails on them alone, its item stays open with a 'tool:' reason, as
+       S1 provides.
+     - the constrained check of ECO 2's whole sign-off run
+   * - S7
+     - The plan sized the reach with the NAND2's delay for every kind. The
+       fast AND5 has 52.1 ps and the fast XOR2 45.3 ps, so on the 58.9 ps
+       sequencer path the AND5 serves at no distance, and an XOR2 fix at
+       the half tile's reach ends at -24.6 ps.
+     - high
+     - The specification gives each kind's delay, the least slack that it
+       serves and how much less far it reaches, and which kinds a fix on
+       the worst path is built from.
+     - section 14.2's table of kinds; the reach measurement, sized with the
+       NAND2
+   * - S8
+     - A quarter tile's reach of 11.8 um serves fast spares from 66.2 ps,
+       but the 58.9 ps path needs a fast spare within 9.4 um, and its
+       quarter was given a cluster at the middle of all its cells.
+     - high
+     - A quarter tile that no cluster serves whole puts its cluster at the
+       middle of the cells short of reach, the cells of least slack. A
+       finer eighth tile was built once, with 5,430 cells and 137
+       existing nets routed again against 93, and was not kept.
+     - ``make measure-spares``, which lists every cell whose nearest spare
+       of a kind is beyond its reach
+   * - S9
+     - One spare flop a tile gives the sequencer about five flops, where
+       ECO 1 needed 18 within 4.5 um of their logic, and a flop 38 um away
+       adds about 110 ps to its paths.
+     - high
+     - Every cluster holds a flop and its reset gate, within the same reach
+       as its gates. The count rose from 3,670 to 4,140 cells.
+     - the mix of section 14.1 and the reach measurement's flop column
+   * - S10
+     - The reset gate was an AND2 for an active-low reset, but 84 of the
+       122 nets of the core reset tree are active-high and carry generated
+       names, and ECO 1 used a NOR2 on such a net.
+     - medium
+     - The reset gate is a NOR2 fed by an active-high reset net and the
+       inverse of the next state, as in ECO 1; the AND2 serves an
+       active-low net. The trees are found from their synchronizers.
+     - section 14.4 and the spare table view
+   * - S11
+     - A new path from a spare LVT flop through the fast BUFx4 into a
+       context macro pin arrives 49 to 51 ps after the clock at FF, against
+       the 58 ps that the pin needs with the hold uncertainty.
+     - medium
+     - The specification requires a new path to be timed for hold at FF
+       before a change, with a standard cluster's BUFx2, the flow's hold
+       buffer, for the delay that it lacks.
+     - section 14.4 and the integration notes, section 8
+   * - S12
+     - The plan's standard cluster leakage left out the AND2 spare, and its
+       idle ratio rise of under 0.1 point was low by half.
+     - low
+     - The figures come from ``scripts/spare_leakage.py`` on the final mix
+       and the idle ratio from the measurement on ECO 2's layout.
+     - section 14.5 and ECO 2's run record
+   * - S13
+     - The plan's RVT and LVT counts did not add up (77 fast clusters of 11
+       LVT spares already exceed the 591 LVT cells stated), and its tie
+       table and AND5 sentence contradicted each other.
+     - low
+     - The counts are taken from the database, and the tie table and text
+       were corrected.
+     - section 14.3 and the spare table view

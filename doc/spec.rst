@@ -1678,3 +1678,364 @@ The twelve runs with the ECO 1 cases took 33.4 s one after another on one
 core and 40 s under sign-off on a loaded machine, so 33% of the budget is
 left.
 
+
+
+14 Spare cells (ECO 2, release 1.2)
+===================================
+
+Release 1.1 holds no spare cells, so a change after it needs new cells and
+new base layers. Release 1.2 adds clusters of spare cells to release 1.1's
+routed layout, with no change of function, so that the next change can be
+made in metal and via layers alone. Each spare's inputs are held by tie
+cells of its own cluster and its outputs are left open. No cell of release
+1.1 is moved, removed or resized, and none of its connections changes.
+
+14.1 Mix
+--------
+
+The kinds come from the cells that ECO 1 needed (scan flops, XOR2, AND2 to
+AND5, NOR2 and NOR3, AOI and AO, buffers) and from the repairs that control
+logic most often needs: an extra term in an enable or a next state (AND,
+OR, AO21, AOI21), a decode (NOR3, AND5), an inversion or a polarity fix
+(INV, XOR2), a buffer to split a load or add delay, and a new register with
+its reset gate. A five-input AND serves AND3 and AND4 once the change moves
+its unused inputs from the tie low net to the tie high net. A metal-only
+change cannot change a cell's size or threshold, since both are set by base
+layers, so there are two mixes. The standard mix is RVT at the drives that
+the block's logic uses. The fast mix is LVT at up to twice the drive, for
+squares whose cells have too little slack for a standard spare (section
+14.2). Every cluster holds one cell of each kind below and its two tie
+cells, 15 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Kind
+     - Standard mix
+     - Fast mix
+     - Use
+   * - flop
+     - SDFHx1 RVT
+     - SDFHx1 LVT
+     - a new register (section 14.4)
+   * - reset
+     - NOR2x1 RVT
+     - NOR2x2 LVT
+     - the flop's synchronous reset gate, from an active-high reset net
+   * - nand2
+     - NAND2x1 RVT
+     - NAND2x2 LVT
+     - gate, or AND with an inverting load
+   * - nor2
+     - NOR2x1 RVT
+     - NOR2x2 LVT
+     - gate, reset term
+   * - and2
+     - AND2x2 RVT
+     - AND2x4 LVT
+     - enable and qualify, reset from an active-low net
+   * - or2
+     - OR2x2 RVT
+     - OR2x4 LVT
+     - merge of terms
+   * - xor2
+     - XOR2x2 RVT
+     - XOR2x2 LVT
+     - count, compare, polarity
+   * - nor3
+     - NOR3x1 RVT
+     - NOR3x1 LVT
+     - decode
+   * - and5
+     - AND5x1 RVT
+     - AND5x1 LVT
+     - decode of three to five bits
+   * - aoi21
+     - AOI21x1 RVT
+     - AOI21x1 LVT
+     - and-or with inversion
+   * - ao21
+     - AO21x1 RVT
+     - AO21x2 LVT
+     - and-or, a read bit into an existing mux
+   * - inv
+     - INVx2 RVT
+     - INVx4 LVT
+     - inversion
+   * - buf
+     - BUFx2 RVT
+     - BUFx4 LVT
+     - load split; the standard BUFx2 is the flow's hold buffer
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1 RVT
+     - TIEHIx1, TIELOx1 RVT
+     - hold every spare input of the cluster
+
+14.2 Reach and grid
+-------------------
+
+A metal-only fix that puts a spare at distance D into an existing path adds
+up to 2D of wire to it, taken at 1.5 ps per micron as in ECO 1, and the
+spare's own delay t. The fix must keep the sign-off bar at SS, with 10 ps
+held back for the difference between the flow's timing and sign-off's
+(5.5 ps in release 1.1). A logic cell whose worst setup slack over its pins
+is S therefore has a usable spare within
+
+    D = (S - 10 ps - t) / (3 ps/um)
+
+The grid is sized with t of the mix's NAND2, the worst arc at SS with 30 ps
+input slew and 2 fF (32.5 ps standard, 20.7 ps fast). D is not asked
+beyond 40 um. The sequencer's worst path (sweep_tag to the port 1 high
+context macro's address, 58.9 ps in the flow at SS) gives D = 9.4 um for a
+fast NAND2, and an even 25 um grid would put that path at -16 ps before
+the spare's delay.
+
+The core is cut into 6 by 7 tiles of 34.82 by 35.87 um. A square takes one
+cluster, at the middle of the bounding box of its logic cells, where every
+cell in it keeps its reach to that point plus 3 um for the spread of the
+cluster's own cells. It takes a standard cluster where the standard delay
+allows that and a fast one where only the fast delay does. Any other square
+is cut into four, down to a quarter tile of 8.71 by 8.97 um. A quarter
+tile that no cluster serves whole takes a fast cluster at the middle of
+its cells that are short of reach, which are the cells of least slack. A
+square without logic cells takes none. The least slack that each size
+serves, for a square filled edge to edge, is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Square
+     - Size (um)
+     - Reach (um)
+     - Standard from (ps)
+     - Fast from (ps)
+   * - tile
+     - 34.82 x 35.87
+     - 38.3
+     - 157.5
+     - 145.7
+   * - half tile
+     - 17.41 x 17.94
+     - 20.7
+     - 104.5
+     - 92.7
+   * - quarter tile
+     - 8.71 x 8.97
+     - 11.8
+     - 78.0
+     - 66.2
+
+A slower kind reaches less far by a third of a micron for each picosecond
+of delay beyond the NAND2's, and a kind cannot serve a path whose slack is
+below 10 ps plus its delay at any distance. The delays of each kind are
+given below. On the sequencer's worst path (58.9 ps) the fast AND5 cannot
+serve at any distance, and the fast XOR2 and OR2 only within 1.2 and 2.5
+um, so a fix there is built from the faster kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Kind
+     - Standard t (ps)
+     - Fast t (ps)
+     - Fast, least S (ps)
+     - Fast reach less (um)
+   * - inv
+     - 19.1
+     - 11.4
+     - 21.4
+     - 0
+   * - nor2, reset
+     - 29.2
+     - 17.1
+     - 27.1
+     - 0
+   * - nand2
+     - 32.5
+     - 20.7
+     - 30.7
+     - 0
+   * - aoi21
+     - 30.9
+     - 24.3
+     - 34.3
+     - 1.2
+   * - nor3
+     - 32.3
+     - 25.6
+     - 35.6
+     - 1.6
+   * - and2
+     - 40.5
+     - 28.3
+     - 38.3
+     - 2.5
+   * - ao21
+     - 45.0
+     - 35.4
+     - 45.4
+     - 4.9
+   * - buf
+     - 38.3
+     - 36.3
+     - 46.3
+     - 5.2
+   * - or2
+     - 43.9
+     - 41.3
+     - 51.3
+     - 6.9
+   * - xor2
+     - 58.9
+     - 45.3
+     - 55.3
+     - 8.2
+   * - and5
+     - 71.8
+     - 52.1
+     - 62.1
+     - 10.5
+
+On release 1.1's layout, with the flow's slack at SS in functional mode,
+the 62,207 logic cells give the clusters below. The fine squares follow the
+paths with little slack: the sequencer and its context macros at the
+east end of both bands, the buffer's arbitration in the centre band and the
+hold buffers in the macro-band channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Square
+     - Standard
+     - Fast
+     - Total
+   * - tile
+     - 11
+     - 0
+     - 11
+   * - half tile
+     - 44
+     - 11
+     - 55
+   * - quarter tile
+     - 144
+     - 66
+     - 210
+   * - Total
+     - 199
+     - 77
+     - 276
+
+14.3 Count and area
+-------------------
+
+The 276 clusters hold 4,140 cells: 276 flops, 276 reset gates, 3,036 other
+logic spares and 552 tie cells, 3,139 of them RVT and 1,001 LVT. Their area
+is 484.6 um\ :sup:`2`, 4.6% of release 1.1's standard-cell area and 0.9% of
+the core, so utilization rises by 0.9 points. ECO 2's sign-off takes 4,140
+as its bound on the cells that it adds. Where a later run of the same rules
+on the same layout gives another count, this section is amended first.
+
+14.4 Flip-flops
+---------------
+
+A new register's paths are as tight as the logic around it, so every
+cluster holds a flop and its reset gate, within the same reach as its
+gates. The flops cover every domain's logic, the port-clock logic at the
+east edge and the ring-clock logic in the south-east corner included, and
+``maize_mre_spares.txt`` names the domain of the nearest functional flop for
+each.
+
+A spare flop's CLK, D, SE and SI are tied like every other spare input, and
+it is in no scan chain and on no clock net. A flop on a clock leaf would add
+a sink to a frozen tree, and one stitched into a chain would change its
+neighbour's scan-in driver, the chain's length and its parity. The kit's
+scan flops have no reset pin, so a metal-only change that puts a spare flop
+to use must connect:
+
+* CLK to a clock leaf net of its domain (behind the unit's clock gate where
+  the register is gated), within the leaf's largest fanout, and time the
+  tree's skew again,
+* D through the cluster's NOR2 reset gate, with an active-high reset net of
+  the domain's reset tree on one input and the inverse of the next state on
+  the other, as ECO 1's count did. The reset trees are found from their
+  synchronizers, since their nets carry generated names. For core_clk, 84
+  of the 122 nets behind u_rst_core's last stage are active-high. Where only
+  an active-low net is near, the cluster's AND2 serves instead,
+* SE to the nearest scan_en net, and SI and QN into a chain of its domain
+  between two flops that follow each other there, with the chain record,
+  its length and its parity written again and the scan flush run on the new
+  lengths.
+
+Inserting a spare into an existing path only adds delay, so it cannot break
+hold. A new path can: a spare LVT flop that drives a context macro pin
+through the fast cluster's BUFx4 arrives 49 to 51 ps after the clock at FF,
+against the 58 ps that such a pin needs with the 8 ps hold uncertainty. A
+new path must therefore be timed for hold at FF before the change is made,
+and a standard cluster's BUFx2 nearby, the flow's hold buffer, supplies the
+delay that it lacks.
+
+14.5 Ties and leakage
+---------------------
+
+Every spare input is held through its cluster's TIEHI or TIELO cell, never
+straight to a rail, and every output is left open. Each level is chosen for
+the least leakage at SS from the Liberty's state-dependent leakage, which
+``scripts/spare_leakage.py`` reads. For the flop, whose state after
+power-up is unknown, the level is the one whose larger leakage over both
+states is least. The levels are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kind
+     - Standard
+     - Fast
+   * - flop
+     - CLK 1, D 1, SE 0, SI 0
+     - CLK 1, D 1, SE 0, SI 0
+   * - nand2, and2, xor2, and5, inv
+     - all 0
+     - all 0
+   * - reset, nor2, or2, nor3, ao21, buf
+     - all 1
+     - all 1
+   * - aoi21
+     - all 0
+     - all 1
+
+A standard cluster leaks 17.6 nW at SS and a fast one 170.5 nW. The 276
+clusters leak 16.6 uW at SS, 0.59% of release 1.1's leakage of 2.834 mW at
+SS, and the fast clusters are 79% of that. The spares never switch, so they
+add the same 16.6 uW to the idle and the workload power, and the idle
+power ratio rises by about 0.2 point.
+
+14.6 Names
+----------
+
+Every spare and tie cell is named spare_cNNN_KIND, with NNN the cluster's
+number and KIND one of flop, reset, nand2, nor2, and2, or2, xor2, nor3,
+and5, aoi21, ao21, inv, buf, tiehi and tielo. The tie nets are
+spare_cNNN_tie_hi and spare_cNNN_tie_lo. No other cell or net starts with
+spare\_, so the sign-off's frozen table excepts exactly spare_* and a later
+ECO script finds the spares by name. ``make views`` writes the spare table
+``maize_mre_spares.txt`` (instance, master, location, cluster, kind,
+threshold, tied pins, and the flop's domain) from ECO 2's database.
+
+14.7 Placement and routing
+--------------------------
+
+A spare takes free filler sites nearest its cluster's point, and only where
+every pin that it connects can reach an M2 track with no existing wire or
+via within two track pitches and none on the neighbouring tracks within
+one, a placed spare's pins holding their tracks against the next spare.
+Only the fillers under the new cells are removed, and the gaps are filled
+again. Every other instance is locked while the legalizer checks the
+spares. Only the tie nets are routed, incrementally, and no existing wire is
+destroyed. The router may still move an existing wire to clear a spacing
+fault next to a new one, and the run record lists every such net.
