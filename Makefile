@@ -199,28 +199,31 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	@grep -h '^corner_timing:' $(REPORTS)/6_timing_*.rpt
 
 include eco/eco.mk
+include eco/eco2.mk
+include eco/eco2_power.mk
 include eco/mutants.mk
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
-# own, the netlist with scan, parasitics, the SDC of each mode and the pin
-# order. The views read the routed layout as it stands and start no stage
-# of the flow, so make final and make eco1 come first. They are redone when
-# the content of the layout or of their own inputs changes. They are
-# release 1.1's, from ECO 1's layout; VIEW_RELEASE=1.0 writes release
-# 1.0's from its own.
-VIEW_RELEASE ?= 1.1
-VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(ECO1_RESULTS))
-VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(ECO1_DEF))
-VIEWS        := $(BUILD)/views$(if $(filter 1.0,$(VIEW_RELEASE)),_1.0)
+# own, the netlist with scan, parasitics, the SDC of each mode, the pin
+# order and, from release 1.2 on, the spare table. The views read the
+# routed layout as it stands and start no stage of the flow, so make final,
+# make eco1 and make eco2 come first. They are redone when the content of
+# the layout or of their own inputs changes. They are release 1.2's, from
+# ECO 2's layout; VIEW_RELEASE=1.1 or 1.0 writes that release's from its own.
+VIEW_RELEASE ?= 1.2
+VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(ECO2_RESULTS)))
+VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(ECO2_DEF)))
+VIEWS        := $(BUILD)/views$(if $(filter 1.2,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
+VIEW_SPARES  := $(filter 1.2,$(VIEW_RELEASE))
 VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
                 $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
-                $(FUNC_SDC) $(SHIFT_SDC)
+                $(FUNC_SDC) $(SHIFT_SDC) $(if $(VIEW_SPARES),flow/spare_table.tcl)
 VIEW_LIBS    := $(foreach corner,SS TT FF,$(VIEWS)/maize_mre_$(corner).lib)
 VIEW_FILES   := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIEWS)/maize_mre.v \
                 $(VIEWS)/maize_mre.spef $(VIEWS)/maize_mre_func.sdc $(VIEWS)/maize_mre_shift.sdc \
-                $(VIEWS)/maize_mre_pins.txt
+                $(VIEWS)/maize_mre_pins.txt $(if $(VIEW_SPARES),$(VIEWS)/maize_mre_spares.txt)
 
 # The layout sessions keep their logs and work files under the views
 # folder and read the results folder in place.
@@ -243,7 +246,7 @@ views: $(VIEWS)/views.done
 $(VIEWS)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for input in $(VIEW_LAYOUT); do \
-	  test -f $$input || { echo "views: $$input is missing, run make final and make eco1 first"; exit 1; }; \
+	  test -f $$input || { echo "views: $$input is missing, run make final, make eco1 and make eco2 first"; exit 1; }; \
 	done
 	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION) $(VIEW_RELEASE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -259,6 +262,12 @@ $(VIEWS)/views.done: $(VIEWS)/inputs.sha
 	$(call view_session,func,VIEW_CORNER=SS VIEW_MODE=func)
 	$(call view_session,shift,VIEW_CORNER=SS VIEW_MODE=shift)
 	python3 flow/pin_table.py --def $(VIEW_DEF) --output $(VIEWS)/maize_mre_pins.txt
+ifneq ($(VIEW_SPARES),)
+	$(PINNED) $(VIEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spare_table.tcl RUN_LOG_NAME_STEM=views_spares \
+	  VIEW_DIR=$(CURDIR)/$(VIEWS) PROJECT_SDC_DIR=$(CURDIR)/constraints \
+	  > $(VIEWS)/views_spares.log 2>&1 || { tail -n 20 $(VIEWS)/views_spares.log; exit 1; }
+	@grep '^spare_table:' $(VIEWS)/views_spares.log
+endif
 	@ls -l $(VIEW_FILES)
 	touch $@
 
@@ -329,18 +338,30 @@ $(IMAGES)/routed.png: $(RESULTS)/6_final.gds
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
 # ---------------------------------------------------------------- README picture
-# macros, centre-band cells and pin groups of release 1.1's routed layout,
+# macros, centre-band cells and pin groups of release 1.2's routed layout,
 # drawn small enough for the README's first screen
 OVERVIEW   := $(BUILD)/overview
 PYTHON_EXE ?= python3
 
 overview: doc/maize_mre_layout.png
 
-doc/maize_mre_layout.png: $(ECO1_GDS) flow/overview.py
+doc/maize_mre_layout.png: $(ECO2_GDS) flow/overview.py
 	mkdir -p $(OVERVIEW)
-	STAGE_DEF=$(ECO1_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	STAGE_DEF=$(ECO2_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
 	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
 	cp $(OVERVIEW)/maize_mre_layout.png $@
+
+# ---------------------------------------------------------------- spare picture
+# release 1.2's routed layout with each spare cluster framed
+.PHONY: spare-picture
+
+spare-picture: $(ECO2_DIR)/maize_mre_spares.png
+
+$(ECO2_DIR)/maize_mre_spares.png: $(ECO2_GDS) flow/spare_picture.py
+	mkdir -p $(@D)
+	STAGE_DEF=$(ECO2_DEF) STAGE_PNG=$@ $(PINNED) $(PYTHON_EXE) flow/spare_picture.py > $(@D)/spare_picture.log 2>&1 \
+	  || { tail -n 5 $(@D)/spare_picture.log; exit 1; }
+	@grep '^spare_picture:' $(@D)/spare_picture.log
 
 # ---------------------------------------------------------------- models and testbench
 ifneq ($(wildcard model/model.mk),)
@@ -364,40 +385,65 @@ include scripts/scripts.mk
 include ci.mk
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.1 is ECO 1 on release 1.0's layout. make signoff builds every
-# stage of release 1.0 to GDS, the ECO and its views, then runs the ECO's
-# sign-off and the project's measurements of the ECO's layout side by
-# side, each whatever the other's verdict, and the flow's timing beside
-# sign-off's. SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv,
-# or --release. make signoff-1.0 does the same for release 1.0 alone.
-SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco1
+# Release 1.2 is ECO 2 on release 1.1's layout, which is ECO 1 on release
+# 1.0's. make signoff builds every stage of release 1.0 to GDS, both ECOs
+# and release 1.2's views, then runs ECO 2's sign-off and the project's
+# measurements of ECO 2's layout side by side, each whatever the other's
+# verdict, and the flow's timing beside sign-off's. SIGNOFF_FLAGS takes
+# --record, which renews runs/signoff.csv, or --release. make signoff-1.1
+# and make signoff-1.0 do the same for the earlier releases.
+SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco2
 SIGNOFF_FLAGS ?=
 
 ECO1_BENCH   := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
-ECO1_MEASURE := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_FINAL_DEF=$(ECO1_DEF) MEASURE_NETLIST=$(ECO1_NETLIST) \
-                MEASURE_SYNTH=$(ECO1_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO1_CHAINS) MEASURE_SUMMARY=$(ECO1_SUMMARY) \
+ECO_SOURCES  := MEASURE_SYNTH=$(ECO1_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO1_CHAINS) MEASURE_SUMMARY=$(ECO1_SUMMARY) \
                 RTL_FILES="$(ECO1_RTL)" TB_RTL="$(ECO1_RTL)" BENCH_FILES="$(ECO1_BENCH)" TB_BENCH="$(ECO1_BENCH)" \
                 IDLE_FILES="$(addprefix $(ECO1_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+ECO1_MEASURE := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_FINAL_DEF=$(ECO1_DEF) MEASURE_NETLIST=$(ECO1_NETLIST) \
+                $(ECO_SOURCES)
 
-.PHONY: signoff-1.0 measure-eco1 timing-sides-eco1
+# ECO 2 keeps release 1.1's chains and sources
+ECO2_MEASURE := MEASURE_DIR=$(ECO2_DIR)/measure MEASURE_FINAL_DEF=$(ECO2_DEF) MEASURE_NETLIST=$(ECO2_NETLIST) \
+                MEASURE_FINAL_SPEF=$(ECO2_SPEF) $(ECO_SOURCES)
 
-# every measurement on the ECO's layout, with the patched sources and bench
+.PHONY: signoff-1.0 signoff-1.1 measure-eco1 measure-eco2 timing-sides-eco1 timing-sides-eco2
+
+# every measurement on an ECO's layout, with the patched sources and bench
 measure-eco1: eco1
 	@$(MAKE) --no-print-directory measure $(ECO1_MEASURE)
 
+measure-eco2: eco2
+	@status=0; \
+	$(MAKE) --no-print-directory measure $(ECO2_MEASURE) || status=1; \
+	$(MAKE) --no-print-directory measure-spares $(ECO2_MEASURE) || status=1; \
+	exit $$status
+
 timing-sides-eco1:
 	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO1_DIR)/measure SIDES_FLOW=$(ECO1_REPORTS) \
+	  SIDES_SIGNOFF=$(BUILD)/signoff/maize_mre_eco1
+
+timing-sides-eco2:
+	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO2_DIR)/measure SIDES_FLOW=$(ECO2_REPORTS) \
 	  SIDES_SIGNOFF=$(SIGNOFF_OUT)
 
-signoff: final eco1 views
+signoff: final eco1 eco2 views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run signoff/maize_mre_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
+	signoff run signoff/maize_mre_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
 	run=$$!; \
-	$(MAKE) --no-print-directory measure-eco1 || status=1; \
+	$(MAKE) --no-print-directory measure-eco2 || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory timing-sides-eco2 || status=1; \
+	exit $$status
+
+signoff-1.1: final eco1
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.1
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/maize_mre_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/maize_mre_eco1 || status=1; \
 	$(MAKE) --no-print-directory timing-sides-eco1 || status=1; \
+	$(MAKE) --no-print-directory measure-eco1 || status=1; \
 	exit $$status
 
 signoff-1.0: final
