@@ -86,6 +86,26 @@ foreach corner [string tolower $layout_corners] {
     [expr {($core_least + $core_most - $hif_least - $hif_most) / 2.0}]]
 }
 
+# ---------------------------------------------------------------- port reference
+# The port budgets count from the register that the constraints' helper
+# picks as nearest the domain's mean arrival; its distance from the mean
+# is what the chip's own registers see.
+puts "Port reference register of each domain against the domain's mean arrival:"
+puts [format "  %-9s %-6s %9s %9s %9s  %s" clock corner "mean (ps)" "ref (ps)" "off (ps)" register]
+foreach clock $domains {
+  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $pins $reference]} {
+    measure_fail $measure_name "$clock: the reference register has no latency"
+  }
+  foreach corner [string tolower $layout_corners] {
+    set mean [sta::time_sta_ui [dict get $means $corner]]
+    set own  [sta::time_sta_ui [dict get $pins $reference $corner]]
+    puts [format "  %-9s %-6s %9.1f %9.1f %9.1f  %s" $clock [string toupper $corner] $mean $own \
+      [expr {$own - $mean}] [sta::get_full_name $reference]]
+  }
+}
+
 puts [format "clock_skew: limits %.0f ps of skew and %.0f ps of insertion delay in each domain" \
   $skew_limit $insertion_limit]
 measure_verdict $measure_name $pass

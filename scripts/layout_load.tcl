@@ -106,16 +106,19 @@ proc layout_wires {name spef} {
     read_spef -corner [string tolower $corner] $spef
   }
 
-  # nets without wires (ties, unused outputs) may stay unannotated
-  sta::with_output_to_variable text {report_parasitic_annotation}
-  if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+  # Nets without wires (ties, unused outputs) may stay unannotated. A
+  # spare cell's output is open by design and is not counted.
+  sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
     measure_fail $name "cannot read the parasitic annotation report"
   }
-  set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+  set open_spares [llength [lsearch -all [split $text \n] { spare_*}]]
+  set bare        [expr {$unannotated - $open_spares}]
+  set drivers     [expr {[llength [get_pins -hierarchical -filter "direction == output"]] - $open_spares}]
   if {$bare > 0.01 * $drivers} {
     measure_fail $name "$bare of $drivers drivers have no parasitics from $spef"
   }
-  return "extracted from the routing into $spef, $bare of $drivers drivers without wires"
+  return "extracted from the routing into $spef, $bare of $drivers drivers without wires, $open_spares open spare outputs aside"
 }
 
 # ---------------------------------------------------------------- verdict

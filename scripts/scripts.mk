@@ -42,7 +42,7 @@ BENCH_FILES       := $(shell python3 -c 'import json; print(" ".join(json.load(o
 MEASURES := hold power slvt clocks utilization scan reset gates
 
 .PHONY: MEASURE_FORCE measure timing-sides measure-cases measure-power-activity measure-scan-build measure-reset-cells \
-        $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES) wires)
+        measure-spares $(addprefix measure-,$(MEASURES)) $(addprefix measure-case-,$(MEASURES) wires spares)
 
 # ---------------------------------------------------------------- helpers
 # $(call measure_inputs,NAME,FILES): fail with the measurement's name when
@@ -273,6 +273,17 @@ timing-sides:
 	@python3 scripts/timing_sides.py --flow $(SIDES_FLOW) --signoff $(SIDES_SIGNOFF) > $(MEASURE_DIR)/timing_sides.txt 2>&1; \
 	  status=$$?; cat $(MEASURE_DIR)/timing_sides.txt; exit $$status
 
+# ---------------------------------------------------------------- spare reach
+# Release 1.2 only: every logic cell's distance to the nearest spare of
+# each kind against the reach that its setup slack allows.
+MEASURE_FINAL_SPEF ?= $(RESULTS)/6_final.spef
+
+measure-spares:
+	$(call measure_inputs,spare_reach,$(MEASURE_FINAL_DEF) $(MEASURE_FINAL_SPEF) $(MEASURE_SDC))
+	$(call measure_layout,spare_reach,spare_reach,\
+	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SPEF=$(MEASURE_FINAL_SPEF) MEASURE_SDC=$(MEASURE_SDC),\
+	  scripts/spare_reach.tcl)
+
 # ---------------------------------------------------------------- bad inputs
 # Each measurement is run once on an input of tests/cases that misses its
 # target or cannot be read, and must fail on it. measure-case-NAME shows
@@ -324,10 +335,15 @@ measure-case-wires:
 	  MEASURE_ACTIVITY_FROM=none MEASURE_WORKLOAD_ACTIVITY=$(CASE_DIR)/partly_routed.def \
 	  MEASURE_IDLE_ACTIVITY=$(CASE_DIR)/partly_routed.def,scripts/idle_power.tcl)
 
+# release 1.1's layout, which holds no spares
+measure-case-spares:
+	@$(MAKE) --no-print-directory measure-spares MEASURE_DIR=$(CASE_DIR) \
+	  MEASURE_FINAL_DEF=$(ECO1_DEF) MEASURE_FINAL_SPEF=$(ECO1_SPEF)
+
 measure-cases:
 	@mkdir -p $(CASE_DIR)
 	@wrong=""; \
-	for step in $(MEASURES) wires; do \
+	for step in $(MEASURES) wires spares; do \
 	  if $(MAKE) --no-print-directory measure-case-$$step > $(CASE_DIR)/$$step.out 2>&1; then \
 	    wrong="$$wrong $$step"; echo "measure-case-$$step: passed a bad input"; \
 	  elif verdict=$$(grep -h ': FAIL$$' $(CASE_DIR)/$$step.out | head -n 1) && [ -n "$$verdict" ]; then \
