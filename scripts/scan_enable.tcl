@@ -46,9 +46,15 @@ set_input_delay 0 -clock test_clk [get_ports scan_en]
 set period [get_property [get_clocks test_clk] period]
 
 # ---------------------------------------------------------------- scan-enable pins
+# A spare flop's SE is held by its tie cell, not by scan_en.
 set groups [dict create]
 foreach {group pattern} {"scan flops" SDF* "clock gates" ICG*} {
-  set cells [get_cells -hierarchical -filter "ref_name =~ $pattern"]
+  set cells {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
+    if {![string match spare_* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
   if {[llength $cells] > 0} {
     dict set groups $group [get_pins -of_objects $cells -filter "lib_pin_name == SE"]
   }
