@@ -9,13 +9,15 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-These notes describe release 1.1, which is ECO 1 made on release 1.0's
-routed layout. Every figure below comes from the ECO's layout, either from
-its sign-off, run 18, or from the project's own scripts on that layout, and
-the source is named with each table. The few figures that were not
-measured again on the ECO's layout are marked as release 1.0's (run 15's
-layout and sign-off run 16). ``make views`` writes release 1.1's views from
-the ECO's layout. The make target ``handoff`` writes them, reads them back
+These notes describe release 1.2, which is ECO 2, a set of spare cells
+(section 8), made on the routed layout of release 1.1, itself ECO 1 made on
+release 1.0's. ECO 2 kept every cell, connection, clock tree and pin of
+release 1.1, so the figures below that come from release 1.1's sign-off
+run 18 still describe release 1.2, and those that the project's scripts
+give were measured again on ECO 2's layout (run 23). The source is named
+with each table, and the few figures from release 1.0 are marked as such
+(run 15's layout and sign-off run 16). ``make views`` writes release 1.2's
+views from ECO 2's layout. The make target ``handoff`` writes them, reads them back
 and repeats every figure that a script gives, so a rebuilt layout is
 described again by that one target.
 
@@ -78,24 +80,24 @@ netlist, the flow's extraction and the functional SDC view
      - FF (ps)
    * - hif_clk to core_clk
      - setup
-     - 132.7
-     - 500.4
+     - 132.9
+     - 500.5
    * - hif_clk to core_clk
      - hold
-     - 53.6
-     - 8.4
+     - 53.5
+     - 8.3
    * - core_clk to hif_clk
      - setup
-     - 212.8
-     - 542.9
+     - 212.7
+     - 542.8
    * - core_clk to hif_clk
      - hold
-     - 152.7
+     - 152.8
      - 77.8
 
 A late hif_clk edge eats into the hif_clk to core_clk setup and the core_clk to
 hif_clk hold, and an early one into the other two. The rising edge of hif_clk
-must therefore reach its pin no more than 8.4 ps before and no more than
+must therefore reach its pin no more than 8.3 ps before and no more than
 77.8 ps after the coincident rising edge of core_clk, both limits set by hold
 at FF. The chip should aim at equal arrival.
 
@@ -106,10 +108,12 @@ Each port budget counts from the clock arrival at one register of its
 domain, the one whose arrival is nearest the mean over all the domain's
 registers, so the chip's own registers on an interface must be clocked at
 that same latency for the budgets of section 4 to hold. The table below
-gives each domain's mean arrival from sign-off run 18, which lies within
-about 1 ps of that register's, and the earliest and latest arrival over each
-whole domain from the clock tree measurement on the ECO's layout (``make
-measure-clocks``). Both leave the derates out, but they come from two
+gives each domain's mean arrival from sign-off run 18, and the earliest and
+latest arrival over each whole domain from the clock tree measurement on
+the ECO's layout (``make measure-clocks``). That measurement also finds the
+register that the constraints pick in each domain, and on release 1.2's
+layout (run 23) it lies within 1.3 ps of the domain's mean at SS, TT and
+FF, within 0.1 ps for core_clk and hif_clk. Both leave the derates out, but they come from two
 extractions of the layout, so they may differ by a picosecond or two.
 
 .. list-table::
@@ -126,7 +130,7 @@ extractions of the layout, so they may differ by a picosecond or two.
    * - core_clk
      - 265.7
      - 233.6
-     - 300.2
+     - 300.3
      - 163.7
      - 141.1
      - 193.8
@@ -139,7 +143,7 @@ extractions of the layout, so they may differ by a picosecond or two.
      - 163.0
    * - p0_clk
      - 265.0
-     - 238.7
+     - 238.8
      - 293.7
      - 159.6
      - 143.9
@@ -159,14 +163,47 @@ extractions of the layout, so they may differ by a picosecond or two.
      - 147.0
      - 176.2
 
-The 1 ps between the mean and that register's arrival is release 1.0's
-figure (sign-off run 16), and it was not measured again on the ECO's layout.
-It still holds, because the ECO kept the clock trees, adding only 18 sinks
-on existing leaves and no clock buffer, and moved no mean arrival by as
-much as 0.1 ps.
+The registers and their offsets from the mean, with the derates taken off,
+are listed below from run 23. ECO 1 added 18 sinks on existing leaves and
+no clock buffer, and ECO 2 touched no clock net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 12 12
+
+   * - Clock
+     - Reference register
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - core_clk
+     - u_buffer.g_bank[0].channel[88]
+     - -0.0
+     - -0.0
+     - -0.0
+   * - hif_clk
+     - u_intake.cmd_beat_q[61]
+     - -0.1
+     - +0.1
+     - +0.1
+   * - p0_clk
+     - u_txc0.tx_data[20]
+     - +1.3
+     - +0.5
+     - 0.0
+   * - p1_clk
+     - u_rxc1.word_data[29]
+     - +0.9
+     - +0.3
+     - -0.1
+   * - ring_clk
+     - u_ring.sending
+     - -1.2
+     - +0.6
+     - +1.3
 
 Every domain stays within the specification's 350 ps of insertion delay and
-80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.8 ps apart,
+80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.9 ps apart,
 and at FF 11.3 ps. The Liberty views carry each clock pin's insertion delay
 as a clock tree path, for a chip tool that balances to them.
 
@@ -430,7 +467,7 @@ shortest output at FF.
      - 215.5
    * - ring\_
      - ring_clk
-     - 295.7
+     - 295.6
      - 93.0
      - 507.1
      - 219.4
@@ -454,7 +491,7 @@ points on M9. They stand for the chip's bump array: each rail's bumps lie on a
 50 um grid, VSS offset from VDD by 25 um in both directions, and each bump is
 moved to the nearest M9 strap of its rail, where its 16 um pad covers three
 points 6 um apart. The table below gives the block's own drop from those
-points, from sign-off run 18, at SS, 0.63 V, 100 C.
+points, from release 1.2's sign-off run 23, at SS, 0.63 V, 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +547,8 @@ The drop analysis takes the SRAM power figures below, estimated at full rate.
      -
      - 23.5
 
-In the sustained workload the block draws 44.6 mW at SS (sign-off run 18), of
-which 37.5 mW is in the macros. That share is an estimate, as the macros' views
+In the sustained workload the block draws 44.6 mW at SS (sign-off run 23), of
+which 37.5 mW is in the macros and 0.016 mW is the spare cells' leakage. That share is an estimate, as the macros' views
 are typical only.
 
 
@@ -536,7 +573,9 @@ added no clock gate and no lock-up latch. The counts above come from the
 ECO's scan chain record and agree with the scan_en timing of section 6.2 on
 the ECO's netlist. The scan flush of ``make measure-eco1``, which shifts a
 pattern through every chain, passed on the ECO's final netlist in run 18,
-with chain 13 at 989 flops.
+with chain 13 at 989 flops. ECO 2 put its spare flops in no chain, and the
+same scan flush passed on its final netlist in run 23 with the same
+lengths.
 
 6.2 scan_en
 -----------
@@ -562,30 +601,30 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
    * - SS
      - scan flops
      - 15,560
-     - 1,927.8
-     - 230.0
+     - 1,928.5
+     - 230.1
      - 182.6
    * - SS
      - clock gates
      - 294
-     - 1,497.9
-     - 278.6
+     - 1,498.7
+     - 278.9
      - 182.7
    * - FF
      - scan flops
      - 15,560
-     - 950.5
+     - 950.8
      - 117.2
-     - 90.2
+     - 90.3
    * - FF
      - clock gates
      - 294
-     - 748.7
-     - 145.3
+     - 749.1
+     - 145.5
      - 94.2
 
 With the flop's setup time and the test clock's 300 ps uncertainty, scan_en
-needs 2,053.9 ps at SS (1,133.1 ps at FF) from a change at its pin to the next
+needs 2,054.6 ps at SS (1,133.4 ps at FF) from a change at its pin to the next
 rising edge of the test clock at the block's pins. A change made at a rising
 edge itself would miss hold at the scan flops by 66.8 ps at SS and 75.0 ps at
 FF, because the earliest branches of the scan_en tree are faster than the
@@ -599,10 +638,10 @@ last edge and 2.9 ns before the next.
 7 Hand-off views
 ================
 
-``make views`` builds release 1.1's views below into ``build/views`` from
-the ECO's routed layout as it stands, and starts no stage of the flow.
-``make views VIEW_RELEASE=1.0`` writes release 1.0's into ``build/views_1.0``
-from its own layout. The Liberty views are written one corner a session, so
+``make views`` builds release 1.2's views below into ``build/views`` from
+ECO 2's routed layout as it stands, and starts no stage of the flow.
+``make views VIEW_RELEASE=1.1`` or ``1.0`` writes that release's into
+``build/views_1.1`` or ``build/views_1.0`` from its own layout. The Liberty views are written one corner a session, so
 that each carries its own corner's clock-to-output times. ``make views-readback`` reads each view back once with
 the open tools.
 
@@ -645,9 +684,60 @@ the open tools.
      - maize_mre_pins.txt, from ``flow/pin_order.txt``
      - the routed DEF's pins listed in the order of the pin order file
      - the routed layout
+   * - Spare table
+     - maize_mre_spares.txt
+     - ``flow/spare_table.tcl`` from the final database, which it fails on
+       any spare input not held by its own cluster's tie cell
+     - the routed layout and the functional SDC, for the flops' domains
 
 
-8 Estimates and limitations
+8 Spare cells and metal-only changes
+====================================
+
+Release 1.2 carries 276 clusters of spare cells, 4,140 cells in all, placed
+on release 1.1's routed layout without changing it (*maize_mre
+specification*, section 14). They let a later change of the block be made
+in metal and via layers alone, after its base masks are cut. The spare
+table ``maize_mre_spares.txt`` of the views lists each spare with its
+master, place, cluster, kind, threshold, tied pins and, for a flop, the
+domain of the nearest functional flop.
+
+A metal-only change may edit M1 to M7 wiring and the V0 to V6 vias. It may
+not move, add, remove or resize a cell, or change a threshold, since those
+are base layers. Every spare is a cell of one of two fixed mixes, RVT at the
+block's usual drives or LVT at up to twice the drive, so the fix's timing
+must be met with the spare's own drive and threshold. A spare is put to use
+in three steps:
+
+* Free it from its ties: cut each input that the fix drives from the
+  cluster's tie net (spare_cNNN_tie_hi or spare_cNNN_tie_lo), and leave the
+  inputs that the fix does not use on the level that the specification's
+  section 14.5 gives, or move them to the level that the function needs (a
+  spare AND5 used as an AND3 takes its two unused inputs high).
+* Connect it: drive its inputs from the fix's nets and its output, which is
+  open, to the fix's loads, with the cut nets rerouted.
+* Time it at SS for setup and at FF for hold. A spare D away from a path
+  adds up to 2D of wire, about 3 ps per micron of D, so the cells of least
+  slack have a cluster within the reach that section 14.2 of the
+  specification derives. A new path from a spare flop must be checked for
+  hold at FF before the change is made.
+
+A spare flop has no reset pin and is on no clock and no chain. To use one,
+connect its CLK to a clock leaf of its domain within that leaf's largest
+fanout, take its D through the cluster's NOR2 reset gate from an active-high
+reset net of that domain's reset tree (or through the AND2 from an
+active-low one), join its SE to the nearest scan_en net, and stitch SI and
+QN into a chain of its domain between two neighbouring flops. The chain
+record, its length and its parity must then be written again, and the scan
+flush run on the new lengths. The clock tree's skew is timed again, since
+the leaf gains a sink.
+
+The spares never switch. They leak 16.6 uW at SS, which the power figures of
+section 5 include. They are not in the scan chains, so the test patterns
+and chain lengths of section 6 are release 1.1's.
+
+
+9 Estimates and limitations
 ===========================
 
 The figures and views of this document rest on the estimates and limitations
@@ -667,14 +757,15 @@ below.
   so the Liberty views may be tighter than the block's sign-off.
 * The figures of sections 1.2, 4, and 6.2 come from the flow's extraction and
   OpenSTA, not from the sign-off's own extraction. The functional setup slack
-  read that way is 59.8 ps at SS against sign-off's 64.3 ps (run 18).
+  read that way is 59.7 ps at SS against sign-off's 64.2 ps (run 23).
 * The change of scan_en is not timed by the sign-off of this block. Section
   6.2 gives the figures that the tester must respect.
 * The drop left to the chip in section 5 holds only for bumps at the feed
   points assumed there.
-* Every figure here describes release 1.1, the ECO's layout of run 18,
-  apart from the two that sections 1.3 and 6.1 give as release 1.0's. A
-  rebuilt layout needs ``make handoff`` again, and the tables of sections 1,
-  3, 4 and 6 follow its output.
+* Every figure here describes release 1.2, from release 1.1's sign-off run
+  18, from release 1.2's sign-off run 23, or from the project's scripts on
+  ECO 2's layout (run 23). A rebuilt layout needs
+  ``make handoff`` again, and the tables of sections 1, 3, 4 and 6 follow
+  its output.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.

@@ -1936,7 +1936,8 @@ hold buffers in the macro-band channels.
 The 276 clusters hold 4,140 cells: 276 flops, 276 reset gates, 3,036 other
 logic spares and 552 tie cells, 3,139 of them RVT and 1,001 LVT. Their area
 is 484.6 um\ :sup:`2`, 4.6% of release 1.1's standard-cell area and 0.9% of
-the core, so utilization rises by 0.9 points. ECO 2's sign-off takes 4,140
+the core, so utilization rises by about one point (56.2% to 57.2% in the
+project's measurement, run 23). ECO 2's sign-off takes 4,140
 as its bound on the cells that it adds. Where a later run of the same rules
 on the same layout gives another count, this section is amended first.
 
@@ -2013,7 +2014,7 @@ A standard cluster leaks 17.6 nW at SS and a fast one 170.5 nW. The 276
 clusters leak 16.6 uW at SS, 0.59% of release 1.1's leakage of 2.834 mW at
 SS, and the fast clusters are 79% of that. The spares never switch, so they
 add the same 16.6 uW to the idle and the workload power, and the idle
-power ratio rises by about 0.2 point.
+power ratio rises by about 0.2 point (13.2% to 13.3% in run 23).
 
 14.6 Names
 ----------

@@ -265,6 +265,12 @@ figures are equal), so the activity inside it differs between the patched
 and the released bench. That cause was not traced further, and the layout
 was not measured with the released bench.
 
+Run 23 traced it and corrects the statement above: the power check
+averages over the whole workload run, not over the bench's workload
+window, and the patched bench's run is 1,180 ns longer, with a near-idle
+tail. Under release 1.0's bench, release 1.1's layout gives 44.907 mW,
+release 1.0's figure (``23_eco2.rst``, section 7).
+
 6. Open and unchecked
 =====================
 
