@@ -139,7 +139,10 @@ The request that no existing route move is therefore not met: 93 of 65,093
 routed nets moved locally. ``runs/23_rerouted.txt`` lists them, each with
 the spare nearest its wires.
 
-Two other versions were built and dropped. Cutting quarter tiles once more
+A trial that also asked each connected pin for a free M3 track gave 92
+moved nets, so the moves come from the tie wires between a cluster's
+cells and not from the pins' access. Two other versions were built and
+dropped. Cutting quarter tiles once more
 gave 362 clusters of 5,430 cells, and 137 existing nets routed again.
 Holding every existing net's wires as fixed special wires for the route let
 the router finish with no fault in its own passes, but its final check then
@@ -211,6 +214,15 @@ again on the same layout. The scan_en figures of ``make handoff`` counted
 the 276 spare flops' SE pins, which their tie cells hold, among the
 15,560 that scan_en reaches; they are now left out, and the figures are
 release 1.1's within 0.8 ps.
+
+``make views`` wrote release 1.2's views from ECO 2's layout, the spare
+table among them (``spare_table: 276 clusters, 4140 cells``), and ``make
+handoff`` read each view back with the open tools, as run 14 did for
+release 1.0. The Liberty views of the three corners, the abstract, the
+netlist with its parasitics under both modes' SDC, the pin order and the
+GDS's top cell all read back, and the boundary figures of the integration
+notes came out within 0.2 ps of release 1.1's; the notes now give release
+1.2's.
 
 6. Before and after
 ===================
@@ -292,9 +304,10 @@ again with its activity cut at 69,338 ns, release 1.1's configuration gives
   sequencer's worst path at any distance (specification, section 14.2).
 * The reach and the clusters rest on the flow's timing at SS, which reads
   5.5 ps below sign-off's on the worst path.
-* The spare flops cover p1_clk's logic with one flop whose nearest
-  functional flop is in p1_clk; the other clusters at the east edge sit
-  nearest core_clk flops, and a p1_clk register added there would take the
-  nearest of them.
+* The spare table names one spare flop whose nearest functional flop is in
+  p1_clk, five in p0_clk and two in ring_clk. Every spare flop is alike and
+  takes its domain from the clock leaf that a change connects, so a p1_clk
+  register can take any spare flop within its reach, which section 3 holds
+  for every logic cell of the port-clock logic.
 * No metal-only change was made with the spares, so the procedure of the
   integration notes, section 8, has not been exercised.
