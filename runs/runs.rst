@@ -34,6 +34,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 22     4cfb376  release, clean      +64.3     0         +6.2   --        0      10,432       56.2%
 23     4cfb376  ECO 2, sign-off     +64.2     0         +6.2   --        0      10,917       57.2%
 24     4cfb376  release, clean      +64.2     0         +6.2   --        0      10,917       57.2%
+25     --       sign-off, 1.1, 1.0  +64.3     0         +6.2   --        0      10,432       56.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -54,7 +55,9 @@ Run 23 is ECO 2, 276 clusters of spare cells on release 1.1's routed
 layout, release 1.2, with its whole sign-off run in the working tree
 (``23_eco2.rst``); its RTL is release 1.1's, and only its tie nets were
 routed. Run 24 is the release run of release 1.2 at commit 198bb2c
-(``24_release.rst``).
+(``24_release.rst``). Run 25 signs off releases 1.1 and 1.0 again on
+their rebuilt layouts with their own configurations; its row gives
+release 1.1's figures (``25_earlier_releases.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
