@@ -1974,8 +1974,9 @@ to use must connect:
 
 Inserting a spare into an existing path only adds delay, so it cannot break
 hold. A new path can: a spare LVT flop that drives a context macro pin
-through the fast cluster's BUFx4 arrives 49 to 51 ps after the clock at FF,
-against the 58 ps that such a pin needs with the 8 ps hold uncertainty. A
+through the fast cluster's BUFx4 arrives about 50 ps after the clock at FF
+(Liberty, light loads), against the 58 ps that the macro's 50 ps hold and
+the 8 ps hold uncertainty ask. A
 new path must therefore be timed for hold at FF before the change is made,
 and a standard cluster's BUFx2 nearby, the flow's hold buffer, supplies the
 delay that it lacks.
