@@ -201,7 +201,9 @@ $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco2_power.mk
+include eco/eco3/eco3.mk
 include eco/mutants.mk
+include eco/eco3/mutants.mk
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its

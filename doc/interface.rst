@@ -8,10 +8,14 @@ ring on the south edge configures it and reads its counters. This document
 specifies what is seen at these ports and registers. The design behind them is
 given in *maize_mre specification*.
 
-This is the interface of release 1.1. Release 1.1 is release 1.0 with one
+This is the interface of release 1.3. Release 1.1 is release 1.0 with one
 change made as an ECO on its routed layout (ECO 1), which adds the port
-activity bits of STATUS (sections 4.2 and 4.3). Text that holds for release
-1.1 alone is marked ECO 1.
+activity bits of STATUS (sections 4.2 and 4.3). Release 1.2 adds spare cells
+(ECO 2) and changes nothing at these ports. Release 1.3 makes two changes in
+metal alone with those spares (ECO 3): the sense key is taken from short
+sense data (section 3.8), and the ID register reads a new revision (section
+4.2). Text that holds from release 1.1 on is marked ECO 1, and text that
+holds for release 1.3 alone is marked ECO 3.
 
 
 1 Ports
@@ -692,8 +696,13 @@ Let R be FCP_RSP_LEN when FCP_RSP_LEN_VALID is set and 0 otherwise, and S be
 FCP_SNS_LEN when FCP_SNS_LEN_VALID is set and 0 otherwise. The sense data
 starts at payload byte 24 + R and is read in fixed format. The sense key is
 bits 3 to 0 of sense byte 2, ASC is sense byte 12 and ASCQ is sense byte 13.
-They are taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is at least 14,
-and are 0 otherwise.
+ASC and ASCQ are taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is at
+least 14, and are 0 otherwise. The sense key is taken when FCP_SNS_LEN_VALID
+is set and FCP_SNS_LEN is at least 3, and is 0 otherwise (ECO 3; up to
+release 1.2 the sense key followed the rule of at least 14). A target that
+returns fixed-format sense data with an additional sense length of 0 sends 8
+sense bytes, and its sense key is reported. On a response with a format
+error, the sense key, ASC and ASCQ are all 0.
 
 The response is good when all of the conditions below hold. RSP_CODE counts
 as 0 when R is 0.
@@ -840,8 +849,9 @@ count one per event.
    * - 0x00
      - ID
      - RO
-     - 0x4D524501
-     - identity
+     - 0x4D524502
+     - identity; 0x4D524501 up to release 1.2, 0x4D524502 from release 1.3
+       (ECO 3)
    * - 0x01
      - CTRL
      - RW

@@ -1,0 +1,98 @@
+# ============================================================================
+# eco3.mk : ECO 3 of release 1.3, short sense data and the revision ID,
+#           in metal alone with release 1.2's spares
+# ============================================================================
+
+# Included by the project Makefile after eco/eco2.mk. Release 1.0's RTL and
+# scripts and the patches and scripts of ECO 1 and ECO 2 stay as they are:
+# ECO 3's copy of the sources is ECO 1's copy with eco/eco3/*.patch
+# applied, and ECO 3 reads ECO 2's final database, which make rebuilds
+# through release 1.0's flow, ECO 1 and ECO 2 when it is missing.
+
+# ---------------------------------------------------------------- folders
+ECO3_DIR     := $(BUILD)/eco3
+ECO3_SRC     := $(ECO3_DIR)/src
+ECO3_SYNTH   := $(ECO3_DIR)/synth
+ECO3_REPORTS := $(ECO3_DIR)/reports
+ECO3_VARIANT := eco3
+ECO3_DEFS    := $(DEFS)/$(ECO3_VARIANT)
+ECO3_RESULTS := $(FLOW_WORK)/results/asap7/maize_mre/$(ECO3_VARIANT)
+
+# ---------------------------------------------------------------- ECO layout files
+ECO3_ODB     := $(ECO3_RESULTS)/6_final.odb
+ECO3_GDS     := $(ECO3_RESULTS)/6_final.gds
+ECO3_NETLIST := $(ECO3_RESULTS)/6_final.v
+ECO3_SPEF    := $(ECO3_RESULTS)/6_final.spef
+ECO3_DEF     := $(ECO3_DEFS)/6_final.def
+ECO3_CHAINS  := $(ECO3_DIR)/scan_chains.txt
+ECO3_SUMMARY := $(ECO3_DIR)/scan_summary.txt
+ECO3_RTL     := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL_FILES))
+ECO3_EDITS   := eco/eco3/edits.txt
+
+.PHONY: eco3 eco3-src eco3-synth
+
+eco3: $(ECO3_SYNTH)/maize_mre.v $(ECO3_GDS)
+
+# ---------------------------------------------------------------- patched sources
+# ECO 1's patched copy (RTL, bench, model, memory models and design.json)
+# with eco/eco3/*.patch applied in name order; design.json's paths point
+# into this copy.
+ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
+
+$(eval $(call content_stamp,eco3_src,$(STAMPS)/eco1_src.sha $(ECO3_PATCHES),,$(ECO1_SRC)/design.json))
+
+eco3-src: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/design.json: $(STAMPS)/eco3_src.sha
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/macros $(ECO1_SRC)/design.json $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	sed -i -E 's#"$(ECO1_SRC)/#"$(ECO3_SRC)/#g' $(ECO3_SRC)/design.json
+	! grep -q '$(ECO1_SRC)/' $(ECO3_SRC)/design.json
+
+# ---------------------------------------------------------------- synthesis
+# the equivalence reference of the ECO
+$(eval $(call content_stamp,eco3_synth,$(STAMPS)/eco3_src.sha $(FUNC_SDC) tools/synth.tcl,$(SYNTH_VERSION) $(SYNTH_PARAMETERS),$(ECO3_SRC)/design.json))
+
+eco3-synth: $(ECO3_SYNTH)/maize_mre.v
+
+$(ECO3_SYNTH)/maize_mre.v: $(STAMPS)/eco3_synth.sha
+	mkdir -p $(ECO3_SYNTH)
+	$(PINNED) $(SYNTHESIZE) $(ECO3_SYNTH) $(FUNC_SDC) $(ECO3_RTL) > $(ECO3_SYNTH)/synth.log 2>&1 \
+	  || { tail -n 20 $(ECO3_SYNTH)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO3_SYNTH)/synth.log
+
+# ---------------------------------------------------------------- layout
+# The ECO writes 6_1_fill of its own flow variant and its scan chain
+# records; the flow's final report and GDS merge make 6_final from it.
+# Then the DEF copy and the timing of each mode at each corner in a
+# session of its own.
+ECO3_INPUTS := $(STAMPS)/eco2_layout.sha eco/eco3/eco3.tcl $(ECO3_EDITS) flow/eco_route.tcl $(WIRING_CHECK) \
+               flow/final_layers.tcl flow/report_corner.tcl flow/write_def.tcl $(FUNC_SDC) $(SHIFT_SDC)
+
+$(eval $(call content_stamp,eco3_layout,$(ECO3_INPUTS),$(LAYOUT_VERSION),$(ECO2_GDS)))
+
+$(ECO3_GDS): $(STAMPS)/eco3_layout.sha
+	mkdir -p $(ECO3_REPORTS) $(ECO3_DEFS)
+	$(PINNED) $(FLOW) run FLOW_VARIANT=$(ECO3_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/eco3/eco3.tcl RUN_LOG_NAME_STEM=6_1_eco3 \
+	  ECO_BASE_DB=$(CURDIR)/$(ECO2_ODB) ECO_BASE_SPEF=$(CURDIR)/$(ECO2_SPEF) \
+	  ECO_BASE_SDC=$(CURDIR)/$(ECO2_RESULTS)/6_final.sdc ECO_WIRING_CHECK=$(WIRING_CHECK) \
+	  ECO_EDITS=$(CURDIR)/$(ECO3_EDITS) \
+	  ECO_CHAINS_IN=$(CURDIR)/$(ECO1_CHAINS) ECO_SUMMARY_IN=$(CURDIR)/$(ECO1_SUMMARY) \
+	  ECO_CHAINS_OUT=$(CURDIR)/$(ECO3_CHAINS) ECO_SUMMARY_OUT=$(CURDIR)/$(ECO3_SUMMARY) \
+	  > $(ECO3_REPORTS)/6_1_eco3.log 2>&1 || { tail -n 20 $(ECO3_REPORTS)/6_1_eco3.log; exit 1; }
+	@grep '^eco3:' $(ECO3_REPORTS)/6_1_eco3.log | grep -v 'neighbouring net routed again:\|touched net '
+	cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(PINNED) $(FLOW) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report
+	$(PINNED) $(FLOW) FLOW_VARIANT=$(ECO3_VARIANT) do-gds
+	STAGE_DB=$(ECO3_ODB) STAGE_DEF=$(ECO3_DEF) $(PINNED) $(LAYOUT_EXE) -exit flow/write_def.tcl > $(ECO3_DEFS)/6_final.log 2>&1
+	for mode in func shift; do \
+	  for corner in slow:SS typical:TT fast:FF; do \
+	    $(PINNED) $(FLOW) run FLOW_VARIANT=$(ECO3_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/report_corner.tcl \
+	      RUN_LOG_NAME_STEM=6_timing_$${mode}_$${corner#*:} CORNERS=$${corner%:*} REPORT_MODE=$$mode REPORT_CORNER=$${corner#*:} \
+	      > $(ECO3_REPORTS)/6_timing_$${mode}_$${corner#*:}.rpt 2>&1 \
+	      || { tail -n 20 $(ECO3_REPORTS)/6_timing_$${mode}_$${corner#*:}.rpt; exit 1; }; \
+	  done; \
+	done
+	@grep -h '^corner_timing:' $(ECO3_REPORTS)/6_timing_*.rpt
