@@ -68,7 +68,7 @@ $(ECO3_SYNTH)/maize_mre.v: $(STAMPS)/eco3_synth.sha
 # records; the flow's final report and GDS merge make 6_final from it.
 # Then the DEF copy and the timing of each mode at each corner in a
 # session of its own.
-ECO3_INPUTS := $(STAMPS)/eco2_layout.sha eco/eco3/eco3.tcl $(ECO3_EDITS) flow/eco_route.tcl $(WIRING_CHECK) \
+ECO3_INPUTS := $(STAMPS)/eco2_layout.sha eco/eco3/eco3.tcl eco/eco3/edits.tcl $(ECO3_EDITS) flow/eco_route.tcl $(WIRING_CHECK) \
                flow/final_layers.tcl flow/report_corner.tcl flow/write_def.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call content_stamp,eco3_layout,$(ECO3_INPUTS),$(LAYOUT_VERSION),$(ECO2_GDS)))
@@ -96,3 +96,32 @@ $(ECO3_GDS): $(STAMPS)/eco3_layout.sha
 	  done; \
 	done
 	@grep -h '^corner_timing:' $(ECO3_REPORTS)/6_timing_*.rpt
+
+# ---------------------------------------------------------------- slack estimates
+# The slack at every pin that ECO 3 moves and at the drivers that gain or
+# lose a load: the plan's estimate on release 1.2's layout and the routed
+# figure on ECO 3's, in each mode, setup at SS and hold at FF, each in a
+# session of its own.
+ECO3_ESTIMATE := $(ECO3_DIR)/estimate
+
+.PHONY: eco3-estimate
+
+# $(call eco3_estimate,STAGE,DB,SPEF,MODE,CORNER)
+define eco3_estimate
+	$(PINNED) $(FLOW) run FLOW_VARIANT=$(ECO3_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/eco3/estimate.tcl \
+	  RUN_LOG_NAME_STEM=estimate_$(1)_$(4)_$(5) CORNERS=$(5) ESTIMATE_STAGE=$(1) ESTIMATE_MODE=$(4) ESTIMATE_CORNER=$(5) \
+	  ESTIMATE_DB=$(CURDIR)/$(2) ESTIMATE_SPEF=$(CURDIR)/$(3) ECO_EDITS=$(CURDIR)/$(ECO3_EDITS) \
+	  PROJECT_SDC_DIR=$(CURDIR)/constraints > $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log 2>&1 \
+	  || { tail -n 20 $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log; exit 1; }
+	grep -q '^estimate: [0-9]* pins$$' $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log
+
+endef
+
+eco3-estimate: $(ECO3_GDS)
+	rm -rf $(ECO3_ESTIMATE)
+	mkdir -p $(ECO3_ESTIMATE)
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call eco3_estimate,plan,$(ECO2_ODB),$(ECO2_SPEF),$(mode),$(corner))\
+	  $(call eco3_estimate,routed,$(ECO3_ODB),$(ECO3_SPEF),$(mode),$(corner))))
+	python3 eco/eco3/estimate_table.py $(ECO3_ESTIMATE)/*.log > $(ECO3_ESTIMATE)/estimate.txt
+	@cat $(ECO3_ESTIMATE)/estimate.txt

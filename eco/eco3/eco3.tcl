@@ -82,34 +82,8 @@ proc net_slack {net} {
 }
 
 # ---------------------------------------------------------------- edit table
-# The database escapes brackets in instance names; the table does not.
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    error "eco3: no instance $name"
-  }
-  return $inst
-}
-
-set pin_edits {}
-set chain_edits {}
-set table [open $::env(ECO_EDITS)]
-set line_number 0
-while {[gets $table line] >= 0} {
-  incr line_number
-  set line [string trim [regsub {#.*$} $line ""]]
-  if {$line eq ""} {
-    continue
-  }
-  if {[regexp {^chain\s+(\S+)\s+after\s+(\S+)$} $line -> flop after]} {
-    lappend chain_edits [list $flop $after]
-  } elseif {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> inst pin from to]} {
-    lappend pin_edits [list $inst $pin $from $to]
-  } else {
-    error "eco3: cannot read line $line_number of the edit table: $line"
-  }
-}
-close $table
+source [file join [file dirname [file normalize [info script]]] edits.tcl]
+lassign [read_edit_table $::env(ECO_EDITS)] pin_edits chain_edits
 puts "eco3: [llength $pin_edits] pin moves, [llength $chain_edits] chain insertions"
 
 # the slack of every net that the router may move, before the change
@@ -123,39 +97,7 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------- pin moves
 global_route -start_incremental
 
-set touched {}
-set new_nets {}
-set used_spares {}
-foreach edit $pin_edits {
-  lassign $edit name pin from to
-  set inst  [find_inst $name]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco3: $name has no pin $pin"
-  }
-  set current [$iterm getNet]
-  set current_name [expr {$current eq "NULL" ? "-" : [$current getName]}]
-  if {$current_name ne $from} {
-    error "eco3: $name/$pin is on $current_name, the table says $from"
-  }
-  set target [$block findNet $to]
-  if {$target eq "NULL"} {
-    if {![string match eco3_* $to]} {
-      error "eco3: no net $to for $name/$pin"
-    }
-    set target [odb::dbNet_create $block $to]
-    dict set new_nets $to 1
-  }
-  if {$current ne "NULL"} {
-    $iterm disconnect
-    dict set touched $current 1
-  }
-  $iterm connect $target
-  dict set touched $target 1
-  if {[string match spare_* $name]} {
-    dict set used_spares $name 1
-  }
-}
+lassign [apply_pin_edits $pin_edits] touched new_nets used_spares
 
 # a used spare's pins are all on functional nets, or on its cluster's tie
 # nets where the function needs a fixed level
