@@ -2,10 +2,13 @@
 # spare_table.tcl : spare cells of the final layout and their ties
 # ============================================================================
 
-# Spare cells are named spare_cNN_KIND, NN being the cluster. Each input of a
-# spare is tied to its own cluster's net spare_cNN_tie_hi or spare_cNN_tie_lo,
-# which only the cluster's tie cell drives, and no spare output is connected.
-# A layout that breaks this gets no table.
+# Spare cells are named spare_cNN_KIND, NN being the cluster. A free spare
+# has every input on its own cluster's net spare_cNN_tie_hi or
+# spare_cNN_tie_lo, which only the cluster's tie cell drives, and its
+# output open. A spare put to use by a metal change keeps its name, takes
+# functional nets on some inputs and its output, and may keep other inputs
+# on its own cluster's tie nets. No spare pin is on another cluster's tie
+# net. A layout that breaks this gets no table.
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 set database    $::env(RESULTS_DIR)/6_final.odb
 set table_file  $::env(VIEW_DIR)/maize_mre_spares.txt
@@ -67,9 +70,12 @@ if {[dict size $spares] == 0 && [llength $faults] == 0} {
 
 # ---------------------------------------------------------------- cells and pins
 # A cluster is standard or fast by the threshold of its logic cells. The
-# tie cells are RVT in both.
+# tie cells are RVT in both. An output is open on no net or on a net with
+# no other pin. Free or used is read from the connections, never the name.
 set flavours {}
 set tied     {}
+set status   {}
+set connects {}
 dict for {inst place} $spares {
   lassign $place tag kind
   set name   [$inst getName]
@@ -91,7 +97,9 @@ dict for {inst place} $spares {
     lappend faults "$name is not placed"
   }
 
-  set pins {}
+  set pins    {}
+  set inputs  {}
+  set outputs {}
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set pin   [$mterm getName]
@@ -106,19 +114,34 @@ dict for {inst place} $spares {
         lappend pins $pin=1
       } elseif {[$net getName] eq "spare_c${tag}_tie_lo"} {
         lappend pins $pin=0
+      } elseif {[regexp {^spare_c([0-9]+)_tie_(hi|lo)$} [$net getName] -> other]} {
+        lappend faults "$name/$pin is on [$net getName], a tie net of cluster c$other"
       } else {
-        lappend faults "$name/$pin is on [$net getName], not on a tie net of cluster c$tag"
+        lappend inputs $pin=[$net getName]
       }
     } elseif {$kind eq "tiehi" || $kind eq "tielo"} {
       set tie_net spare_c${tag}_tie_[string range $kind 3 end]
       if {$net eq "NULL" || [$net getName] ne $tie_net} {
         lappend faults "$name/$pin does not drive $tie_net"
       }
-    } elseif {$net ne "NULL"} {
-      lappend faults "$name/$pin drives [$net getName], a spare output must be unconnected"
+    } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      lappend outputs $pin=[$net getName]
     }
   }
+
+  # A spare with every input tied cannot drive a functional net.
+  if {[llength $inputs] == 0 && [llength $outputs] > 0} {
+    lappend faults "$name drives [join $outputs {, }] with every input on its cluster's tie nets"
+  }
   dict set tied $inst [expr {[llength $pins] ? [join $pins ","] : "-"}]
+  if {$kind in {tiehi tielo}} {
+    dict set status   $inst tie
+  } elseif {[llength $inputs] > 0} {
+    dict set status   $inst used
+    dict set connects $inst [join [concat $inputs $outputs] ","]
+  } else {
+    dict set status   $inst free
+  }
 }
 
 dict for {tag found} $flavours {
@@ -155,7 +178,7 @@ foreach net [$block getNets] {
     set own [expr {[dict exists $spares $inst] && [lindex [dict get $spares $inst] 0] eq $tag}]
     if {[$iterm isOutputSignal] && $pin ne $driver} {
       lappend faults "$net_name is driven by $pin, not by $driver alone"
-    } elseif {!$own} {
+    } elseif {!$own && ![dict exists $spares $inst]} {
       lappend faults "$net_name has the load $pin, which is not a spare of cluster c$tag"
     }
   }
@@ -172,8 +195,9 @@ if {[llength $faults]} {
 }
 
 # ---------------------------------------------------------------- flop clocks
-# A spare flop takes the clock of the nearest functional flop, read at that
-# flop's CLK pin with the functional constraints.
+# A free spare flop takes the clock of the nearest functional flop, read
+# at that flop's CLK pin with the functional constraints. A used one whose
+# CLK has left the tie net is read at its own CLK pin.
 set flops {}
 foreach register [all_registers -edge_triggered -cells] {
   set inst [sta::sta_to_db_inst $register]
@@ -187,6 +211,16 @@ set clocks {}
 dict for {inst place} $spares {
   if {[lindex $place 1] ne "flop"} {
     dict set clocks $inst none
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && ![string match spare_c*_tie_* [$clock_net getName]]} {
+    set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    set names [lsort [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+    if {[llength $names] == 0} {
+      error "spare_table: no clock reaches [get_full_name $clock_pin], the CLK of used spare [$inst getName]"
+    }
+    dict set clocks $inst [join $names "+"]
     continue
   }
   set box [$inst getBBox]
@@ -221,11 +255,20 @@ dict for {inst place} $spares {
 }
 set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
 
+# Once a spare is used, each row gains its status, and a used spare the
+# nets that it connects; a layout with every spare free keeps release
+# 1.2's columns.
+set used [llength [lsearch -all [dict values $status] used]]
+set clock_width [tcl::mathfunc::max 5 {*}[lmap clock [dict values $clocks] {string length $clock}]]
+if {$used} {
+  set row_format "%-20s %-20s %9s %9s %-6s %-8s %-6s %-4s %-28s %-${clock_width}s %s"
+} else {
+  set row_format "%-20s %-20s %9s %9s %-6s %-8s %-6s %-4s %-28s %s%.0s"
+}
 set database_name [string map [list $project_dir/ ""] $database]
 set output [open $table_file w]
 puts $output "# maize_mre spare cells, written by flow/spare_table.tcl from $database_name"
-puts $output [format "%-20s %-20s %9s %9s %-6s %-8s %-6s %-4s %-28s %s" \
-  instance master x_um y_um orient cluster kind vt tied_pins clock]
+puts $output [format $row_format instance master x_um y_um orient cluster kind vt tied_pins clock status]
 
 set summary {}
 foreach row $rows {
@@ -234,9 +277,13 @@ foreach row $rows {
   set master [$inst getMaster]
   set box    [$inst getBBox]
   set vt     [expr {[string match *_R [$master getName]] ? "RVT" : "LVT"}]
-  puts $output [format "%-20s %-20s %9.3f %9.3f %-6s %-8s %-6s %-4s %-28s %s" \
-    [$inst getName] [$master getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [$inst getOrient] c$tag $kind $vt [dict get $tied $inst] [dict get $clocks $inst]]
+  set row [format $row_format [$inst getName] [$master getName] [format %9.3f [expr {double([$box xMin]) / $dbu}]] \
+    [format %9.3f [expr {double([$box yMin]) / $dbu}]] [$inst getOrient] c$tag $kind $vt [dict get $tied $inst] \
+    [dict get $clocks $inst] [dict get $status $inst]]
+  if {[dict exists $connects $inst]} {
+    append row " connects [dict get $connects $inst]"
+  }
+  puts $output $row
 
   # cell count, area and bounding box of each cluster
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -259,4 +306,4 @@ dict for {tag cluster} $summary {
 }
 close $output
 
-puts "spare_table: [dict size $summary] clusters, [llength $rows] cells to $table_file"
+puts "spare_table: [dict size $summary] clusters, [llength $rows] cells to $table_file, $used spares used"

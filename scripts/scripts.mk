@@ -274,8 +274,9 @@ timing-sides:
 	  status=$$?; cat $(MEASURE_DIR)/timing_sides.txt; exit $$status
 
 # ---------------------------------------------------------------- spare reach
-# Release 1.2 only: every logic cell's distance to the nearest spare of
-# each kind against the reach that its setup slack allows.
+# From release 1.2 on: every logic cell's distance to the nearest free
+# spare of each kind against the reach that its setup slack allows. Spares
+# put to use count as logic cells.
 MEASURE_FINAL_SPEF ?= $(RESULTS)/6_final.spef
 
 measure-spares:

@@ -187,16 +187,21 @@ proc region_of {x y} {
 }
 
 # ---------------------------------------------------------------- cells
-# Logic cells are every placed standard cell other than spares and ties;
-# unlimited slack reaches as far as the cap.
+# Logic cells are every placed standard cell other than free spares and
+# ties, used spares included; unlimited slack reaches as far as the cap.
+# A spare is free while every input is on its own cluster's tie nets and
+# every output is open, on no net or on a net with no other pin. A spare
+# put to use keeps its name, so use is read from the connections alone.
 foreach kind $kinds {
-  set spare_x($kind) {}
-  set spare_y($kind) {}
+  set free_count($kind) 0
+  set used_count($kind) 0
   foreach mix {R L} {
-    set spare_points($kind,$mix) {}
+    set spare_points($kind,$mix,free) {}
+    set spare_points($kind,$mix,all)  {}
   }
 }
 set spares 0
+set used_spares {}
 set names  {}
 set xs     {}
 set ys     {}
@@ -214,7 +219,7 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  if {[regexp {^spare_c\d+_(\w+)$} $name -> kind]} {
+  if {[regexp {^spare_c(\d+)_(\w+)$} $name -> tag kind]} {
     if {![dict exists $spare_masters $kind]} {
       measure_fail $measure_name "$name is of no spare kind"
     }
@@ -225,16 +230,38 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
       measure_fail $measure_name "$name is not placed"
     }
-    if {$kind in $kinds} {
-      lassign [centre_um $inst] x y
-      lappend spare_x($kind) $x
-      lappend spare_y($kind) $y
-      lappend spare_points($kind,[string index [$master getName] end]) [list $x $y]
-      incr spares
+    if {$kind ni $kinds} {
+      continue
     }
-    continue
-  }
-  if {[string match spare_* $name]} {
+    lassign [centre_um $inst] x y
+    set mix [string index [$master getName] end]
+    lappend spare_points($kind,$mix,all) [list $x $y]
+    incr spares
+
+    set ties [list spare_c${tag}_tie_hi spare_c${tag}_tie_lo]
+    set free 1
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net   [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || [$net getName] ni $ties} {
+          set free 0
+        }
+      } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set free 0
+      }
+    }
+    if {$free} {
+      lappend spare_points($kind,$mix,free) [list $x $y]
+      incr free_count($kind)
+      continue
+    }
+    incr used_count($kind)
+    lappend used_spares $name
+  } elseif {[string match spare_* $name]} {
     measure_fail $measure_name "$name does not follow the spare naming"
   }
   if {![$inst isPlaced]} {
@@ -336,22 +363,30 @@ proc nearest {xs ys points} {
   return $distances
 }
 
+# Distances to all spares, the used ones counted as free, are needed only
+# for the kinds of which a spare is used.
 foreach kind $kinds {
   foreach mix {R L} {
-    set distances($kind,$mix) [nearest $xs $ys $spare_points($kind,$mix)]
+    set distances($kind,$mix) [nearest $xs $ys $spare_points($kind,$mix,free)]
+    if {$used_count($kind) > 0} {
+      set distances_all($kind,$mix) [nearest $xs $ys $spare_points($kind,$mix,all)]
+    }
   }
 }
 
 # ---------------------------------------------------------------- misses
-# A cell is served by a kind when a standard spare of it lies within the
-# standard reach or a fast one within the fast reach. A cell that misses is
-# listed under the kind with the largest shortfall.
+# A cell is served by a kind when a free standard spare of it lies within
+# the standard reach or a free fast one within the fast reach. A cell that
+# misses is listed under the kind with the largest shortfall. A kind that
+# a used spare served, counted as free, is excepted: the change took the
+# cell's last spare of that kind, and the cell is listed apart.
 foreach region $regions {
   foreach kind $kinds {
     set farthest($region,$kind) 0.0
   }
 }
 set misses {}
+set excepted {}
 set unservable 0
 for {set index 0} {$index < $cells} {incr index} {
   set region [lindex $cell_regions $index]
@@ -366,7 +401,18 @@ for {set index 0} {$index < $cells} {incr index} {
       set farthest($region,$kind) $distance
     }
     set short [expr {min($standard - [dict get $reach R], $fast - [dict get $reach L])}]
-    if {[dict get $reach L] >= 0.0 && $short > $shortfall} {
+    if {[dict get $reach L] < 0.0 || $short <= 0.0} {
+      continue
+    }
+    if {$used_count($kind) > 0} {
+      set short_all [expr {min([lindex $distances_all($kind,R) $index] - [dict get $reach R],
+                               [lindex $distances_all($kind,L) $index] - [dict get $reach L])}]
+      if {$short_all <= 0.0} {
+        lappend excepted [list $index $kind]
+        continue
+      }
+    }
+    if {$short > $shortfall} {
       set shortfall  $short
       set worst_kind $kind
     }
@@ -379,9 +425,15 @@ for {set index 0} {$index < $cells} {incr index} {
 }
 
 # ---------------------------------------------------------------- report
-set spare_counts [lmap kind $kinds { llength $spare_x($kind) }]
+set spare_counts [lmap kind $kinds { expr {$free_count($kind) + $used_count($kind)} }]
 puts "spare_reach: [tcl::mathop::+ {*}$spare_counts] spares, [join [lmap kind $kinds count $spare_counts { format {%d %s} $count $kind }] {, }]"
-puts "Largest distance from a logic cell to the nearest spare of each kind, in um:"
+set free_total [tcl::mathop::+ {*}[lmap kind $kinds { set free_count($kind) }]]
+puts "spare_reach: $free_total free, [llength $used_spares] used and counted as logic cells"
+puts "Spares free and used by kind:"
+puts [format "  %-18s%s" spares [join [lmap kind $kinds { format %7s $kind }] ""]]
+puts [format "  %-18s%s" free [join [lmap kind $kinds { format %7d $free_count($kind) }] ""]]
+puts [format "  %-18s%s" used [join [lmap kind $kinds { format %7d $used_count($kind) }] ""]]
+puts "Largest distance from a logic cell to the nearest free spare of each kind, in um:"
 puts [format "  %-18s%s" region [join [lmap kind $kinds { format %7s $kind }] ""]]
 foreach region $regions {
   if {$region_count($region) == 0} {
@@ -405,6 +457,20 @@ if {[llength $misses] > 0} {
       [dict get $region_names [lindex $cell_regions $index]] \
       [expr {$slack eq "inf" ? "inf" : [format %.1f $slack]}] [dict get [lindex $reaches $index] R] \
       [dict get [lindex $reaches $index] L] $kind [lindex $distances($kind,R) $index] [lindex $distances($kind,L) $index]]
+  }
+}
+
+# cells that lost their last spare of a kind within reach to the change
+set excepted_cells [llength [lsort -unique [lmap pair $excepted { lindex $pair 0 }]]]
+puts "spare_reach: $excepted_cells cells lost their last spare of a kind within reach to the used spares, [llength $excepted] cell and kind pairs, which do not fail"
+if {[llength $excepted] > 0} {
+  puts "Each such cell and kind, with the distance to the nearest free spare of the kind and the cell's reach, in um:"
+  puts [format "  %-60s %-6s %8s %8s %8s %8s" cell kind standard fast "reach R" "reach L"]
+  foreach pair [lsort -index 0 -integer $excepted] {
+    lassign $pair index kind
+    set reach [lindex $reaches $index]
+    puts [format "  %-60s %-6s %8.1f %8.1f %8.1f %8.1f" [lindex $names $index] $kind \
+      [lindex $distances($kind,R) $index] [lindex $distances($kind,L) $index] [dict get $reach R] [dict get $reach L]]
   }
 }
 
