@@ -99,29 +99,94 @@ $(ECO3_GDS): $(STAMPS)/eco3_layout.sha
 
 # ---------------------------------------------------------------- slack estimates
 # The slack at every pin that ECO 3 moves and at the drivers that gain or
-# lose a load: the plan's estimate on release 1.2's layout and the routed
-# figure on ECO 3's, in each mode, setup at SS and hold at FF, each in a
-# session of its own.
+# lose a load, in each mode, setup at SS and hold at FF, each in a session
+# of its own. The plan's estimate (make eco3-plan) reads release 1.2's
+# layout and the edit table alone, and the ECO is built only when it
+# passes; make eco3-estimate adds the routed figures of ECO 3's layout.
+ECO3_PLAN     := $(ECO3_DIR)/plan
 ECO3_ESTIMATE := $(ECO3_DIR)/estimate
+ECO3_PLAN_INPUTS := $(STAMPS)/eco2_layout.sha $(ECO3_EDITS) eco/eco3/edits.tcl eco/eco3/estimate.tcl \
+                    eco/eco3/estimate_table.py $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: eco3-estimate
+.PHONY: eco3-plan eco3-estimate
 
-# $(call eco3_estimate,STAGE,DB,SPEF,MODE,CORNER)
+# $(call eco3_estimate,STAGE,DB,SPEF,MODE,CORNER,FOLDER)
 define eco3_estimate
 	$(PINNED) $(FLOW) run FLOW_VARIANT=$(ECO3_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/eco3/estimate.tcl \
 	  RUN_LOG_NAME_STEM=estimate_$(1)_$(4)_$(5) CORNERS=$(5) ESTIMATE_STAGE=$(1) ESTIMATE_MODE=$(4) ESTIMATE_CORNER=$(5) \
 	  ESTIMATE_DB=$(CURDIR)/$(2) ESTIMATE_SPEF=$(CURDIR)/$(3) ECO_EDITS=$(CURDIR)/$(ECO3_EDITS) \
-	  PROJECT_SDC_DIR=$(CURDIR)/constraints > $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log 2>&1 \
-	  || { tail -n 20 $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log; exit 1; }
-	grep -q '^estimate: [0-9]* pins$$' $(ECO3_ESTIMATE)/$(1)_$(4)_$(5).log
+	  PROJECT_SDC_DIR=$(CURDIR)/constraints > $(6)/$(1)_$(4)_$(5).log 2>&1 \
+	  || { tail -n 20 $(6)/$(1)_$(4)_$(5).log; exit 1; }
+	grep -q '^estimate: [0-9]* pins$$' $(6)/$(1)_$(4)_$(5).log
 
 endef
 
-eco3-estimate: $(ECO3_GDS)
+$(eval $(call content_stamp,eco3_plan,$(ECO3_PLAN_INPUTS),$(LAYOUT_VERSION),$(ECO2_GDS)))
+
+eco3-plan: $(ECO3_PLAN)/plan.txt
+	@cat $<
+
+$(ECO3_PLAN)/plan.txt: $(STAMPS)/eco3_plan.sha
+	rm -rf $(ECO3_PLAN)
+	mkdir -p $(ECO3_PLAN)
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call eco3_estimate,plan,$(ECO2_ODB),$(ECO2_SPEF),$(mode),$(corner),$(ECO3_PLAN))))
+	python3 eco/eco3/estimate_table.py --plan $(ECO3_PLAN)/*.log > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 2 $@
+
+$(ECO3_GDS): $(ECO3_PLAN)/plan.txt
+
+eco3-estimate: $(ECO3_PLAN)/plan.txt $(ECO3_GDS)
 	rm -rf $(ECO3_ESTIMATE)
 	mkdir -p $(ECO3_ESTIMATE)
+	cp $(ECO3_PLAN)/*.log $(ECO3_ESTIMATE)/
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call eco3_estimate,plan,$(ECO2_ODB),$(ECO2_SPEF),$(mode),$(corner))\
-	  $(call eco3_estimate,routed,$(ECO3_ODB),$(ECO3_SPEF),$(mode),$(corner))))
-	python3 eco/eco3/estimate_table.py $(ECO3_ESTIMATE)/*.log > $(ECO3_ESTIMATE)/estimate.txt
+	  $(call eco3_estimate,routed,$(ECO3_ODB),$(ECO3_SPEF),$(mode),$(corner),$(ECO3_ESTIMATE))))
+	python3 eco/eco3/estimate_table.py $(ECO3_ESTIMATE)/*.log > $(ECO3_ESTIMATE)/estimate.txt \
+	  || { cat $(ECO3_ESTIMATE)/estimate.txt; exit 1; }
 	@cat $(ECO3_ESTIMATE)/estimate.txt
+
+# ---------------------------------------------------------------- used spares
+.PHONY: eco3-spares-used
+
+eco3-spares-used: $(ECO3_GDS)
+	python3 eco/eco3/spare_use.py --edits $(ECO3_EDITS) --def $(ECO3_DEF)
+
+# ---------------------------------------------------------------- masks
+# a per-layer comparison of release 1.2's and release 1.3's GDS: it passes
+# when no base layer differs and every layer that differs is one that the
+# plan allows (specification, section 15.6)
+ECO3_LAYERS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+
+.PHONY: eco3-masks eco3-picture
+
+eco3-masks: $(ECO3_GDS)
+	@mkdir -p $(ECO3_DIR)/masks
+	$(PINNED) $(PYTHON_EXE) scripts/gds_xor.py $(ECO2_GDS) $(ECO3_GDS) --allowed $(ECO3_LAYERS) \
+	  --output $(ECO3_DIR)/masks/gds_xor.txt > $(ECO3_DIR)/masks/gds_xor.log 2>&1; \
+	  status=$$?; cat $(ECO3_DIR)/masks/gds_xor.log; exit $$status
+
+# ---------------------------------------------------------------- picture
+# release 1.3's layout with the used spares and the touched nets marked
+eco3-picture: $(ECO3_GDS) flow/eco3_picture.py
+	@mkdir -p $(ECO3_DIR)/picture
+	STAGE_DEF=$(ECO3_DEF) STAGE_PNG=$(ECO3_DIR)/picture/maize_mre_eco3.png \
+	  ZOOM_PNG=$(ECO3_DIR)/picture/maize_mre_eco3_zoom.png ECO_EDITS=$(ECO3_EDITS) FLOW_HOME=$(FLOW_HOME) \
+	  $(PINNED) $(PYTHON_EXE) flow/eco3_picture.py > $(ECO3_DIR)/picture/eco3_picture.log 2>&1 \
+	  || { tail -n 5 $(ECO3_DIR)/picture/eco3_picture.log; exit 1; }
+	@grep '^eco3_picture:' $(ECO3_DIR)/picture/eco3_picture.log
+
+# ---------------------------------------------------------------- listed miss
+# The sense test with SCSI status 2 in its format-error responses: the
+# interface (section 2.4) gives a PROTOCOL completion status 0, and every
+# release reports the response's status byte there. This run fails until
+# that is changed, and is not among the bench runs that sign-off makes.
+.PHONY: eco3-protocol-status
+
+# It runs the bench binary of the mutant runs' unmutated copy.
+eco3-protocol-status: build/eco3_mutants/base/verdicts.txt
+	@cd build/eco3_mutants/base/src && $(PINNED) build/tb/verilator/maize_mre_tb +test=sense +format_status=2 \
+	  +period_ns=$(TB_PERIOD_NS) > ../protocol_status.log 2>&1; \
+	  grep -E '^sense: .*PROTOCOL|^BENCH' ../protocol_status.log | head -n 12; \
+	  grep -q '^BENCH PASS' ../protocol_status.log

@@ -82,7 +82,40 @@ proc number {value} {
   expr {$value eq "" ? "-" : [format %.1f $value]}
 }
 
+# ---------------------------------------------------------------- clock leaves
+# the clock arrival at every sink of each leaf that a moved CLK pin joins,
+# on the routed wires: release 1.2's in the plan, ECO 3's when routed
+proc leaf_report {} {
+  set block [ord::get_db_block]
+  foreach edit $::pin_edits {
+    lassign $edit name pin from to
+    if {$pin ne "CLK"} {
+      continue
+    }
+    set arrivals {}
+    foreach iterm [[$block findNet $to] getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isClocked]} {
+        set sink [get_pins -quiet "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        if {$sink ne ""} {
+          set arrival [get_property $sink arrival_max_rise]
+          if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+          }
+        }
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "estimate: no clock arrival on $to"
+    }
+    set sum [tcl::mathop::+ {*}$arrivals]
+    puts [format "estimate_leaf: %s %s %s %s sinks %d arrival min %.1f mean %.1f max %.1f ps" \
+      $::stage $::mode $::corner $to [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+      [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+  }
+}
+
 # ---------------------------------------------------------------- timing
+leaf_report
 set routed [slacks]
 if {$stage eq "plan"} {
   estimate_parasitics -placement

@@ -2,16 +2,32 @@
 # estimate_table.py : ECO 3's planned and routed slack side by side
 # ============================================================================
 
-"""Reads the estimate logs of make eco3-estimate and prints, for each pin
-and mode, the plan's estimate and the routed figure of setup at SS and of
-hold at FF. Fails when a log or a figure is missing, when a routed setup
-slack at SS is below the 50 ps bar or a routed hold slack at FF is
-negative."""
+"""Reads the estimate logs of make eco3-plan and make eco3-estimate and
+prints, for each pin and mode, the plan's estimate and, unless --plan,
+the routed figure, of setup at SS and of hold at FF. Fails when a log or
+a figure is missing, other than the untimed ones listed below, when a
+setup slack at SS in functional mode is below the 50 ps bar or a hold
+slack at FF is negative: the estimate's with --plan, else the routed
+one's."""
 
 import re
 import sys
 
 SETUP_BAR_PS = 50.0
+# pins that no check times, with the reason; any other pin without a
+# figure fails
+UNTIMED = {
+    'spare_c222_flop/SE': 'scan_en is a constant in both modes',
+    'spare_c077_flop/SE': 'scan_en is a constant in both modes',
+    'rebuffer5233/Y': 'a scan_en buffer, constant in both modes',
+    'rebuffer5405/Y': 'a scan_en buffer, constant in both modes',
+    'spare_c222_and5/E': 'on the tie high net',
+    'spare_c077_and5/E': 'on the tie high net',
+    '_056154_/Y': 'the inverter whose loads move to the NAND2, left open',
+}
+# hold alone: the register index is a ring_clk register read by core_clk
+# through the ring's handshake, whose paths are timed for setup only
+SETUP_ONLY = {'_056126_/Y', '_056147_/A3', 'spare_c155_nand2/B'}
 LINE = re.compile(r'^estimate: (plan|routed) (func|shift) (slow|fast) (input|driver)\s+(\S+)\s+setup\s+(\S+) hold\s+(\S+)$')
 
 
@@ -19,7 +35,9 @@ def number(text):
     return None if text == '-' else float(text)
 
 
-def main(paths):
+def main(arguments):
+    plan_only = arguments[:1] == ['--plan']
+    paths = arguments[1:] if plan_only else arguments
     figures = {}
     sessions = set()
     for path in paths:
@@ -30,7 +48,8 @@ def main(paths):
                     stage, mode, corner, kind, pin, setup, hold = match.groups()
                     sessions.add((stage, mode, corner))
                     figures[(mode, pin, stage, corner)] = (kind, number(setup), number(hold))
-    expected = {(stage, mode, corner) for stage in ('plan', 'routed') for mode in ('func', 'shift')
+    stages = ('plan',) if plan_only else ('plan', 'routed')
+    expected = {(stage, mode, corner) for stage in stages for mode in ('func', 'shift')
                 for corner in ('slow', 'fast')}
     if sessions != expected:
         print('estimate_table: sessions missing: %s' % sorted(expected - sessions))
@@ -44,7 +63,11 @@ def main(paths):
     for mode, pin in pins:
         row = []
         kind = ''
-        for stage, corner, side in (('plan', 'slow', 1), ('routed', 'slow', 1), ('plan', 'fast', 2), ('routed', 'fast', 2)):
+        columns = (('plan', 'slow', 1), ('routed', 'slow', 1), ('plan', 'fast', 2), ('routed', 'fast', 2))
+        for stage, corner, side in columns:
+            if stage not in stages:
+                row.append(None)
+                continue
             entry = figures.get((mode, pin, stage, corner))
             if entry is None:
                 print('estimate_table: no %s %s figure for %s in mode %s' % (stage, corner, pin, mode))
@@ -53,12 +76,18 @@ def main(paths):
                 continue
             kind = entry[0]
             row.append(entry[side])
+            untimed = pin in UNTIMED or (side == 2 and pin in SETUP_ONLY)
+            if entry[side] is None and not untimed:
+                print('estimate_table: %s %s in mode %s has no %s figure' % (stage, pin, mode, 'setup' if side == 1 else 'hold'))
+                failed += 1
         text = ['-' if value is None else '%.1f' % value for value in row]
         note = ''
-        if mode == 'func' and row[1] is not None and row[1] < SETUP_BAR_PS:
+        setup = row[0] if plan_only else row[1]
+        hold = row[2] if plan_only else row[3]
+        if mode == 'func' and setup is not None and setup < SETUP_BAR_PS:
             note = '  below the setup bar'
             failed += 1
-        if row[3] is not None and row[3] < 0:
+        if hold is not None and hold < 0:
             note += '  hold violated'
             failed += 1
         print('%-6s %-7s %-44s %10s %10s %10s %10s%s' % (mode, kind, pin, *text, note))
