@@ -210,14 +210,15 @@ include eco/eco3/mutants.mk
 # own, the netlist with scan, parasitics, the SDC of each mode, the pin
 # order and, from release 1.2 on, the spare table. The views read the
 # routed layout as it stands and start no stage of the flow, so make final,
-# make eco1 and make eco2 come first. They are redone when the content of
-# the layout or of their own inputs changes. They are release 1.2's, from
-# ECO 2's layout; VIEW_RELEASE=1.1 or 1.0 writes that release's from its own.
-VIEW_RELEASE ?= 1.2
-VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(ECO2_RESULTS)))
-VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(ECO2_DEF)))
-VIEWS        := $(BUILD)/views$(if $(filter 1.2,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
-VIEW_SPARES  := $(filter 1.2,$(VIEW_RELEASE))
+# make eco1, make eco2 and make eco3 come first. They are redone when the
+# content of the layout or of their own inputs changes. They are release
+# 1.3's, from ECO 3's layout; VIEW_RELEASE=1.2, 1.1 or 1.0 writes that
+# release's from its own.
+VIEW_RELEASE ?= 1.3
+VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_RESULTS),$(ECO3_RESULTS))))
+VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_DEF),$(ECO3_DEF))))
+VIEWS        := $(BUILD)/views$(if $(filter 1.3,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
+VIEW_SPARES  := $(filter 1.2 1.3,$(VIEW_RELEASE))
 VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
                 $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
@@ -248,7 +249,7 @@ views: $(VIEWS)/views.done
 $(VIEWS)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for input in $(VIEW_LAYOUT); do \
-	  test -f $$input || { echo "views: $$input is missing, run make final, make eco1 and make eco2 first"; exit 1; }; \
+	  test -f $$input || { echo "views: $$input is missing, run make final, make eco1, make eco2 and make eco3 first"; exit 1; }; \
 	done
 	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION) $(VIEW_RELEASE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -340,16 +341,16 @@ $(IMAGES)/routed.png: $(RESULTS)/6_final.gds
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
 # ---------------------------------------------------------------- README picture
-# macros, centre-band cells and pin groups of release 1.2's routed layout,
+# macros, centre-band cells and pin groups of release 1.3's routed layout,
 # drawn small enough for the README's first screen
 OVERVIEW   := $(BUILD)/overview
 PYTHON_EXE ?= python3
 
 overview: doc/maize_mre_layout.png
 
-doc/maize_mre_layout.png: $(ECO2_GDS) flow/overview.py
+doc/maize_mre_layout.png: $(ECO3_GDS) flow/overview.py
 	mkdir -p $(OVERVIEW)
-	STAGE_DEF=$(ECO2_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	STAGE_DEF=$(ECO3_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
 	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
 	cp $(OVERVIEW)/maize_mre_layout.png $@
 
@@ -387,14 +388,15 @@ include scripts/scripts.mk
 include ci.mk
 
 # ---------------------------------------------------------------- sign-off
-# Release 1.2 is ECO 2 on release 1.1's layout, which is ECO 1 on release
-# 1.0's. make signoff builds every stage of release 1.0 to GDS, both ECOs
-# and release 1.2's views, then runs ECO 2's sign-off and the project's
-# measurements of ECO 2's layout side by side, each whatever the other's
-# verdict, and the flow's timing beside sign-off's. SIGNOFF_FLAGS takes
-# --record, which renews runs/signoff.csv, or --release. make signoff-1.1
-# and make signoff-1.0 do the same for the earlier releases.
-SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco2
+# Release 1.3 is ECO 3 on release 1.2's layout, which is ECO 2 on release
+# 1.1's, which is ECO 1 on release 1.0's. make signoff builds every stage of
+# release 1.0 to GDS, the three ECOs and release 1.3's views, then runs
+# ECO 3's sign-off and the project's measurements of ECO 3's layout side by
+# side, each whatever the other's verdict, and the flow's timing beside
+# sign-off's. SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv,
+# or --release. make signoff-1.2, signoff-1.1 and signoff-1.0 do the same
+# for the earlier releases.
+SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco3
 SIGNOFF_FLAGS ?=
 
 ECO1_BENCH   := $(addprefix $(ECO1_SRC)/,$(BENCH_FILES))
@@ -408,7 +410,16 @@ ECO1_MEASURE := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_FINAL_DEF=$(ECO1_DEF) ME
 ECO2_MEASURE := MEASURE_DIR=$(ECO2_DIR)/measure MEASURE_FINAL_DEF=$(ECO2_DEF) MEASURE_NETLIST=$(ECO2_NETLIST) \
                 MEASURE_FINAL_SPEF=$(ECO2_SPEF) $(ECO_SOURCES)
 
-.PHONY: signoff-1.0 signoff-1.1 measure-eco1 measure-eco2 timing-sides-eco1 timing-sides-eco2
+# ECO 3 has its own sources, synthesis and chain records
+ECO3_BENCH   := $(addprefix $(ECO3_SRC)/,$(BENCH_FILES))
+ECO3_MEASURE := MEASURE_DIR=$(ECO3_DIR)/measure MEASURE_FINAL_DEF=$(ECO3_DEF) MEASURE_NETLIST=$(ECO3_NETLIST) \
+                MEASURE_FINAL_SPEF=$(ECO3_SPEF) \
+                MEASURE_SYNTH=$(ECO3_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO3_CHAINS) MEASURE_SUMMARY=$(ECO3_SUMMARY) \
+                RTL_FILES="$(ECO3_RTL)" TB_RTL="$(ECO3_RTL)" BENCH_FILES="$(ECO3_BENCH)" TB_BENCH="$(ECO3_BENCH)" \
+                IDLE_FILES="$(addprefix $(ECO3_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 measure-eco1 measure-eco2 measure-eco3 \
+        timing-sides-eco1 timing-sides-eco2 timing-sides-eco3
 
 # every measurement on an ECO's layout, with the patched sources and bench
 measure-eco1: eco1
@@ -420,23 +431,42 @@ measure-eco2: eco2
 	$(MAKE) --no-print-directory measure-spares $(ECO2_MEASURE) || status=1; \
 	exit $$status
 
+measure-eco3: eco3
+	@status=0; \
+	$(MAKE) --no-print-directory measure $(ECO3_MEASURE) || status=1; \
+	$(MAKE) --no-print-directory measure-spares $(ECO3_MEASURE) || status=1; \
+	exit $$status
+
 timing-sides-eco1:
 	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO1_DIR)/measure SIDES_FLOW=$(ECO1_REPORTS) \
 	  SIDES_SIGNOFF=$(BUILD)/signoff/maize_mre_eco1
 
 timing-sides-eco2:
 	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO2_DIR)/measure SIDES_FLOW=$(ECO2_REPORTS) \
+	  SIDES_SIGNOFF=$(BUILD)/signoff/maize_mre_eco2
+
+timing-sides-eco3:
+	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO3_DIR)/measure SIDES_FLOW=$(ECO3_REPORTS) \
 	  SIDES_SIGNOFF=$(SIGNOFF_OUT)
 
-signoff: final eco1 eco2 views
+signoff: final eco1 eco2 eco3 views
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
-	signoff run signoff/maize_mre_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
+	signoff run signoff/maize_mre_eco3.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
 	run=$$!; \
-	$(MAKE) --no-print-directory measure-eco2 || status=1; \
+	$(MAKE) --no-print-directory measure-eco3 || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_OUT).log; \
+	$(MAKE) --no-print-directory timing-sides-eco3 || status=1; \
+	exit $$status
+
+signoff-1.2: final eco1 eco2
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.2
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	signoff run signoff/maize_mre_eco2.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/maize_mre_eco2 || status=1; \
 	$(MAKE) --no-print-directory timing-sides-eco2 || status=1; \
+	$(MAKE) --no-print-directory measure-eco2 || status=1; \
 	exit $$status
 
 signoff-1.1: final eco1

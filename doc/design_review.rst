@@ -444,3 +444,144 @@ faults are S6 onwards.
      - The counts are taken from the database, and the tie table and text
        were corrected.
      - section 14.3 and the spare table view
+
+
+5 Review of ECO 3
+=================
+
+The change request of ECO 3 (release 1.3, the sense key from short sense
+data and the revision ID, in metal alone) was reviewed once before it was
+filed, in one reading of the request, the requirements, the plan, the
+released specification and interface, the integration notes, the parser,
+ring, model and bench sources, ECO 1's and ECO 2's make rules, scripts and
+sign-off configurations and run records 18, 23 and 24. Its faults are M1
+to M5 below, and the request was fixed for each. The plan of *maize_mre
+specification*, section 15, with the edit table, the ECO and estimate
+scripts, the mutants and the sign-off configuration, was then reviewed
+once by a reader who had no part in it. That review was made after a
+first build of the ECO in the working tree and before its recorded
+sign-off and release run, not before the first build as the project's
+rule asks; its faults are M6 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - ECO 1's copy is built from every eco/*.patch, so an ECO 3 patch
+       named there would enter the sources that releases 1.1 and 1.2 sign
+       off against, and their equiv and rtl checks would fail; ECO 3's
+       mutants under eco/mutants/ would be run on a copy without ECO 3.
+     - high
+     - ECO 3's patches, mutants, edit table and scripts live in eco/eco3/,
+       outside both wildcards; ECO 3's copy is ECO 1's copy with
+       eco/eco3/*.patch; its mutants have their own target.
+     - make eco3-mutants, and releases 1.0 to 1.2 signed off again after
+       ECO 3 (the run records)
+   * - M2
+     - The model writes exactly FCP_SNS_LEN sense bytes and pads with 0,
+       so a threshold of 2, a key kept on a format error and a key taken
+       with FCP_SNS_LEN_VALID clear would all report the expected 0.
+     - medium
+     - The cases that must report key 0 carry 8 sense bytes beyond the
+       announced ones with a non-zero key; the format-error case is a short
+       payload that still holds a non-zero key byte; a one-port mutant is
+       left to equivalence and the netlist bench.
+     - make eco3-mutants, every mutant caught
+   * - M3
+     - Bench and model expected the design's ID_VALUE, so an old-ID mutant
+       or a mistyped value would pass.
+     - medium
+     - The bench expects the interface's literal 0x4D524502 from its own
+       package; the old-ID mutant edits the design's package.
+     - the bench's ID read and the old_id mutant
+   * - M4
+     - Used spares keep their names, so a reach measured by name repeats
+       release 1.2's result; measured on free spares, a cell of little
+       slack whose spare was taken would fail a check that must pass.
+     - medium
+     - A spare is free when its inputs are on its cluster's tie nets and
+       its output is open; the measurement passes with a listed exception
+       for cells that lost their last spare of a kind to ECO 3.
+     - make measure-spares on ECO 3's layout
+   * - M5
+     - ECO 1's new loads cost 19 ps of setup at SS, and no swap or resize
+       is possible in metal, so the 14 ps above the bar could be lost.
+     - medium
+     - The plan estimates every new path and every driver that gains a
+       load before the change; a spare BUF would take loads off a driver
+       estimated below the bar (none was).
+     - make eco3-plan and make eco3-estimate (section 15.5)
+   * - M6
+     - The first build carried no bench or model change, so the bench
+       passed on releases 1.2 and 1.3 alike and proved nothing of ECO 3.
+     - high
+     - eco/eco3/bench.patch changes the model to the new rule, expects the
+       literal ID and adds the sense test of section 15.1 on both ports;
+       the test is seen to fail on release 1.2's RTL.
+     - the bench on the patched RTL and on ECO 3's netlist (sign-off)
+   * - M7
+     - Without M6, five of the six hand mutants survive, and the other
+       two are caught only by chance through stale register values.
+     - high
+     - The sense test's directed cases (M6, M8).
+     - make eco3-mutants, each mutant caught by a named run
+   * - M8
+     - The case table did not ask for an FCP_SNS_LEN field of 3 or more in
+       the case with FCP_SNS_LEN_VALID clear, nor for sense bytes 12 and 13
+       in the cases of 3 to 13, so a design ignoring the valid bit or ASC
+       following the new threshold could pass.
+     - medium
+     - Section 15.1 asks for both.
+     - the key_without_valid and asc_new_threshold mutants
+   * - M9
+     - The review record of ECO 3 was missing.
+     - medium
+     - This section.
+     - this document
+   * - M10
+     - The layer plan named a range, not the masks that change; the
+       touched nets already ran on M6 and M7, so all thirteen signal masks
+       from M1 to M7 and V1 to V6 change.
+     - medium
+     - Section 15.6 names the thirteen masks and why a narrower set was
+       not taken; the per-layer comparison lists them.
+     - make eco3-masks and the run record
+   * - M11
+     - Port 1's buffer drives loads 57 to 63 um away, beyond section
+       14.2's reach.
+     - low
+     - The exception and its reason are stated in section 15.3; the path
+       keeps 135.7 ps of routed setup slack.
+     - make eco3-estimate and sign-off's slack check
+   * - M12
+     - The two clock leaves that gain a sink are routed again whole, and
+       the plan gave no figure for their latency or skew.
+     - low
+     - The estimate sessions print each leaf's clock arrival over its
+       sinks before and after.
+     - make eco3-estimate, sign-off's clock checks and the project's skew
+       measurement
+   * - M13
+     - The estimate table passed pins that had no figure.
+     - low
+     - Pins that no check times are listed with their reason; any other
+       pin without a figure fails.
+     - a log with a D pin's figure removed, seen to fail
+   * - M14
+     - The plan's estimate could run only after the ECO was built.
+     - low
+     - make eco3-plan needs only release 1.2's database and the edit
+       table, and the ECO is built only after it passes.
+     - make eco3-plan
+   * - M15
+     - Section 15.3 named port 1's term wrongly, and section 15.5 left out
+       loads and overstated the least driver slack.
+     - low
+     - Corrected.
+     - section 15

@@ -13,10 +13,14 @@ integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
 The ports, frame formats and registers are specified in the document
 *maize_mre interface*. This document gives the design behind them.
 
-This is the specification of release 1.1, which is release 1.0 with one
-change made as an ECO on its routed layout (ECO 1, section 5.8). Release
-1.0's RTL and flow scripts stay as they were, so that its layout is rebuilt
-exactly, and the change is a patch to a copy of the sources.
+This is the specification of release 1.3. Release 1.1 is release 1.0 with
+one change made as an ECO on its routed layout (ECO 1, section 5.8).
+Release 1.2 adds spare cells to release 1.1's layout (ECO 2, section 14).
+Release 1.3 makes two changes of function in metal and via layers alone,
+with those spares (ECO 3, section 15). Release 1.0's RTL and flow scripts
+and the patches and scripts of ECO 1 and ECO 2 stay as they were, so that
+each earlier layout is rebuilt exactly, and each change is a patch to a
+copy of the sources.
 
 
 1 Function and data flow
@@ -2027,7 +2031,10 @@ spare_cNNN_tie_hi and spare_cNNN_tie_lo. No other cell or net starts with
 spare\_, so the sign-off's frozen table excepts exactly spare_* and a later
 ECO script finds the spares by name. ``make views`` writes the spare table
 ``maize_mre_spares.txt`` (instance, master, location, cluster, kind,
-threshold, tied pins, and the flop's domain) from ECO 2's database.
+threshold, tied pins, and the flop's domain) from ECO 2's database. Once
+a spare is used (section 15.7), each row also gives its status, free,
+used or tie, and a used spare's row the pins that it connects and their
+nets.
 
 14.7 Placement and routing
 --------------------------
@@ -2041,3 +2048,292 @@ again. Every other instance is locked while the legalizer checks the
 spares. Only the tie nets are routed, incrementally, and no existing wire is
 destroyed. The router may still move an existing wire to clear a spacing
 fault next to a new one, and the run record lists every such net.
+
+
+15 Short sense data and revision (ECO 3, release 1.3)
+======================================================
+
+Release 1.2's base layers are taken as cut. Release 1.3 makes two changes
+of function in metal and via layers alone, with the spare cells of section
+14, and no cell is added, removed, moved or resized.
+
+* The sense key is taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is
+  at least 3 (*maize_mre interface*, section 3.8). A target that returns
+  fixed-format sense data with an additional sense length of 0 sends 8
+  sense bytes, and release 1.2 completed its CHECK CONDITION with sense
+  key 0. ASC and ASCQ keep the rule of at least 14, and a response with a
+  format error still reports all three as 0. Both ports change alike.
+* The ID register reads 0x4D524502 (*maize_mre interface*, section 4.2),
+  so that software can tell the metal revision from releases 1.0 to 1.2,
+  which read 0x4D524501.
+
+15.1 Cases
+----------
+
+The rule's cases are listed below. Each is run on both ports by the
+bench's sense test. A case tells a threshold apart only when the byte that
+it must not take is present and not 0. The cases that must report key 0
+therefore carry at least 8 sense bytes beyond the announced ones, with a
+non-zero key in sense byte 2 (a payload longer than 24 + R + S is legal),
+and the case with FCP_SNS_LEN_VALID clear has an FCP_SNS_LEN field of 3 or
+more. The cases of FCP_SNS_LEN 3 to 13 carry sense bytes 12 and 13 with
+non-zero values, so that ASC and ASCQ taken at the new threshold would
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Response
+     - Sense key
+     - ASC, ASCQ
+     - End
+   * - FCP_SNS_LEN_VALID clear, sense bytes present
+     - 0
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 0, 1 or 2, sense bytes present beyond it
+     - 0
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 3, 8 or 13
+     - taken
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 14 or more
+     - taken
+     - taken
+     - as its status
+   * - each of the above with FCP_RSP_LEN_VALID and R of 0, 4 and 8
+     - as above, from the moved word
+     - as above
+     - as its status
+   * - payload shorter than 24 + R + S, key byte present and not 0
+     - 0
+     - 0
+     - PROTOCOL
+   * - good response
+     - 0
+     - 0
+     - good
+
+15.2 RTL change
+---------------
+
+The change is ``eco/eco3/rtl.patch`` over ECO 1's patched sources. Each
+parser gets one new register, ``key_taken``, loaded beside ``sense_taken``
+when word 5 is taken:
+
+    key_taken <= sns_len_valid & (sns_len >= 3)
+
+and the event's sense key takes the new term ``key_valid`` in place of
+``sense_valid``:
+
+    key_valid = rctl_rsp & key_taken & !format_error
+
+ASC and ASCQ keep ``sense_valid``. The byte that the sense key is read from
+does not change: it is captured in word 6 or 7 whatever FCP_SNS_LEN is,
+and a frame too short to hold it has a format error. ``ID_VALUE`` in the
+design's package becomes 0x4D524502. The synthesis of the patched sources
+(``make eco3-synth``, 50,161 cells and 15,562 registers, two more than
+release 1.1's) is the equivalence reference.
+
+15.3 Gate-level patch
+---------------------
+
+No tool computes a functional patch, so the changed cones of the
+resynthesized netlist are mapped by hand onto release 1.2's netlist, whose
+structure differs from the resynthesis and between the two parsers. The
+existing terms that the patch reads were found by simulating release 1.2's
+netlist with random values at its registers and comparing each net with
+the term wanted. The result is the edit table ``eco/eco3/edits.txt``,
+which the ECO script reads: one line a pin, with the net that it leaves
+and the net that it joins, and the equations in its comments.
+
+For each parser, with dNN the receive crossing's rxs_data bit NN (sns_len
+is d63 to d32), lt14 the existing term "sns_len < 14" (port 1: "FCP_SNS_LEN_VALID
+clear or sns_len < 14", which gives the same key_next) and en5 the
+existing word-5 load enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Net
+     - Spare and function
+     - Why this kind
+   * - len_pair_low
+     - OR2(!d33, !d32), sns_len[1:0] is not 3
+     - the inverted register outputs are at hand
+   * - len_below_3
+     - AND5(lt14, !d35, !d34, len_pair_low, 1)
+     - below 14, bits 3 and 2 clear and not 3; the fifth input moves
+       from the tie low net to the tie high net
+   * - key_next
+     - NOR2(len_below_3, !sns_len_valid)
+     - the taken value, with the valid bit's inverted output
+   * - key_hold
+     - NOR2 (the cluster's reset gate) (en5, !key_taken)
+     - keeps the bit when word 5 is not taken; the register has no
+       reset, so its reset gate serves as a NOR2
+   * - key_d
+     - AO21(en5, key_next, key_hold)
+     - the load multiplexer, as the flow maps the other word-5 registers
+   * - key_taken
+     - the cluster's flop, QN = !key_taken
+     - a new register
+   * - key_valid
+     - NOR3(!key_taken, !rctl_rsp, format_error)
+     - all three terms are at hand inverted
+   * - key_valid (port 1)
+     - BUF after the NOR3
+     - three of the four loads lie 57 to 63 um west
+
+``key_valid`` joins input A1 of the four AO32 gates that load the event's
+sense key bits, which leave the ``sense_valid`` net. Every spare is taken
+from one standard cluster beside the parser's word-5 logic: c222 for port 0
+and c077 for port 1. The spares used and their loads are listed below
+(``make eco3-spares-used`` prints them with their distances); all are RVT.
+Port 1's buffer drives three loads 57 to 63 um away, beyond the 40 um to
+which section 14.2 sizes the grid and the 27 um that its rule gives for a
+NOR3 and a buffer at those loads' 163 ps of slack. The three AO32 gates
+load the event register at the west end of port 1's parser, 55 um from
+the key's inputs, so the long wire lies on this net wherever the gates
+stand, and the cluster's BUFx2 drives it rather than the NOR3x1. The
+path's estimate and routed slack (section 15.5) stand well above the bar,
+so the rule's reach, which bounds an unplanned fix, is exceeded here by
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 50
+
+   * - Cluster
+     - Place (um)
+     - Spares
+     - Loads and distance
+   * - c222 (port 0)
+     - 191.9, 158.0
+     - or2, and5, nor2, reset, ao21, flop, nor3
+     - within the cluster (0.8 to 2.8 um); the NOR3 drives the four AO32
+       gates 32 to 36 um south
+   * - c077 (port 1)
+     - 188.2, 77.4
+     - or2, and5, nor2, reset, ao21, flop, nor3, buf
+     - within the cluster (0.6 to 2.1 um); the BUF drives the AO32 gates
+       13 um and 57 to 63 um west
+   * - c155 (ring)
+     - 197.0, 113.3
+     - nand2
+     - read_hold bit 1's AO32 gate, 9.6 um
+
+The ID register is no register: the read path builds its value as terms of
+the read multiplexer, and read_hold bits 0 and 1 load through AO32 gates,
+(value AND load) OR (read_hold AND NOT load). At index 0 the ID is the
+only term. Bit 0 (1 to 0): its AO32 takes the existing term "index is not
+0" (_021796_) on its second load input in place of the load enable, with
+no spare. Bit 1 (0 to 1): a spare NAND2 of "NOT value" (the input of the
+value's inverter) and "index is not 0" gives value OR index 0, and takes
+both value inputs of the AO32 from that inverter, whose output is then
+left open. The other 30 bits do not change.
+
+The table moves 74 pins (45 of them leave tie nets), creates 16 nets and
+touches 52 nets: the 16 new ones, 31 functional nets that gain or lose a
+pin and 5 tie nets. ``make eco3-estimate`` checks each line against the
+database before it is applied.
+
+15.4 Flops, clocks and chains
+-----------------------------
+
+Each parser's new flop is connected as section 14.4 says. Its CLK joins the
+leaf of the parser's gated clock that clocks ``sense_taken``: port 0
+clknet_leaf_6__017551_ (42 sinks, 43 after; the tree's largest leaf has
+45), port 1 clknet_leaf_6__017556_ (32 sinks, 33 after; largest 34).
+Both clusters lie inside their leaf's sink box. ``key_taken`` has no reset
+in the RTL, so D takes the next state directly. SE joins the scan_en net
+of the flop before it in the chain, and SI and QN go into a core_clk chain
+between two neighbouring flops of the same leaf: port 0 into chain 14
+between rsp_need_bytes[8] and [9] (972 to 973 flops, the chain now
+inverts), port 1 into chain 13 between d_id_match and rsp_code_zero (989
+to 990 flops, the chain no longer inverts). The ECO writes the chain
+record and summary again, and the scan flush runs on them.
+
+15.5 Timing plan
+----------------
+
+Before the change, each new or lengthened path and each existing path
+through a driver that gains a load was estimated on release 1.2's
+database: its routed slack plus the change that placement parasitics give
+when the edit table is applied in memory (``make eco3-estimate``). The
+tightest estimates are below; every estimate stood above the +50 ps bar
+at SS and above 0 for hold at FF, so no spare buffer was needed to take
+loads off a driver. The loads that the patch adds are few (two on each
+parser's word-5 enable, one on each of rxs_data bits 32 to 35, the
+valid bit, rctl_rsp, format_error and the index decode), and the drivers
+had 118 ps or more of setup slack. The other nets that gain a pin carry
+no timed data: the two scan_en nets, the two clock leaves (section 15.4)
+and the chain links, whose shift-mode hold is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Path
+     - Estimate at SS (ps)
+     - Routed at SS (ps)
+   * - port 1 key_valid to event sense key bits 0 to 2 (AO32 A1)
+     - 124.6 to 126.3
+     - 135.7 to 138.0
+   * - port 1 format_error driver, new load
+     - 122.8
+     - 135.7
+   * - port 0 word-5 enable driver, two new loads
+     - 121.7
+     - 118.6
+   * - port 0 key_valid to event sense key (AO32 A1)
+     - 169.7 to 171.5
+     - 173.5 to 175.3
+   * - ID bit 1 through the NAND2
+     - 234.0
+     - 233.4
+   * - new flops' D
+     - 284.3 and 301.9
+     - 268.2 and 317.7
+
+Hold at FF: the new flops' D paths were estimated at 48.5 and 50.2 ps and
+routed at 49.7 and 50.4 ps; the four new scan links (into and out of each
+new flop) at 27.4 to 29.1 ps in shift mode, routed 27.5 to 28.6 ps. The
+figures are from run 26.
+
+15.6 Layers
+-----------
+
+The change may use M1 to M7 and V1 to V6: the router's range is M2 to M7,
+and it reaches the cells' pins through M1 and V1. All thirteen of these
+masks are expected to change, since the touched nets, whose wires are
+destroyed, already run on every one of them (format_error of port 0 on
+M7, the sense_valid nets and rxs_data bits 34 and 35 on M6), and since
+each moved pin takes a new V1 landing on M1. A narrower set was weighed
+and not taken: keeping the wires of the nets that only lose a pin, or
+capping the new routes at M5, would leave stubs or detours on the
+existing nets for little gain, as every signal mask from M1 to M7 is cut
+again for any change that reaches the cells' pins. M8 and M9, which carry
+power, and V7 and V8, which reach them, keep every shape, and the sign-off
+configuration freezes them by name. No base layer may change: every cell,
+filler and tap keeps its master and place, which the sign-off's frozen
+check and the per-layer comparison of the two GDS files (``make
+eco3-masks``) both judge. The run record lists the masks that changed.
+
+15.7 Spares left
+----------------
+
+ECO 3 uses 16 of release 1.2's 4,140 spare cells (two flops). A spare is
+free when every input is on its cluster's tie nets and its output is open;
+a used spare keeps its spare\_ name, so the reach measurement tells them
+apart by connection. The reach passes when no logic cell is beyond reach of
+a free spare of each kind, except the cells that lost their last spare of a
+kind within reach to ECO 3, which it lists. On ECO 3's layout 3,572
+spares are free and none of the 62,223 logic cells is beyond reach or
+excepted (run 26): each used spare's cluster lies among others of its
+kind. The spare table of release 1.3 marks the 16 used spares and the
+pins that they connect.
