@@ -522,14 +522,14 @@ rule asks; its faults are M6 onwards.
        passed on releases 1.2 and 1.3 alike and proved nothing of ECO 3.
      - high
      - eco/eco3/bench.patch changes the model to the new rule, expects the
-       literal ID and adds the sense test of section 15.1 on both ports;
-       the test is seen to fail on release 1.2's RTL.
+       literal ID and adds the sense cases of section 15.1 on both ports
+       to the errors run; they are seen to fail on release 1.2's RTL.
      - the bench on the patched RTL and on ECO 3's netlist (sign-off)
    * - M7
      - Without M6, five of the six hand mutants survive, and the other
        two are caught only by chance through stale register values.
      - high
-     - The sense test's directed cases (M6, M8).
+     - The directed sense cases (M6, M8).
      - make eco3-mutants, each mutant caught by a named run
    * - M8
      - The case table did not ask for an FCP_SNS_LEN field of 3 or more in

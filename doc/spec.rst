@@ -2071,7 +2071,9 @@ of function in metal and via layers alone, with the spare cells of section
 ----------
 
 The rule's cases are listed below. Each is run on both ports by the
-bench's sense test. A case tells a threshold apart only when the byte that
+bench's sense cases, which follow the error cases in the bench's errors run,
+since the sign-off bench takes at most twelve runs (``+test=sense`` runs
+them alone). A case tells a threshold apart only when the byte that
 it must not take is present and not 0. The cases that must report key 0
 therefore carry at least 8 sense bytes beyond the announced ones, with a
 non-zero key in sense byte 2 (a payload longer than 24 + R + S is legal),

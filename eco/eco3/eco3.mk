@@ -178,7 +178,7 @@ eco3-picture: $(ECO3_GDS) flow/eco3_picture.py
 	@grep '^eco3_picture:' $(ECO3_DIR)/picture/eco3_picture.log
 
 # ---------------------------------------------------------------- listed miss
-# The sense test with SCSI status 2 in its format-error responses: the
+# The sense cases with SCSI status 2 in their format-error responses: the
 # interface (section 2.4) gives a PROTOCOL completion status 0, and every
 # release reports the response's status byte there. This run fails until
 # that is changed, and is not among the bench runs that sign-off makes.
