@@ -473,14 +473,14 @@ rule asks; its faults are M6 onwards.
      - Fix or reason for none
      - Covered by
    * - M1
-     - ECO 1's copy is built from every eco/*.patch, so an ECO 3 patch
+     - ECO 1's copy is built from every ``eco/*.patch``, so an ECO 3 patch
        named there would enter the sources that releases 1.1 and 1.2 sign
        off against, and their equiv and rtl checks would fail; ECO 3's
        mutants under eco/mutants/ would be run on a copy without ECO 3.
      - high
      - ECO 3's patches, mutants, edit table and scripts live in eco/eco3/,
        outside both wildcards; ECO 3's copy is ECO 1's copy with
-       eco/eco3/*.patch; its mutants have their own target.
+       ``eco/eco3/*.patch``; its mutants have their own target.
      - make eco3-mutants, and releases 1.0 to 1.2 signed off again after
        ECO 3 (the run records)
    * - M2
@@ -585,3 +585,13 @@ rule asks; its faults are M6 onwards.
      - low
      - Corrected.
      - section 15
+   * - M16
+     - The scan_en figures of the hand-off left out every spare_* flop by
+       name, so the two spare flops that ECO 3 put on scan_en were not
+       timed there. Found in the hand-off of release 1.3 after run 26, not
+       by the plan review.
+     - low
+     - Scan-enable pins on a spare tie net are left out, and every other
+       is counted, whatever its cell's name.
+     - make handoff on release 1.3 (15,562 scan flops, 276 tied pins left
+       out on release 1.2's layout and 274 on release 1.3's)

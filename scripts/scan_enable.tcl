@@ -46,17 +46,25 @@ set_input_delay 0 -clock test_clk [get_ports scan_en]
 set period [get_property [get_clocks test_clk] period]
 
 # ---------------------------------------------------------------- scan-enable pins
-# A spare flop's SE is held by its tie cell, not by scan_en.
+# A free spare flop's SE is held by its cluster's tie cell, not by
+# scan_en. A spare flop that a metal-only change put to use keeps its
+# spare_ name, so the pins are told apart by their nets, not by the cells'
+# names: an SE pin on a spare tie net is left out, every other is counted.
 set groups [dict create]
+set tied 0
 foreach {group pattern} {"scan flops" SDF* "clock gates" ICG*} {
-  set cells {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
-    if {![string match spare_* [get_full_name $cell]]} {
-      lappend cells $cell
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ $pattern"] \
+                 -filter "lib_pin_name == SE"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [string match spare_*_tie_* [get_full_name $net]]} {
+      incr tied
+      continue
     }
+    lappend pins $pin
   }
-  if {[llength $cells] > 0} {
-    dict set groups $group [get_pins -of_objects $cells -filter "lib_pin_name == SE"]
+  if {[llength $pins] > 0} {
+    dict set groups $group $pins
   }
 }
 foreach group {"scan flops" "clock gates"} {
@@ -122,6 +130,7 @@ puts [format "scan_enable: %s, %s with %s, shift mode, test clock %.0f ps" $corn
 puts [format "  %-6s %-12s %6s %12s %13s %10s %11s %10s" corner pins count "latest (ps)" "earliest (ps)" \
   "slew (ps)" "setup (ps)" "hold (ps)"]
 puts [join $rows "\n"]
+puts [format "scan_enable: %s: %d SE pins on spare tie nets left out" $corner $tied]
 puts [format "scan_enable: %s: latest at %s, %.1f ps" $corner [get_full_name $last_pin] $last_at]
 puts [format "scan_enable: %s: scan_en needs %.1f ps from a change at its pin to the next capture or shift edge,\
  %d test clock cycle(s)" $corner $needed [expr {int(ceil($needed / $period))}]]
