@@ -9,15 +9,34 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-These notes describe release 1.2, which is ECO 2, a set of spare cells
-(section 8), made on the routed layout of release 1.1, itself ECO 1 made on
-release 1.0's. ECO 2 kept every cell, connection, clock tree and pin of
-release 1.1, so the figures below that come from release 1.1's sign-off
-run 18 still describe release 1.2, and those that the project's scripts
-give were measured again on ECO 2's layout (run 23). The source is named
-with each table, and the few figures from release 1.0 are marked as such
-(run 15's layout and sign-off run 16). ``make views`` writes release 1.2's
-views from ECO 2's layout. The make target ``handoff`` writes them, reads them back
+These notes describe release 1.3, which is ECO 3, a change of function
+made in metal and via layers alone with 16 of the spare cells of release
+1.2 (section 8.1), on the routed layout of release 1.2. Release 1.2 is
+ECO 2, the spare cells (section 8), on the routed layout of release 1.1,
+itself ECO 1 made on release 1.0's. ECO 3 kept every cell, its place and
+master, every clock buffer and every pin of release 1.2, and changed the
+wiring of 52 nets inside the block, so the figures below that come from
+release 1.1's sign-off run 18 still describe release 1.3 at the boundary,
+and those that the project's scripts and sign-off give were measured again
+on ECO 3's layout (run 26). The source is named with each table, and the
+few figures from release 1.0 are marked as such (run 15's layout and
+sign-off run 16). ``make views`` writes release 1.3's views from ECO 3's
+layout.
+
+What the chip sees change in release 1.3 (*maize_mre interface*, sections
+3.8 and 4.2):
+
+* The ID register reads 0x4D524502, where releases 1.0 to 1.2 read
+  0x4D524501, so that software can tell the metal revision.
+* The sense key of a TARGET completion is taken when FCP_SNS_LEN_VALID is
+  set and FCP_SNS_LEN is at least 3, where earlier releases asked for at
+  least 14. A target that returns fixed-format sense data with an
+  additional sense length of 0 (8 sense bytes) now reports its sense key.
+  ASC and ASCQ still need at least 14, and a response with a format error
+  still reports all three as 0. Both ports change alike.
+
+Nothing else changes at the block's pins, in its registers or in its
+timing views beyond the picoseconds that the tables below give. The make target ``handoff`` writes them, reads them back
 and repeats every figure that a script gives, so a rebuilt layout is
 described again by that one target.
 
@@ -112,7 +131,7 @@ gives each domain's mean arrival from sign-off run 18, and the earliest and
 latest arrival over each whole domain from the clock tree measurement on
 the ECO's layout (``make measure-clocks``). That measurement also finds the
 register that the constraints pick in each domain, and on release 1.2's
-layout (run 23) it lies within 1.3 ps of the domain's mean at SS, TT and
+layout (run 23), and again on release 1.3's (run 26), it lies within 1.3 ps of the domain's mean at SS, TT and
 FF, within 0.1 ps for core_clk and hif_clk. Both leave the derates out, but they come from two
 extractions of the layout, so they may differ by a picosecond or two.
 
@@ -164,8 +183,10 @@ extractions of the layout, so they may differ by a picosecond or two.
      - 176.2
 
 The registers and their offsets from the mean, with the derates taken off,
-are listed below from run 23. ECO 1 added 18 sinks on existing leaves and
-no clock buffer, and ECO 2 touched no clock net.
+are listed below from run 23; run 26 gave the same figures on release
+1.3's layout. ECO 1 added 18 sinks on existing leaves and no clock buffer,
+ECO 2 touched no clock net, and ECO 3 added one sink to each of two core_clk
+leaves, which moved their arrivals by less than 0.5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +224,7 @@ no clock buffer, and ECO 2 touched no clock net.
      - +1.3
 
 Every domain stays within the specification's 350 ps of insertion delay and
-80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.9 ps apart,
+80 ps of skew. At SS the midpoints of core_clk and hif_clk lie 4.8 ps apart (4.9 in release 1.2),
 and at FF 11.3 ps. The Liberty views carry each clock pin's insertion delay
 as a clock tree path, for a chip tool that balances to them.
 
@@ -469,7 +490,7 @@ shortest output at FF.
      - ring_clk
      - 295.6
      - 93.0
-     - 507.1
+     - 507.2
      - 219.4
 
 The hold needs are larger than a flop's because the block's tree delays its
@@ -491,7 +512,8 @@ points on M9. They stand for the chip's bump array: each rail's bumps lie on a
 50 um grid, VSS offset from VDD by 25 um in both directions, and each bump is
 moved to the nearest M9 strap of its rail, where its 16 um pad covers three
 points 6 um apart. The table below gives the block's own drop from those
-points, from release 1.2's sign-off run 23, at SS, 0.63 V, 100 C.
+points, from release 1.2's sign-off run 23, at SS, 0.63 V, 100 C; release
+1.3's run 26 gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +569,9 @@ The drop analysis takes the SRAM power figures below, estimated at full rate.
      -
      - 23.5
 
-In the sustained workload the block draws 44.6 mW at SS (sign-off run 23), of
-which 37.5 mW is in the macros and 0.016 mW is the spare cells' leakage. That share is an estimate, as the macros' views
+In the sustained workload the block draws 44.6 mW at SS (sign-off runs 23
+and 26), of which 37.5 mW is in the macros and 0.016 mW is the spare cells'
+leakage, the 16 that ECO 3 put to use included. That share is an estimate, as the macros' views
 are typical only.
 
 
@@ -559,12 +582,12 @@ are typical only.
 ----------
 
 The block has 16 scan chains, from scan_in[i] to scan_out[i], holding all
-15,560 registers, 971 or 972 to a chain apart from chain 13, which holds
-989. In the shift mode scan_en is held at 1 and one test clock of 10 ns
+15,562 registers, 971 or 972 to a chain apart from chain 13, which holds
+990, and chain 14, which holds 973. In the shift mode scan_en is held at 1 and one test clock of 10 ns
 (100 MHz) drives all five clock pins. scan_en also opens each of the 294
 clock gates, so that gated branches shift. The chains cross clock domains,
 with 35 lock-up latches where a chain changes clock tree. Each scan flop
-passes its scan input on inverted, so chains 0, 2, 4, 5, 7, 8, 10, 12, 13
+passes its scan input on inverted, so chains 0, 2, 4, 5, 7, 8, 10, 12, 14
 and 15, which have an odd number of flops, deliver the complement of what
 entered them. In functional operation scan_en is held at 0.
 
@@ -575,7 +598,13 @@ the ECO's netlist. The scan flush of ``make measure-eco1``, which shifts a
 pattern through every chain, passed on the ECO's final netlist in run 18,
 with chain 13 at 989 flops. ECO 2 put its spare flops in no chain, and the
 same scan flush passed on its final netlist in run 23 with the same
-lengths.
+lengths. ECO 3 put two spare flops into chains: one into chain 14 between
+u_parser0.rsp_need_bytes[8] and [9], which took it from 972 to 973 flops
+so that it now inverts, and one into chain 13 between u_parser1.d_id_match
+and u_parser1.rsp_code_zero, which took it from 989 to 990 so that it no
+longer inverts. Test patterns for release 1.3 must be generated on its own
+netlist and chain record. The scan flush passed on ECO 3's final netlist
+with the new lengths and parities in run 26.
 
 6.2 scan_en
 -----------
@@ -586,7 +615,9 @@ is therefore timed nowhere, and the change of scan_en is not timed by the
 sign-off of this block. The table below gives its arrival and slew at every
 scan-enable pin, read from the routed netlist with the flow's extraction
 (``make views-scan-enable``). Arrivals count from a change at the scan_en pin,
-driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
+driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates. The 274
+scan-enable pins of free spare flops, which their tie cells hold, are left
+out, and the two spare flops that ECO 3 joined to scan_en are counted.
 
 .. list-table::
    :header-rows: 1
@@ -600,7 +631,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
      - Worst slew (ps)
    * - SS
      - scan flops
-     - 15,560
+     - 15,562
      - 1,928.5
      - 230.1
      - 182.6
@@ -612,7 +643,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
      - 182.7
    * - FF
      - scan flops
-     - 15,560
+     - 15,562
      - 950.8
      - 117.2
      - 90.3
@@ -626,7 +657,7 @@ driven by BUFx4_ASAP7_75t_R, with the shift mode's 5% derates.
 With the flop's setup time and the test clock's 300 ps uncertainty, scan_en
 needs 2,054.6 ps at SS (1,133.4 ps at FF) from a change at its pin to the next
 rising edge of the test clock at the block's pins. A change made at a rising
-edge itself would miss hold at the scan flops by 66.8 ps at SS and 75.0 ps at
+edge itself would miss hold at the scan flops by 66.7 ps at SS and 75.0 ps at
 FF, because the earliest branches of the scan_en tree are faster than the
 clock trees. The tester must therefore change scan_en at least 0.1 ns after
 one rising edge of the test clock and at least 2.1 ns before the next. One
@@ -638,10 +669,11 @@ last edge and 2.9 ns before the next.
 7 Hand-off views
 ================
 
-``make views`` builds release 1.2's views below into ``build/views`` from
-ECO 2's routed layout as it stands, and starts no stage of the flow.
-``make views VIEW_RELEASE=1.1`` or ``1.0`` writes that release's into
-``build/views_1.1`` or ``build/views_1.0`` from its own layout. The Liberty views are written one corner a session, so
+``make views`` builds release 1.3's views below into ``build/views`` from
+ECO 3's routed layout as it stands, and starts no stage of the flow.
+``make views VIEW_RELEASE=1.2``, ``1.1`` or ``1.0`` writes that release's
+into ``build/views_1.2``, ``build/views_1.1`` or ``build/views_1.0`` from
+its own layout. The Liberty views are written one corner a session, so
 that each carries its own corner's clock-to-output times. ``make views-readback`` reads each view back once with
 the open tools.
 
@@ -686,8 +718,10 @@ the open tools.
      - the routed layout
    * - Spare table
      - maize_mre_spares.txt
-     - ``flow/spare_table.tcl`` from the final database, which it fails on
-       any spare input not held by its own cluster's tie cell
+     - ``flow/spare_table.tcl`` from the final database; it marks each
+       spare free or used by its connections, lists the pins of a used
+       spare with the nets they now join, and fails on a free spare's input
+       not held by its own cluster's tie cell
      - the routed layout and the functional SDC, for the flops' domains
 
 
@@ -702,40 +736,93 @@ table ``maize_mre_spares.txt`` of the views lists each spare with its
 master, place, cluster, kind, threshold, tied pins and, for a flop, the
 domain of the nearest functional flop.
 
-A metal-only change may edit M1 to M7 wiring and the V0 to V6 vias. It may
-not move, add, remove or resize a cell, or change a threshold, since those
-are base layers. Every spare is a cell of one of two fixed mixes, RVT at the
-block's usual drives or LVT at up to twice the drive, so the fix's timing
-must be met with the spare's own drive and threshold. A spare is put to use
-in three steps:
+A metal-only change may edit the M1 to M7 wiring and the V1 to V6 vias.
+V0, which joins M1 to the cells' contacts, belongs to the cells' layouts
+and is a base layer in this kit, as are the wells, diffusion, gates,
+contacts and threshold layers. A change may not move, add, remove or
+resize a cell, or change a threshold. M8 and M9 and the V7 and V8 vias
+carry the power mesh and stay as they are. Every spare is a cell of one of
+two fixed mixes, RVT at the block's usual drives or LVT at up to twice the
+drive, so the fix's timing must be met with the spare's own drive and
+threshold. ECO 3 used this procedure, and the steps below are as it
+proved them (section 8.1):
 
-* Free it from its ties: cut each input that the fix drives from the
-  cluster's tie net (spare_cNNN_tie_hi or spare_cNNN_tie_lo), and leave the
-  inputs that the fix does not use on the level that the specification's
-  section 14.5 gives, or move them to the level that the function needs (a
-  spare AND5 used as an AND3 takes its two unused inputs high).
-* Connect it: drive its inputs from the fix's nets and its output, which is
-  open, to the fix's loads, with the cut nets rerouted.
-* Time it at SS for setup and at FF for hold. A spare D away from a path
-  adds up to 2D of wire, about 3 ps per micron of D, so the cells of least
-  slack have a cluster within the reach that section 14.2 of the
-  specification derives. A new path from a spare flop must be checked for
-  hold at FF before the change is made.
+* Plan the change at gate level first. No tool computes a functional
+  patch: map the changed cones of the resynthesized RTL onto the released
+  netlist by hand, and write an edit table, one line a pin, with the net
+  that it leaves (a tie net or a functional net) and the net that it joins.
+  Find the existing terms that the patch can read by simulating the
+  released netlist, as its structure differs from a resynthesis.
+* Estimate before building: each new or lengthened path, and every
+  existing path through a driver that gains a load, at SS for setup and at
+  FF for hold, on the released database with the edit table applied in
+  memory. Where a driver would fall below the bar, a spare BUF takes the
+  new loads off it. The routed figures of ECO 3 came within 16 ps of the
+  estimates, in both directions.
+* Free each spare from its ties: cut each input that the fix drives from
+  the cluster's tie net (spare_cNNN_tie_hi or spare_cNNN_tie_lo), and move
+  the inputs that the fix does not use to the level that the function
+  needs (a spare AND5 used as an AND4 takes its fifth input high). A used
+  spare keeps its spare\_ name, so a spare is free only when every input is
+  on its cluster's tie nets and its output is open; the spare table and
+  the reach measurement tell free from used by connection.
+* Connect it, destroy the wires of the touched nets only, and route them
+  incrementally. Every net that gains or loses a pin is routed again whole,
+  on any layer from M2 to M7, and each moved pin takes a new V1 landing on
+  M1, so expect every signal mask from M1 to M7 and V1 to V6 to change,
+  however small the change: a per-layer comparison of the two GDS files
+  gives the masks that did.
+* Time it again at SS and FF on the routed result, and run the sign-off
+  with the previous release's layout as the frozen start.
+
+The kit has no antenna rules, and a metal-only change has no way to add a
+diode, so no antenna repair is made or checked.
 
 A spare flop has no reset pin and is on no clock and no chain. To use one,
-connect its CLK to a clock leaf of its domain within that leaf's largest
-fanout, take its D through the cluster's NOR2 reset gate from an active-high
-reset net of that domain's reset tree (or through the AND2 from an
-active-low one), join its SE to the nearest scan_en net, and stitch SI and
-QN into a chain of its domain between two neighbouring flops. The chain
-record, its length and its parity must then be written again, and the scan
-flush run on the new lengths. The clock tree's skew is timed again, since
-the leaf gains a sink.
+connect its CLK to the clock leaf that clocks the register's neighbours of
+the same function, which for a register behind a clock gate is a leaf of
+that gate's tree, and only within that leaf's largest fanout. Where the
+RTL register has a reset, take its D through the cluster's NOR2 reset gate
+from an active-high reset net of that domain's reset tree (or through the
+AND2 from an active-low one); where it has none, as in ECO 3, the reset
+gate is free to serve as a NOR2 in the fix. Join SE to the scan_en net of
+the flop before it in the chain, so that it shifts with its neighbours,
+and stitch SI and QN into a chain of its domain between two neighbouring
+flops. The chain record, its length and its parity must then be written
+again, and the scan flush run on the new lengths. The clock tree's skew is
+timed again, since the leaf gains a sink.
 
-The spares never switch. They leak 16.6 uW at SS, which the power figures of
-section 5 include. They are not in the scan chains, so the test patterns
-and chain lengths of section 6 are release 1.1's.
+The free spares never switch. They leak 16.6 uW at SS, which the power
+figures of section 5 include.
 
+8.1 ECO 3 in release 1.3
+------------------------
+
+ECO 3 (*maize_mre specification*, section 15) changed the sense key rule
+of both ports' parsers and the ID value with 16 of release 1.2's 4,140
+spares, all RVT, in three clusters, and no cell was added, removed, moved
+or resized (run 26).
+
+* Each parser took one new register, the sense key's "taken" bit, built
+  from seven spares of one cluster beside its word-5 logic: an OR2, an
+  AND5, a NOR2, the reset gate as a NOR2, an AO21, the flop and a NOR3
+  (c222 for port 0, c077 for port 1, which also used its BUF to drive
+  loads 57 to 63 um away). Each new flop joined a leaf of its parser's
+  gated core_clk tree and a scan chain (section 6.1).
+* The ID's bit 1 took one NAND2 of cluster c155; bit 0 needed no spare,
+  only an existing gate input moved to an existing term. One existing
+  inverter now drives nothing.
+* 52 nets were routed again: 16 new, 31 existing functional nets that
+  gained or lost a pin and 5 tie nets. No neighbouring net moved.
+* The masks that release 1.3 changes are the thirteen signal masks M1 to
+  M7 and V1 to V6. Every base layer, V0, M8, M9, V7 and V8 are release
+  1.2's.
+* 3,572 spares are left free, of every kind: 274 flops, reset gates,
+  NOR2, OR2, NOR3, AND5 and AO21 each, 275 NAND2 and BUF, and 276 AND2,
+  XOR2, AOI21 and INV. Every logic cell still has a free spare of each
+  kind within the reach of the specification's section 14.2 (run 26).
+* Timing, hold, power and drop came out as release 1.2's within 0.3 ps and
+  0.001 mW (run 26, section 6 of its record).
 
 9 Estimates and limitations
 ===========================
@@ -757,15 +844,23 @@ below.
   so the Liberty views may be tighter than the block's sign-off.
 * The figures of sections 1.2, 4, and 6.2 come from the flow's extraction and
   OpenSTA, not from the sign-off's own extraction. The functional setup slack
-  read that way is 59.7 ps at SS against sign-off's 64.2 ps (run 23).
+  read that way is 59.7 ps at SS against sign-off's 64.2 ps (runs 23 and 26).
 * The change of scan_en is not timed by the sign-off of this block. Section
   6.2 gives the figures that the tester must respect.
 * The drop left to the chip in section 5 holds only for bumps at the feed
   points assumed there.
-* Every figure here describes release 1.2, from release 1.1's sign-off run
-  18, from release 1.2's sign-off run 23, or from the project's scripts on
-  ECO 2's layout (run 23). A rebuilt layout needs
+* Every figure here describes release 1.3, from release 1.1's sign-off run
+  18 where ECO 2 and ECO 3 changed nothing that it measures, from release
+  1.2's sign-off run 23 and release 1.3's run 26, or from the project's
+  scripts and ``make handoff`` on ECO 3's layout (run 26 and the hand-off
+  after it). A rebuilt layout needs
   ``make handoff`` again, and the tables of sections 1, 3, 4 and 6 follow
   its output.
+* Release 1.3's sense rule and ID are checked by the sign-off bench on the
+  patched RTL and on ECO 3's netlist, by equivalence with the patched
+  RTL's synthesis, and by six hand mutants. A format-error response with a
+  non-zero SCSI status byte completes with code PROTOCOL and that status
+  byte in every release, where the interface gives 0; the chip's software
+  should not read the status field of a PROTOCOL completion.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.

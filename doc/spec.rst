@@ -1974,7 +1974,12 @@ to use must connect:
 * SE to the nearest scan_en net, and SI and QN into a chain of its domain
   between two flops that follow each other there, with the chain record,
   its length and its parity written again and the scan flush run on the new
-  lengths.
+  lengths. ECO 3 took the scan_en net of the flop before it in the chain,
+  which is near too and shifts with its neighbours (section 15.4).
+
+Where the register has no reset in the RTL, D takes the next state
+directly, and the cluster's reset gate is free to serve the fix as a NOR2,
+as in ECO 3.
 
 Inserting a spare into an existing path only adds delay, so it cannot break
 hold. A new path can: a spare LVT flop that drives a context macro pin
