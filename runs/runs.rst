@@ -36,6 +36,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 24     4cfb376  release, clean      +64.2     0         +6.2   --        0      10,917       57.2%
 25     --       sign-off, 1.1, 1.0  +64.3     0         +6.2   --        0      10,432       56.2%
 26     699e5e4  ECO 3, sign-off     +64.2     0         +6.2   --        0      10,917       57.2%
+27     699e5e4  release, clean      +64.2     0         +6.2   --        0      10,917       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -43,7 +44,7 @@ gcell edges over their capacity after global routing. WNS is the worst
 core_clk setup slack, on placement wires up to the clock trees, on global
 routes at run 03 and extracted from run 04 on; run 05 gives sign-off's
 own figures over both modes and all corners, and so do runs 06, 07, 13,
-16 to 20, 22 to 24 and 26. Run 17 is the release run of release 1.0 from a fresh clone, and
+16 to 20, 22 to 24, 26 and 27. Run 17 is the release run of release 1.0 from a fresh clone, and
 run 19 one of commit 97767a4, whose RTL is 4cfb376's: its sign-off
 passed, and its measurements were lost with the machine
 (``19_release.rst``). Run 20 is the release run of release 1.1, commit
@@ -63,6 +64,8 @@ Run 26 is ECO 3 on release 1.2's routed layout, release 1.3, whose RTL is
 release 1.1's with ``eco/eco3/rtl.patch`` at 699e5e4, made in metal and
 via layers alone with 16 of release 1.2's spares, with its whole sign-off
 run in the working tree at c1d9ccb (``26_eco3.rst``).
+Run 27 is the release run of release 1.3 at commit 1ad5573
+(``27_release.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
@@ -71,7 +74,7 @@ figures it repeats, and run 15 adds the input port hold stage to the
 routed ECO; its figures are the flow's own final report at each corner
 alone.
 Hold is the worst hold slack at FF from the clock trees on; runs 05 to 07,
-13, 16 to 20, 22 to 24 and 26 give the worst over both modes and all corners. DRC counts the router's violations after
+13, 16 to 20, 22 to 24, 26 and 27 give the worst over both modes and all corners. DRC counts the router's violations after
 detailed routing. Cell area counts standard cells and taps up to run 01,
 and standard cells without taps and fill from run 02 on; utilization
 adds the taps and macros over the core area. For runs 08 to 11 the cell
