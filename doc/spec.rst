@@ -1682,6 +1682,16 @@ The twelve runs with the ECO 1 cases took 33.4 s one after another on one
 core and 40 s under sign-off on a loaded machine, so 33% of the budget is
 left.
 
+On the patched sources of release 1.3, ``make eco3-mutants`` applies each
+of ECO 3's six hand mutants to a copy; each is caught by the errors run,
+whose sense cases hold the rule of section 15.1, and the old ID also by
+every other run (run 26). ECO 3's sense cases run with SCSI status 0 in
+their format-error responses. With status 2 there (``make
+eco3-protocol-status``, which is not among the sign-off's runs) the bench
+fails, a listed miss: every release completes such a response with code
+PROTOCOL and the response's status byte, where *maize_mre interface*,
+section 2.4, gives 0 for every code but TARGET. ECO 3 does not change it.
+
 
 
 14 Spare cells (ECO 2, release 1.2)
