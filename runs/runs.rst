@@ -37,6 +37,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 25     --       sign-off, 1.1, 1.0  +64.3     0         +6.2   --        0      10,432       56.2%
 26     699e5e4  ECO 3, sign-off     +64.2     0         +6.2   --        0      10,917       57.2%
 27     699e5e4  release, clean      +64.2     0         +6.2   --        0      10,917       57.2%
+28     --       sign-off, 1.2-1.0   +64.2     0         +6.2   --        0      10,917       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -66,6 +67,9 @@ via layers alone with 16 of release 1.2's spares, with its whole sign-off
 run in the working tree at c1d9ccb (``26_eco3.rst``).
 Run 27 is the release run of release 1.3 at commit 1ad5573
 (``27_release.rst``).
+Run 28 signs off releases 1.2, 1.1 and 1.0 again on their rebuilt layouts
+with their own configurations after ECO 3; its row gives release 1.2's
+figures (``28_earlier_releases.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
