@@ -108,11 +108,17 @@ measure-clocks:
 	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SDC=$(MEASURE_SDC),scripts/clock_skew.tcl)
 
 # ---------------------------------------------------------------- utilization
-# the floorplan of the scan-inserted netlist, then the routed layout
+# the floorplan of the scan-inserted netlist against the release's planned
+# figure, then the routed layout
+MEASURE_TARGETS ?= flow/floorplan_targets.mk
+measure_target   = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(MEASURE_TARGETS))
+
 measure-utilization:
-	$(call measure_inputs,utilization,$(MEASURE_START_DEF) $(MEASURE_FINAL_DEF))
+	$(call measure_inputs,utilization,$(MEASURE_START_DEF) $(MEASURE_FINAL_DEF) $(MEASURE_TARGETS))
 	$(call measure_layout,utilization,utilization_start,\
-	  MEASURE_STAGE=start MEASURE_DEF=$(MEASURE_START_DEF),scripts/utilization.tcl)
+	  MEASURE_STAGE=start MEASURE_DEF=$(MEASURE_START_DEF) \
+	  MEASURE_UTILIZATION_PCT=$(call measure_target,UTILIZATION_PCT) \
+	  MEASURE_UTILIZATION_TOL=$(call measure_target,UTILIZATION_TOL),scripts/utilization.tcl)
 	$(call measure_layout,utilization,utilization_final,\
 	  MEASURE_STAGE=final MEASURE_DEF=$(MEASURE_FINAL_DEF),scripts/utilization.tcl)
 

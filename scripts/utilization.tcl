@@ -3,8 +3,9 @@
 # ============================================================================
 
 # MEASURE_STAGE is start, for the floorplan of the scan-inserted netlist,
-# which must come to the specification's 54%, or final, for the routed
-# layout, whose figure is reported.
+# which must come to the release's planned figure (MEASURE_UTILIZATION_PCT
+# within MEASURE_UTILIZATION_TOL), or final, for the routed layout, whose
+# figure is reported.
 set measure_name   utilization
 set layout_def     $::env(MEASURE_DEF)
 set layout_corners {}
@@ -16,8 +17,15 @@ if {$stage ni {start final}} {
 }
 
 # starting figure, in percent, and the rounding allowed about it
-set start_pct     54.0
-set tolerance_pct 0.5
+if {$stage eq "start"} {
+  foreach name {MEASURE_UTILIZATION_PCT MEASURE_UTILIZATION_TOL} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+      measure_fail $measure_name "$name gives no figure"
+    }
+  }
+  set start_pct     $::env(MEASURE_UTILIZATION_PCT)
+  set tolerance_pct $::env(MEASURE_UTILIZATION_TOL)
+}
 
 # ---------------------------------------------------------------- areas
 set cell_area  0.0
@@ -56,7 +64,7 @@ puts [format "  %-16s %10.1f um2 (%.3f x %.3f um)" core $core_area \
   [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
 
 if {$stage eq "start"} {
-  puts [format "utilization: start %.1f%%, target %.0f%% within %.1f" $used_pct $start_pct $tolerance_pct]
+  puts [format "utilization: start %.1f%%, target %.1f%% within %.1f" $used_pct $start_pct $tolerance_pct]
   measure_verdict $measure_name [expr {abs($used_pct - $start_pct) <= $tolerance_pct}]
 }
 

@@ -1,5 +1,5 @@
 # maize_mre: sign-off configuration of release 1.0
-include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml"]
+include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml", "signoff/maize_mre.feed_points.toml"]
 design  = "design.json"
 
 [files]

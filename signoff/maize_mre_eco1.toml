@@ -1,5 +1,5 @@
 # maize_mre_eco1: sign-off configuration of release 1.1, ECO 1 on release 1.0
-include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml"]
+include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml", "signoff/maize_mre.feed_points.toml"]
 design  = "build/eco1/src/design.json"
 
 # the patched sources' synthesis and the ECO's layout

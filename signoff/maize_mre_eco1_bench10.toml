@@ -1,5 +1,5 @@
 # maize_mre_eco1_bench10: release 1.1's layout under release 1.0's bench
-include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml"]
+include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml", "signoff/maize_mre.feed_points.toml"]
 design  = "design.json"
 
 # For the power check alone. The bench and its workload come from release

@@ -1,5 +1,5 @@
 # maize_mre_eco2: sign-off configuration of release 1.2, ECO 2 on release 1.1
-include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml"]
+include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml", "signoff/maize_mre.feed_points.toml"]
 design  = "build/eco1/src/design.json"
 
 # The spares carry no function, so the equivalence reference is release

@@ -1,5 +1,5 @@
 # maize_mre_eco3: sign-off configuration of release 1.3, ECO 3 on release 1.2
-include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml"]
+include = ["signoff/maize_mre.limits.toml", "signoff/maize_mre.common.toml", "signoff/maize_mre.feed_points.toml"]
 design  = "build/eco3/src/design.json"
 
 # the patched sources' synthesis, the equivalence reference, and the
