@@ -204,21 +204,26 @@ include eco/eco2_power.mk
 include eco/eco3/eco3.mk
 include eco/mutants.mk
 include eco/eco3/mutants.mk
+include flow/compact.mk
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
 # own, the netlist with scan, parasitics, the SDC of each mode, the pin
 # order and, from release 1.2 on, the spare table. The views read the
-# routed layout as it stands and start no stage of the flow, so make final,
-# make eco1, make eco2 and make eco3 come first. They are redone when the
-# content of the layout or of their own inputs changes. They are release
-# 1.3's, from ECO 3's layout; VIEW_RELEASE=1.2, 1.1 or 1.0 writes that
-# release's from its own.
-VIEW_RELEASE ?= 1.3
-VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_RESULTS),$(ECO3_RESULTS))))
-VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_DEF),$(ECO3_DEF))))
-VIEWS        := $(BUILD)/views$(if $(filter 1.3,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
-VIEW_SPARES  := $(filter 1.2 1.3,$(VIEW_RELEASE))
+# routed layout as it stands and start no stage of the flow, so the
+# release's layout comes first (make compact-final for release 2.0, make
+# final, eco1, eco2 and eco3 for the earlier ones). They are redone when
+# the content of the layout or of their own inputs changes. They are
+# release 2.0's, from the compact layout, in build/views; VIEW_RELEASE=1.3,
+# 1.2, 1.1 or 1.0 writes that release's from its own into
+# build/views_RELEASE.
+VIEW_RELEASE ?= 2.0
+view_pick     = $(word $(words $(filter-out $(VIEW_RELEASE),1.0 1.1 1.2 1.3 2.0) x),$(1))
+VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_RESULTS),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_RESULTS),$(COMPACT_RESULTS)))))
+VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_DEF),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_DEF),$(COMPACT_DEF)))))
+VIEW_CONFIG  := $(if $(filter 2.0,$(VIEW_RELEASE)),$(COMPACT_CONFIG),flow/config.mk)
+VIEWS        := $(BUILD)/views$(if $(filter 2.0,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
+VIEW_SPARES  := $(filter 1.2 1.3 2.0,$(VIEW_RELEASE))
 VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
                 $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
@@ -231,7 +236,7 @@ VIEW_FILES   := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIE
 # The layout sessions keep their logs and work files under the views
 # folder and read the results folder in place.
 VIEW_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(VIEWS)/work \
+             DESIGN_CONFIG=$(CURDIR)/$(VIEW_CONFIG) WORK_HOME=$(CURDIR)/$(VIEWS)/work \
              RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
 # $(call view_session,NAME,SETTINGS): one session of views.tcl
@@ -249,7 +254,7 @@ views: $(VIEWS)/views.done
 $(VIEWS)/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@for input in $(VIEW_LAYOUT); do \
-	  test -f $$input || { echo "views: $$input is missing, run make final, make eco1, make eco2 and make eco3 first"; exit 1; }; \
+	  test -f $$input || { echo "views: $$input is missing, build release $(VIEW_RELEASE)'s layout first"; exit 1; }; \
 	done
 	@{ sha256sum $(VIEW_LAYOUT) $(VIEW_INPUTS); echo '$(LAYOUT_VERSION) $(VIEW_RELEASE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -388,14 +393,19 @@ include scripts/scripts.mk
 include ci.mk
 
 # ---------------------------------------------------------------- sign-off
+# Release 2.0 is release 1.3's sources laid out again in the compact
+# outline (flow/compact). make signoff builds it to GDS with its spares
+# and views, then runs its sign-off and the project's measurements of its
+# layout side by side, each whatever the other's verdict, and the flow's
+# timing beside sign-off's. SIGNOFF_FLAGS takes --record, which renews
+# runs/signoff.csv, or --release.
+#
 # Release 1.3 is ECO 3 on release 1.2's layout, which is ECO 2 on release
-# 1.1's, which is ECO 1 on release 1.0's. make signoff builds every stage of
-# release 1.0 to GDS, the three ECOs and release 1.3's views, then runs
-# ECO 3's sign-off and the project's measurements of ECO 3's layout side by
-# side, each whatever the other's verdict, and the flow's timing beside
-# sign-off's. SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv,
-# or --release. make signoff-1.2, signoff-1.1 and signoff-1.0 do the same
-# for the earlier releases.
+# 1.1's, which is ECO 1 on release 1.0's. make signoff-1.3 builds every
+# stage of release 1.0 to GDS, the three ECOs and release 1.3's views,
+# compares the rebuilt files with run 27's hashes, then signs off ECO 3's
+# layout in the same way; make signoff-1.2, signoff-1.1 and signoff-1.0
+# do the same for the earlier releases.
 SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco3
 SIGNOFF_FLAGS ?=
 
@@ -418,7 +428,7 @@ ECO3_MEASURE := MEASURE_DIR=$(ECO3_DIR)/measure MEASURE_FINAL_DEF=$(ECO3_DEF) ME
                 RTL_FILES="$(ECO3_RTL)" TB_RTL="$(ECO3_RTL)" BENCH_FILES="$(ECO3_BENCH)" TB_BENCH="$(ECO3_BENCH)" \
                 IDLE_FILES="$(addprefix $(ECO3_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 measure-eco1 measure-eco2 measure-eco3 \
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-hashes measure-eco1 measure-eco2 measure-eco3 \
         timing-sides-eco1 timing-sides-eco2 timing-sides-eco3
 
 # every measurement on an ECO's layout, with the patched sources and bench
@@ -449,7 +459,23 @@ timing-sides-eco3:
 	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO3_DIR)/measure SIDES_FLOW=$(ECO3_REPORTS) \
 	  SIDES_SIGNOFF=$(SIGNOFF_OUT)
 
-signoff: final eco1 eco2 eco3 views
+# ---------------------------------------------------------------- rebuilt releases
+# The rebuilt routed DEFs, netlists, chain records and ECO 3's synthesis
+# of HASH_RELEASE and every release before it, against run 27's hashes.
+HASH_FILE    ?= runs/27_hashes.txt
+HASH_RELEASE ?= 1.3
+
+check-hashes:
+	@awk -v release=$(HASH_RELEASE) '!/^#/ && NF == 3 && $$1 <= release { print $$2 "  " $$3 }' $(HASH_FILE) \
+	  > $(BUILD)/hashes_$(HASH_RELEASE).sha256
+	@test -s $(BUILD)/hashes_$(HASH_RELEASE).sha256 || { echo "check-hashes: no line for release $(HASH_RELEASE)"; exit 1; }
+	@sha256sum --strict -c $(BUILD)/hashes_$(HASH_RELEASE).sha256 \
+	  || { echo "check-hashes: release $(HASH_RELEASE) does not rebuild to $(HASH_FILE)"; exit 1; }
+	@echo "check-hashes: release $(HASH_RELEASE), $$(wc -l < $(BUILD)/hashes_$(HASH_RELEASE).sha256) files as in $(HASH_FILE)"
+
+signoff-1.3: final eco1 eco2 eco3
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.3
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.3
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	status=0; \
 	signoff run signoff/maize_mre_eco3.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & \
@@ -461,6 +487,7 @@ signoff: final eco1 eco2 eco3 views
 	exit $$status
 
 signoff-1.2: final eco1 eco2
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.2
 	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.2
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -470,6 +497,7 @@ signoff-1.2: final eco1 eco2
 	exit $$status
 
 signoff-1.1: final eco1
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.1
 	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.1
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
@@ -479,6 +507,7 @@ signoff-1.1: final eco1
 	exit $$status
 
 signoff-1.0: final
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.0
 	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.0
 	status=0; \
 	signoff run signoff/maize_mre.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/maize_mre || status=1; \

@@ -595,3 +595,158 @@ rule asks; its faults are M6 onwards.
        is counted, whatever its cell's name.
      - make handoff on release 1.3 (15,562 scan flops, 276 tied pins left
        out on release 1.2's layout and 274 on release 1.3's)
+
+
+6 Review of release 2.0
+=======================
+
+The request for release 2.0 (release 1.3's engine in a compact outline)
+was reviewed once before it was filed, in one reading of the request, the
+released specification, the floorplan, grid and spare scripts, the
+sign-off configurations and run 27. Its faults are C1 to C7 below, and the
+request was fixed for each. The plan of *maize_mre specification*, section
+16, was then reviewed once, before the first layout of the compact
+outline, by a reader who had no part in it and who recomputed its sums,
+positions and estimates against the scripts and the kit's views. Its
+faults are P1 to P8, and the plan was fixed for each before the first
+floorplan was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Release 1.3's regfiles stack each port's pair in its half of the
+       centre band, 69.6 um for two, while a half of the compact band is
+       29.7 um, so no position passes the floorplan check.
+     - high
+     - The four regfiles stand in one row at the band's east end (section
+       16.3); the floorplan script asserts the column's vertical sum.
+     - make compact-floorplan, make ci-compact-floorplan
+   * - C2
+     - A spare grid sized on placement or clock-tree slack overstates the
+       reach of cells whose SLVT cells are later swapped to LVT, which
+       spends slack down to 60 ps (runs 08 and 09).
+     - high
+     - The spare stage runs ECO 2's script on the routed layout after the
+       routed ECO, and gates on the reach measured on the final layout,
+       with passes that add clusters (section 16.7).
+     - make compact-spares and its spare_reach gate
+   * - C3
+     - The bench runs (design.json), the memory models and the hand
+       mutants lay outside the lock, so an area push could change what the
+       design is checked against.
+     - high
+     - They are locked with the testbench, and sign-off's lock check
+       compares them; no RTL, bench or model file changes for release 2.0.
+     - signoff lock, the lock check of every sign-off run
+   * - C4
+     - Changes to shared scripts and make rules for the compact outline
+       could change a rebuilt layout of releases 1.0 to 1.3 unseen.
+     - high
+     - runs/27_hashes.txt holds the hashes of run 27's routed DEFs, ECO
+       netlists, chain records and ECO 3's synthesis; make signoff-1.0 to
+       signoff-1.3 fail on any mismatch.
+     - make check-hashes, and its failure on a changed chain record
+   * - C5
+     - The floorplan check and the utilization measurement held 54% for
+       every layout, so the compact floorplan would fail them, and a
+       target changed in place would stop them from holding releases 1.0
+       to 1.3.
+     - medium
+     - Each release's floorplan targets (flow/floorplan_targets.mk and
+       flow/floorplan_targets_compact.mk) give the target and tolerance,
+       which both read.
+     - make ci-floorplan, make ci-compact-floorplan, make
+       measure-utilization
+   * - C6
+     - The plan gave no gate for detailed routing and no fallback when an
+       attempt does not route.
+     - medium
+     - Detailed routing starts at no more global-route overflow than
+       release 1.3's 23 edges with setup within 20 ps of met, routability
+       is judged by the DRC count, and three attempts bound the search
+       (section 16.9).
+     - run records of each attempt
+   * - C7
+     - With the bump array's origin on the die's corner, 16 of the 108
+       feed points fall off the compact die and VSS keeps 12 of its 16
+       bumps, about 3.5% drop.
+     - high
+     - The feed points move into one table per outline; the compact one
+       is derived by the same rule (P1, section 16.5), and the mesh is
+       strengthened.
+     - sign-off's drop analysis of release 2.0, make feed-points-compact
+   * - P1
+     - The pad rule of release 1.0's table also drops the VDD row at y =
+       225 um on the compact die, so VDD keeps 16 of 20 bumps and 24 of
+       108 points fall off, and VDD's estimate, 3.5%, was missing.
+     - high
+     - The bump array's origin is set 17 um west and south of the die's
+       corner, which keeps all 20 VDD and 16 VSS pads on the die, and the
+       chip must keep this alignment (section 16.5).
+     - scripts/feed_points.py, which reproduces release 1.0's table, and
+       sign-off's drop analysis
+   * - P2
+     - With M8 and M9 at 10.8 um and M7 at 21.6 um, bumps at x = 100 and
+       125 um (origin on the corner) land on M9 straps with no M7 strap
+       under them, and the M6 to M8 stack already gave 0.3 points of drop
+       in run 06.
+     - high
+     - The straps that miss an M7 strap are named, the drop is judged on
+       each rail against 2.7%, and M7 moves to 10.8 um before M6 is
+       widened (section 16.5).
+     - sign-off's drop analysis of release 2.0
+   * - P3
+     - Port 1's regfile pair, standing on the south band, covered the mouth
+       of the bank 6 and 7 channel (x 118.68 to 136.68 um) and left a slot
+       of 1.89 um for its read data; hanging it from the north band would
+       cover the bank 2 and 3 channel.
+     - high
+     - Both pairs stand in the middle of the band, 12.87 um clear of
+       either band, and the floorplan check fails any centre-band macro
+       within 10 um of a bank channel mouth.
+     - make ci-compact-floorplan, tests/cases/floorplan_compact_mouth_covered.sed
+   * - P4
+     - The floorplan check's regfile rule failed the plan on six counts and
+       its replacement accepted any position between the bands, a swapped
+       row included.
+     - medium
+     - The row rule holds the order (port 1's receive and transmit stores,
+       then port 0's), each pin face and the mouth clearance.
+     - make ci-compact-floorplan, tests/cases/floorplan_compact_row_swapped.sed
+   * - P5
+     - A regfile has all its pins, both clocks' sides, on one face, so port
+       1's receive store facing west at x = 117.1 um widens p1_clk's span
+       from 50.7 to 73.4 um, while the plan expected every span to shrink.
+     - medium
+     - Section 16.6 gives each clock's span and measures the routed skew
+       against the 13.2 ps that release 1.3 left to the limit.
+     - make measure-clocks on release 2.0
+   * - P6
+     - ECO 2's script cuts the compact core into 5 by 6 tiles of 37.89 um,
+       not section 14.2's 6 by 7, and the plan gave no outcome for a miss
+       after the last pass.
+     - low
+     - Section 16.7 gives the compact grid and its least slack, and a
+       miss after the third pass fails the stage and is listed as open.
+     - make compact-spares
+   * - P7
+     - A core of 3,510 sites (ratio 1.1994) fits the die limit too, so
+       3,508 sites is not the widest within the check's tolerance.
+     - low
+     - The outline's rule is stated as a height at least 1.2 times the
+       width, of which 3,508 sites is the widest.
+     - section 16.1, make ci-compact-floorplan
+   * - P8
+     - Four more CI steps, with a second early sign-off and ECO 3's
+       synthesis, put CI near or past its 20 minutes.
+     - low
+     - Release 1.0's early sign-off leaves CI (its layout is held to run
+       27's hashes instead), and release 2.0's runs.
+     - the release run's make ci times

@@ -2354,3 +2354,331 @@ spares are free and none of the 62,223 logic cells is beyond reach or
 excepted (run 26): each used spare's cluster lies among others of its
 kind. The spare table of release 1.3 marks the 16 used spares and the
 pins that they connect.
+
+
+16 Compact outline (release 2.0)
+================================
+
+Release 2.0 is release 1.3's engine laid out again from its sources in a
+smaller die. Its function, clocks, modes, constraints, limits and testbench
+are release 1.3's, and its sources are release 1.0's with the patches of
+ECO 1 and ECO 3 applied, as make builds them for ECO 3. This section
+replaces sections 10.1 and 10.3 for release 2.0 alone. Releases 1.0 to 1.3
+keep their outline, their 54% starting utilization and their layouts, which
+are rebuilt byte for byte. The figures of release 1.3 below are taken from
+its routed layout (run 27) and its floorplan.
+
+16.1 Outline
+------------
+
+The die may cover at most 44,000 um\ :sup:`2`, 17.7% less than release
+1.3's 53,460 um\ :sup:`2`. The outline keeps its shape: a rectangle at 1.2
+to 1 on the site grid of 0.054 by 0.27 um, with west and east the long
+edges, and a margin of 1.08 um between core and die. The core's height is
+at least 1.2 times its width, and the widest such core within the limit is
+3,508 sites by 842 rows, as shown in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Core
+     - 189.432
+     - 227.34
+     - 43,066
+   * - Die
+     - 191.592
+     - 229.5
+     - 43,970
+
+Starting utilization is measured as section 10.1 measures it, on the
+floorplan of the scan-inserted netlist before any spare is placed. Release
+1.0's floorplan held 9,249 um\ :sup:`2` of standard cells, 236
+um\ :sup:`2` of taps and 18,831 um\ :sup:`2` of macros. Release 1.3's
+synthesis has 21 um\ :sup:`2` more cells, and the shorter rows take about
+22 um\ :sup:`2` fewer taps, so the compact core starts at about 28,315 /
+43,066 = 65.8%. The floorplan check and the utilization measurement take
+this target, within 0.5 points, from release 2.0's floorplan targets, and
+take 54% from those of releases 1.0 to 1.3.
+
+16.2 Macro bands
+----------------
+
+The bands keep the order, orientations, channels and halos of section
+10.2, and flow/bands.tcl places them from the core width as before. The
+sums against the new core width are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Band
+     - Macros and channels (um)
+     - Sum (um)
+     - Free strip (um)
+   * - North
+     - 33.25 + 14 + 103.88 + 1 + 16.72 + 14
+     - 182.85
+     - 6.58
+   * - South
+     - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14
+     - 184.04
+     - 5.39
+
+Both bands fit, with 5.4 um to spare at the south. The bank channels stay
+18 um wide and keep the read-data registers of their banks, since the
+bank-to-register wire and the soft blockages at the channel mouths do not
+depend on the core width. The east strips, a 14 um channel and the free
+strip, shrink from 40.1 and 38.9 um to 20.6 and 19.4 um.
+
+16.3 Centre band and regfiles
+-----------------------------
+
+The centre band is 227.34 - 2 x 84 = 59.34 um tall, against 83.1 um in
+release 1.3. Release 1.3 stacks each port's two regfiles in its half of the
+band. In the compact band a half is 29.7 um, less than a regfile's 33.6 um,
+so no position of that arrangement passes the floorplan check. The four
+regfiles therefore stand in one row at the band's east end.
+
+Every signal and clock pin of a regfile lies on one face, its write side
+and its read side alike, so each port's two stores face each other across
+a channel of their own, where that port's core_clk and port-clock logic
+meet. Port 1's channel lies under the mouths of the bank 2 and 3 and bank
+6 and 7 channels, from the west side of the first (117.49 um) to the east
+side of the second (136.68 um), so that no store stands in front of a
+mouth. All four stores hang from the north band at one height, which
+leaves one lane of 24.5 um below the row for the traffic that crosses it.
+The positions are listed below from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Regfile
+     - Pins
+     - x (um)
+     - y (um)
+     - East of it
+   * - port 1 receive store
+     - east
+     - 109.13
+     - 109.584
+     - port 1's channel, 19.19 um
+   * - port 1 transmit store
+     - west
+     - 136.68
+     - 109.584
+     - 1 um, back to back
+   * - port 0 receive store
+     - east
+     - 146.04
+     - 109.584
+     - port 0's channel, 18 um
+   * - port 0 transmit store
+     - west
+     - 172.40
+     - 109.584
+     - 9.75 um to the east edge
+
+The floorplan script asserts the vertical sum of a column, 33.6 + 2 x
+1.192 = 35.98 um against the band's 59.34 um, that port 1's channel is at
+least 18 um wide, that the east strip keeps at least 8 um for the port
+registers, and that the row leaves at least half of the core width to the
+west (108.05 um). The floorplan check holds the row's order, port 1's
+receive and transmit stores then port 0's, each store's pin face, the
+channels in front of the pin faces, and 10 um clear of every bank channel
+mouth. Section 16.9 and the run records give the four arrangements that
+were tried before this one and why each was left.
+
+Release 1.3 placed the cells listed below in each region (routed layout,
+taps, hold buffers and spares included, fillers left out; areas on a 0.1 um
+grid). The area free of macros falls from 33,630 to 24,226 um\ :sup:`2`,
+so the cells are on average 1.39 times denser, 46% of that area once
+routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Release 1.3 cells (um\ :sup:`2`)
+     - Release 1.3 area free of macros (um\ :sup:`2`)
+     - Compact area free of macros (um\ :sup:`2`)
+   * - centre band
+     - 6,959
+     - 16,154
+     - 10,033
+   * - north, under and beside the command queue
+     - 1,031
+     - 2,420
+     - 2,420
+   * - north and south bank channels
+     - 1,155
+     - 6,258
+     - 6,258
+   * - north east strip
+     - 789
+     - 3,464
+     - 1,822
+   * - south east strip
+     - 554
+     - 3,363
+     - 1,721
+   * - south west, beside the stores and above the completion queue
+     - 666
+     - 1,971
+     - 1,971
+   * - total
+     - 11,154
+     - 33,630
+     - 24,226
+
+If every region kept release 1.3's cells, the centre band would reach 69%
+and the east strips 43% and 32%. The centre band must therefore shed about
+a fifth of its cells into the bank channels and the north-west corner,
+which release 1.3 filled to 18% and 43%. The placement density is set to
+0.55, above the average of 39% at the start and 46% once routed, so that
+the placer can use the channels and keep no bin of the centre band above
+55% before repair.
+
+Routing across the band is the tighter resource. Horizontal tracks across
+the band's height fall from 5,337 (M2, M4 and M6 at 0.036, 0.048 and 0.064
+um over 83.1 um) to 3,811, 29% fewer, while the east-west traffic through
+the band, the write data to the banks, the read data to the frame builders
+and the parser outputs to the merger, is unchanged. The vertical tracks,
+M3, M5 and M7, fall with the core width by 9%. The global route of each
+attempt is judged against release 1.3's 23 overflowed gcell edges, none
+clustered; detailed routing starts only then, and routability is judged by
+the detailed router's DRC count.
+
+16.4 Pins
+---------
+
+Every port keeps its edge and its place in the pin order, and pins.tcl sets
+the ends of each stretch from the bands as before. The spans of the compact
+outline are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 20 20
+
+   * - Edge
+     - Span
+     - Pins
+     - Pitch (um)
+     - Layer
+   * - West
+     - 92.54 um between the south-west stack and the command queue
+     - 330
+     - 0.280, 5.8 M4 tracks
+     - M4
+   * - East
+     - 110.67 um for each port's half
+     - 142 each
+     - 0.779
+     - M4
+   * - South
+     - 15.39 um east of the port 1 contexts
+     - 53
+     - 0.290, 6.0 M5 tracks
+     - M5
+
+A pin of the kit's minimum width on M4 or M5 needs one track and its
+spacing, so every span keeps at least four free tracks between neighbouring
+pins, and the layers stay those of section 10.3.
+
+16.5 Power grid and feed points
+-------------------------------
+
+The feed points stand for the chip's bump array. Each rail's bumps lie on a
+50 um grid, VDD at 25 + 50i um and VSS at 50 + 50i um in both directions
+from the array's origin. A bump whose 16 um pad lies wholly on the die
+feeds three points 6 um apart along the nearest M9 strap of its rail (bump
+y - 6, y and y + 6). Release 1.0's table follows this rule with the
+array's origin on the die's lower-left corner, which leaves out the VSS row
+at y = 250 um, and scripts/feed_points.py reproduces it from release 1.0's
+floorplan. Each outline has its own table, so that releases 1.0 to 1.3 keep
+theirs.
+
+With the origin on the compact die's corner, the VSS column at x = 200 um
+and the VDD row at y = 225 um have pads off the die. VDD keeps 16 of its 20
+bumps and VSS 12 of its 16, 84 of release 1.3's 108 points, and at the same
+power a first-order estimate of the drop is 2.78% x 20 / 16 = 3.5% on VDD
+and 2.60% x 16 / 12 = 3.5% on VSS, both over the 3% limit.
+
+The compact die is 191.592 um wide and 229.5 um tall, which holds eight
+columns and nine rows of pads 25 um apart with 8 um to spare at each end.
+The bump array's origin is therefore set 17 um west and 17 um south of the
+die's lower-left corner, so that the first VDD bump lies at (8, 8) um on
+the die. The chip must keep this alignment: a bump at 25 + 50i um from the
+origin then has its pad on the die for all 20 VDD and 16 VSS bumps, as
+many as release 1.3 has, and the table holds 108 points.
+
+The mesh on M8 and M9 is also doubled before the signal layers are
+touched: both keep their 1.6 um straps but at half the pitch, 10.8 um,
+since neither layer allows a strap wider than 2 um. This halves the
+resistance of the mesh. Every other M9 strap of a rail lies over an M7
+strap, and every M8 strap crosses every M7 strap, so each added strap
+reaches M7 through M8. A bump whose nearest strap has no M7 strap under it
+(with the alignment above, the VDD bumps at x = 58 and 108 um and the VSS
+bumps at x = 33, 83 and 183 um) feeds M7 through up to 10.8 um of M8.
+M5, M6 and M7 keep release 1.0's straps. The goal is 2.7% or less on each
+rail, a tenth below the limit. If the mesh does not reach it, M7's straps
+are set to 10.8 um as well, under every M9 strap, which costs M7 about 6%
+of its signal tracks, and only then are the M6 straps widened.
+
+16.6 Clock trees
+----------------
+
+The trees keep release 1.0's cells, skew bound and balance. core_clk's
+register span shrinks with the core, by about 9% in each direction, so its
+insertion should fall a little below release 1.3's 300 ps. The port clocks
+grow instead. In release 1.3 the regfile pins of port 1 lie between x =
+159.3 um and the east edge at 210.0 um, a span of 50.7 um. In the compact
+row, port 1's receive store has its pins at x = 117.5 um, so p1_clk's
+sinks span 73.0 um to the east edge at 190.5 um, still about a third of
+core_clk's span. Release 1.3's worst skew of 66.8 ps left 13.2 ps to the
+80 ps limit, and the routed skew and insertion of each domain are measured
+against that margin. The bank gates stand at their banks in the bands and
+the port gates at the east end, as before. The denser layout shortens data
+paths, so hold repair at FF grows. Release 1.3's hold buffers took 3.86%
+of standard-cell area; the budget is 10%, so even twice that figure passes.
+
+16.7 Spare cells
+----------------
+
+Release 2.0 carries spare clusters of release 1.2's mix, names and tie
+scheme (section 14), placed by ECO 2's script on the routed layout after
+the routed ECO, so that the grid is sized by section 14.2's rule on the
+slack that the cells keep once the SLVT cells with room have been swapped
+to LVT, and not on placement or clock-tree slack. The script cuts the core
+into tiles of at most 40 um, which on the compact core gives 5 by 6 tiles
+of 37.89 by 37.89 um and quarter tiles of 9.47 um. A standard cluster then
+serves a quarter tile filled edge to edge from about 80 ps of slack and a
+fast one from about 68 ps, against 78 and 66 ps on release 1.2's grid.
+The reach on the final routed layout is the gate of that stage: where a
+cell is beyond reach of a free spare of each kind, a pass adds a cluster
+at the cells that miss, and the reach is measured again, at most three
+times. A miss left after the third pass fails the stage, and is listed as
+open with its figure.
+
+16.8 Scan chains
+----------------
+
+Sixteen chains are stitched in placement order, as section 11.4 says, and
+the chain record of release 2.0 is kept under its own name.
+
+16.9 Attempts
+-------------
+
+Each attempt is judged at placement and global route: placed setup at SS
+with the scan flops, clock gates, OCV and uncertainty in, the congestion
+map and overflow, and the layout picture. Detailed routing starts when the
+global route has no more overflow than release 1.3's and placed setup is
+within 20 ps of met. If three well-founded floorplans miss the die limit
+with every other limit met, the best one is released with the miss listed
+as open, and release 2.0 is not signed off.

@@ -11,16 +11,16 @@ import sys
 from pathlib import Path
 
 # ---------------------------------------------------------------- targets
-UTILIZATION_PCT  = 54.0
-# One point is about 520 um2 of cells, some 5% of the standard-cell area:
-# a change that large re-derives the outline rather than drifting past it.
-UTILIZATION_TOL  = 1.0
+# The starting utilization, its tolerance and the regfile arrangement come
+# from each release's floorplan targets (--targets).
+TARGETS          = ["UTILIZATION_PCT", "UTILIZATION_TOL", "REGFILE_PLACEMENT"]
 OUTLINE_RATIO    = 1.2
 # The core is cut to whole rows (0.27 um) and sites (0.054 um).
 OUTLINE_TOL      = 0.005
 HALO_UM          = 1.0
 PIN_CHANNEL_UM   = 14.0
 BANK_CHANNEL_UM  = 18.0
+MOUTH_CLEARANCE_UM = 10.0
 SCAN_CHAINS      = 16
 TOP_SIGNAL_LAYER = 7
 POWER_LAYERS     = {"M8", "M9"}
@@ -46,6 +46,17 @@ MACRO_PLAN = [
     (r"^u_[tr]xc0\.",                    "fakeregfile_128x64", "N",  "centre_upper"),
     (r"^u_[tr]xc1\.",                    "fakeregfile_128x64", "N",  "centre_lower"),
 ]
+
+# The compact outline's row of regfiles at the east end of the centre
+# band: each port's receive store flipped with pins east, facing its
+# transmit store's pins west across the port's channel.
+REGFILE_PLAN = {
+    "halves": MACRO_PLAN[-2:],
+    "row": [
+        (r"^u_txc[01]\.", "fakeregfile_128x64", "N",  "centre"),
+        (r"^u_rxc[01]\.", "fakeregfile_128x64", "FN", "centre"),
+    ],
+}
 
 # The two ends that a stretch of each edge runs between
 EDGE_ENDS = {
@@ -238,7 +249,27 @@ def check_outline(verdict, settings, placed):
     return tuple(core)
 
 
-def check_utilization(verdict, masters, core, floorplan, placed):
+def read_targets(path):
+    targets = {}
+    for line in Path(path).read_text().splitlines():
+        name, equals, value = line.partition("=")
+        if equals and name.strip() in TARGETS:
+            targets[name.strip()] = value.split("#")[0].strip()
+    missing = [name for name in TARGETS if not targets.get(name)]
+    if missing:
+        raise SystemExit(f"floorplan: {path} gives no {', '.join(missing)}")
+    if targets["REGFILE_PLACEMENT"] not in REGFILE_PLAN:
+        raise SystemExit(f"floorplan: {path}: REGFILE_PLACEMENT is {targets['REGFILE_PLACEMENT']}, "
+                         f"not one of {', '.join(REGFILE_PLAN)}")
+    try:
+        targets["UTILIZATION_PCT"] = float(targets["UTILIZATION_PCT"])
+        targets["UTILIZATION_TOL"] = float(targets["UTILIZATION_TOL"])
+    except ValueError:
+        raise SystemExit(f"floorplan: {path}: the utilization target and tolerance must be numbers")
+    return targets
+
+
+def check_utilization(verdict, masters, core, floorplan, placed, targets):
     def areas(design):
         cells = macros = 0.0
         for name, master, status, x, y, orient in design.placed_components():
@@ -252,9 +283,10 @@ def check_utilization(verdict, masters, core, floorplan, placed):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, macros = areas(floorplan)
     utilization = 100.0 * (cells + macros) / core_area
+    target, tolerance = targets["UTILIZATION_PCT"], targets["UTILIZATION_TOL"]
     text = (f"{utilization:.2f}% at the floorplan: {cells:.0f} um2 of cells and taps, {macros:.0f} um2 of macros "
-            f"over {core_area:.0f} um2 (target {UTILIZATION_PCT:.0f} +- {UTILIZATION_TOL:.0f})")
-    if abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOL:
+            f"over {core_area:.0f} um2 (target {target:g} +- {tolerance:g})")
+    if abs(utilization - target) <= tolerance:
         verdict.passed("utilization", text)
     else:
         verdict.failed("utilization", text)
@@ -263,7 +295,7 @@ def check_utilization(verdict, masters, core, floorplan, placed):
                  f"and its repairs ({placed_cells:.0f} um2 of cells and taps)")
 
 
-def check_macros(verdict, masters, core, placed):
+def check_macros(verdict, masters, core, placed, targets):
     macros = []
     for name, master, status, x, y, orient in placed.placed_components():
         if masters[master]["class"] == "BLOCK":
@@ -274,10 +306,13 @@ def check_macros(verdict, masters, core, placed):
     # orientation and band
     band_height = masters[BANK_MASTER]["size"][1]
     middle = (core[1] + core[3]) / 2
+    plan = MACRO_PLAN[:-2] + REGFILE_PLAN[targets["REGFILE_PLACEMENT"]]
+    north_bottom = core[3] - band_height
+    south_top = core[1] + band_height
     faults = []
     planned = 0
     for macro in macros:
-        roles = [role for role in MACRO_PLAN if re.search(role[0], macro["name"]) and role[1] == macro["master"]]
+        roles = [role for role in plan if re.search(role[0], macro["name"]) and role[1] == macro["master"]]
         if len(roles) != 1:
             faults.append(f"{macro['name']} ({macro['master']}) has no single place in the plan")
             continue
@@ -296,13 +331,53 @@ def check_macros(verdict, masters, core, placed):
             "south":        y0 >= core[1] - EPS and y1 <= core[1] + band_height + BAND_SLACK,
             "centre_upper": y0 >= middle - EPS and y1 <= core[3] - band_height + EPS,
             "centre_lower": y0 >= core[1] + band_height - EPS and y1 <= middle + EPS,
+            "centre":       y0 >= south_top - EPS and y1 <= north_bottom + EPS,
         }[band]
         if not inside:
             faults.append(f"{macro['name']} at y {y0:.3f} to {y1:.3f} is outside the {band.replace('_', ' ')} band")
+    # The row's order west to east: port 1's receive and transmit stores,
+    # then port 0's.
+    if targets["REGFILE_PLACEMENT"] == "row":
+        order = [r"^u_rxc1\.", r"^u_txc1\.", r"^u_rxc0\.", r"^u_txc0\."]
+        found = [[macro for macro in macros if re.search(pattern, macro["name"])
+                  and macro["master"] == "fakeregfile_128x64"] for pattern in order]
+        if any(len(stores) != 1 for stores in found):
+            faults.append("the row needs exactly one regfile of each of u_rxc1, u_txc1, u_rxc0 and u_txc0")
+        else:
+            lefts = [stores[0]["box"][0] for stores in found]
+            if lefts != sorted(lefts):
+                faults.append("the regfile row is not ordered rxc1, txc1, rxc0, txc0 west to east: "
+                              + ", ".join(f"{stores[0]['name']} at x {left:.3f}" for stores, left in zip(found, lefts)))
     if faults:
         verdict.failed("orientation", f"{len(faults)} macros differ from the floorplan plan", faults)
     else:
         verdict.passed("orientation", f"{planned} macros in their bands, FN with pins east and N with pins west as planned")
+
+    # Bank channel mouths: the read data of a bank pair leaves its channel
+    # into the centre band, so no centre-band macro may stand within
+    # MOUTH_CLEARANCE_UM of a band edge across a channel's width.
+    faults = []
+    channels = []
+    for band in ("north", "south"):
+        banks = sorted((macro["box"] for macro in macros if macro["master"] == BANK_MASTER
+                        and (macro["box"][1] > middle) == (band == "north")), key=lambda box: box[0])
+        for west, east in zip(banks, banks[1:]):
+            if east[0] - west[2] > PIN_CHANNEL_UM - EPS:
+                channels.append((band, west[2], east[0], west[1] if band == "north" else west[3]))
+    for macro in macros:
+        x0, y0, x1, y1 = macro["box"]
+        if y0 < south_top - EPS or y1 > north_bottom + EPS:
+            continue
+        for band, west, east, edge in channels:
+            clearance = edge - y1 if band == "north" else y0 - edge
+            if min(x1, east) - max(x0, west) > EPS and clearance < MOUTH_CLEARANCE_UM - EPS:
+                faults.append(f"{macro['name']} stands {clearance:.3f} um from the mouth of the {band} bank channel "
+                              f"at x {west:.3f} to {east:.3f}")
+    if faults:
+        verdict.failed("mouths", f"{len(faults)} macros crowd a bank channel mouth", faults)
+    else:
+        verdict.passed("mouths", f"no centre-band macro within {MOUTH_CLEARANCE_UM:g} um of the {len(channels)} bank "
+                       f"channel mouths")
 
     # pin channels
     faults = []
@@ -668,6 +743,8 @@ def main():
                         help="layout settings, a make file")
     parser.add_argument("--design-config", type=Path, default=Path("flow/config.mk"),
                         help="DESIGN_CONFIG under which the settings are read")
+    parser.add_argument("--targets", type=Path, required=True,
+                        help="the release's floorplan targets, a make file")
     parser.add_argument("--floorplan-def", type=Path, required=True, help="DEF of the floorplan, for utilization")
     parser.add_argument("--placed-def", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True, help="cell and macro views")
@@ -676,6 +753,7 @@ def main():
     args = parser.parse_args()
 
     verdict = Verdict()
+    targets = read_targets(args.targets)
     settings = read_settings(args.settings, args.design_config.resolve())
     masters = read_lefs(args.lef)
     floorplan = Def(args.floorplan_def)
@@ -691,8 +769,8 @@ def main():
 
     core = check_outline(verdict, settings, placed)
     if core is not None:
-        check_utilization(verdict, masters, core, floorplan, placed)
-        macros = check_macros(verdict, masters, core, placed)
+        check_utilization(verdict, masters, core, floorplan, placed, targets)
+        macros = check_macros(verdict, masters, core, placed, targets)
         check_halos(verdict, settings, masters, macros, placed)
     check_pins(verdict, placed, stretches, args.pin_order)
     check_layers(verdict, settings, placed)
