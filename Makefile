@@ -345,19 +345,29 @@ $(IMAGES)/routed.png: $(RESULTS)/6_final.gds
 	STAGE_DEF=$(DEFS)/6_final.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(IMAGES)/routed.log 2>&1
 
-# ---------------------------------------------------------------- README picture
-# macros, centre-band cells and pin groups of release 1.3's routed layout,
-# drawn small enough for the README's first screen
+# ---------------------------------------------------------------- README pictures
+# macros, centre-band cells and pin groups of release 2.0's routed layout,
+# and of release 1.3's, drawn small enough for the README's first screen
 OVERVIEW   := $(BUILD)/overview
 PYTHON_EXE ?= python3
 
+.PHONY: overview-1.3
+
 overview: doc/maize_mre_layout.png
 
-doc/maize_mre_layout.png: $(ECO3_GDS) flow/overview.py
+overview-1.3: doc/maize_mre_layout_1.3.png
+
+doc/maize_mre_layout.png: $(COMPACT_GDS) flow/overview.py
 	mkdir -p $(OVERVIEW)
-	STAGE_DEF=$(ECO3_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	STAGE_DEF=$(COMPACT_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
 	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
 	cp $(OVERVIEW)/maize_mre_layout.png $@
+
+doc/maize_mre_layout_1.3.png: $(ECO3_GDS) flow/overview.py
+	mkdir -p $(OVERVIEW)
+	STAGE_DEF=$(ECO3_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout_1.3.png \
+	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview_1.3.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview_1.3.log; exit 1; }
+	cp $(OVERVIEW)/maize_mre_layout_1.3.png $@
 
 # ---------------------------------------------------------------- spare picture
 # release 1.2's routed layout with each spare cluster framed
@@ -427,6 +437,39 @@ ECO3_MEASURE := MEASURE_DIR=$(ECO3_DIR)/measure MEASURE_FINAL_DEF=$(ECO3_DEF) ME
                 MEASURE_SYNTH=$(ECO3_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO3_CHAINS) MEASURE_SUMMARY=$(ECO3_SUMMARY) \
                 RTL_FILES="$(ECO3_RTL)" TB_RTL="$(ECO3_RTL)" BENCH_FILES="$(ECO3_BENCH)" TB_BENCH="$(ECO3_BENCH)" \
                 IDLE_FILES="$(addprefix $(ECO3_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+
+# Release 2.0 has release 1.3's sources, synthesis and bench, and its own
+# layout, chain records and floorplan targets
+COMPACT_MEASURE := MEASURE_DIR=$(COMPACT_DIR)/measure MEASURE_START_DEF=$(COMPACT_DEFS)/2_floorplan.def \
+                   MEASURE_FINAL_DEF=$(COMPACT_DEF) MEASURE_NETLIST=$(COMPACT_NETLIST) MEASURE_FINAL_SPEF=$(COMPACT_SPEF) \
+                   MEASURE_TARGETS=$(COMPACT_TARGETS) \
+                   MEASURE_SYNTH=$(ECO3_SYNTH)/maize_mre.v MEASURE_CHAINS=$(COMPACT_CHAINS) MEASURE_SUMMARY=$(COMPACT_SUMMARY) \
+                   RTL_FILES="$(ECO3_RTL)" TB_RTL="$(ECO3_RTL)" BENCH_FILES="$(ECO3_BENCH)" TB_BENCH="$(ECO3_BENCH)" \
+                   IDLE_FILES="$(addprefix $(ECO3_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+SIGNOFF_COMPACT := $(BUILD)/signoff/maize_mre_compact
+
+.PHONY: measure-compact timing-sides-compact
+
+measure-compact: compact-final
+	@status=0; \
+	$(MAKE) --no-print-directory measure $(COMPACT_MEASURE) || status=1; \
+	$(MAKE) --no-print-directory measure-spares $(COMPACT_MEASURE) || status=1; \
+	exit $$status
+
+timing-sides-compact:
+	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(COMPACT_DIR)/measure SIDES_FLOW=$(COMPACT_REPORTS) \
+	  SIDES_SIGNOFF=$(SIGNOFF_COMPACT)
+
+signoff: compact-final eco3-src views
+	@mkdir -p $(dir $(SIGNOFF_COMPACT))
+	status=0; \
+	signoff run signoff/maize_mre_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT) > $(SIGNOFF_COMPACT).log 2>&1 & \
+	run=$$!; \
+	$(MAKE) --no-print-directory measure-compact || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_COMPACT).log; \
+	$(MAKE) --no-print-directory timing-sides-compact || status=1; \
+	exit $$status
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-hashes measure-eco1 measure-eco2 measure-eco3 \
         timing-sides-eco1 timing-sides-eco2 timing-sides-eco3

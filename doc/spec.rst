@@ -2682,3 +2682,12 @@ global route has no more overflow than release 1.3's and placed setup is
 within 20 ps of met. If three well-founded floorplans miss the die limit
 with every other limit met, the best one is released with the miss listed
 as open, and release 2.0 is not signed off.
+
+Five arrangements of the regfile row were tried (run 29). Every one met
+timing at placement and global route, and none met the overflow gate:
+the fewest was 38 gcell edges, and the arrangement of section 16.3 left
+50, all horizontal and all at port 1's receive store, where the band's
+east-west traffic meets the west end of the row and only M6 crosses the
+store. That arrangement was routed to judge its routability by the
+detailed router's DRC count, which reached 0. The gate is a listed miss
+of release 2.0.

@@ -241,3 +241,20 @@ check-feed-points: $(COMPACT_RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.odb
 	python3 scripts/feed_points.py --def $(DEFS)/2_floorplan.def --compare signoff/maize_mre.feed_points.toml
 	python3 scripts/feed_points.py --def $(COMPACT_DEFS)/2_floorplan.def --origin $(COMPACT_BUMP_ORIGIN) \
 	  --compare $(COMPACT_FEED_POINTS)
+
+# ---------------------------------------------------------------- pictures
+# the routed layout and the global route's congestion map
+.PHONY: compact-pictures
+
+compact-pictures: $(COMPACT_DIR)/routed.png $(COMPACT_DIR)/congestion.png
+
+$(COMPACT_DIR)/routed.png: $(COMPACT_GDS) flow/picture.tcl
+	STAGE_DEF=$(COMPACT_DEF) STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PINNED) openroad -no_init -exit flow/picture.tcl > $(COMPACT_DIR)/routed_picture.log 2>&1 \
+	  || { tail -n 5 $(COMPACT_DIR)/routed_picture.log; exit 1; }
+
+$(COMPACT_DIR)/congestion.png: $(COMPACT_RESULTS)/5_1_grt.odb flow/congestion_picture.py
+	STAGE_DEF=$(COMPACT_DEFS)/5_1_grt.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  CONGESTION_REPORT=$(FLOW_WORK)/reports/asap7/maize_mre/$(COMPACT_VARIANT)/congestion.rpt \
+	  TITLE="maize_mre release 2.0, global route" \
+	  $(PINNED) $(PYTHON_EXE) flow/congestion_picture.py
