@@ -9,7 +9,9 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-These notes describe release 1.3, which is ECO 3, a change of function
+These notes describe release 1.3 and, in section 10, release 2.0, the
+same engine laid out again in a smaller die. Release 1.3 is ECO 3, a
+change of function
 made in metal and via layers alone with 16 of the spare cells of release
 1.2 (section 8.1), on the routed layout of release 1.2. Release 1.2 is
 ECO 2, the spare cells (section 8), on the routed layout of release 1.1,
@@ -20,8 +22,8 @@ release 1.1's sign-off run 18 still describe release 1.3 at the boundary,
 and those that the project's scripts and sign-off give were measured again
 on ECO 3's layout (run 26). The source is named with each table, and the
 few figures from release 1.0 are marked as such (run 15's layout and
-sign-off run 16). ``make views`` writes release 1.3's views from ECO 3's
-layout.
+sign-off run 16). ``make views VIEW_RELEASE=1.3`` writes release 1.3's
+views from ECO 3's layout, and ``make views`` writes release 2.0's.
 
 What the chip sees change in release 1.3 (*maize_mre interface*, sections
 3.8 and 4.2):
@@ -669,11 +671,10 @@ last edge and 2.9 ns before the next.
 7 Hand-off views
 ================
 
-``make views`` builds release 1.3's views below into ``build/views`` from
-ECO 3's routed layout as it stands, and starts no stage of the flow.
-``make views VIEW_RELEASE=1.2``, ``1.1`` or ``1.0`` writes that release's
-into ``build/views_1.2``, ``build/views_1.1`` or ``build/views_1.0`` from
-its own layout. The Liberty views are written one corner a session, so
+``make views`` builds release 2.0's views below into ``build/views`` from
+the compact routed layout as it stands, and starts no stage of the flow.
+``make views VIEW_RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` writes that
+release's into ``build/views_1.3`` and so on from its own layout. The Liberty views are written one corner a session, so
 that each carries its own corner's clock-to-output times. ``make views-readback`` reads each view back once with
 the open tools.
 
@@ -864,3 +865,180 @@ below.
   should not read the status field of a PROTOCOL completion.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.
+
+
+10 Release 2.0, the compact outline
+===================================
+
+Release 2.0 is release 1.3's engine laid out again from its sources in a
+smaller die (*maize_mre specification*, section 16). Its function, ports,
+clocks, resets, modes and registers are release 1.3's, the ID register
+included (0x4D524502), so the chip's software and the constraints of
+sections 1 to 4 serve it unchanged. Its layout is new: every cell, tree,
+wire and spare differs from release 1.3's, and ``make views`` writes its
+views from it (section 7). The figures of this section come from release
+2.0's sign-off run 30 and the project's measurements of its layout, which
+the release run 32 repeats from a fresh clone.
+
+10.1 Outline and pins
+---------------------
+
+The outline keeps release 1.3's shape, as the table below gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um\ :sup:`2`)
+   * - Core
+     - 189.432
+     - 227.34
+     - 43,066
+   * - Die
+     - 191.592
+     - 229.5
+     - 43,970
+
+Every port keeps its edge, layer and place in the pin order of
+``flow/pin_order.txt``; only the spans are shorter. The table below gives
+each stretch's first and last pin centre along its edge, measured from the
+die's south-west corner (``build/views/maize_mre_pins.txt`` lists every
+pin).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 22 22 22
+
+   * - Stretch
+     - Edge
+     - Pins
+     - First pin (um)
+     - Last pin (um)
+     - Pitch (um)
+   * - host
+     - west
+     - 330
+     - y = 179.484
+     - y = 87.228
+     - 0.280
+   * - port0
+     - east
+     - 142
+     - y = 226.044
+     - y = 116.124
+     - 0.780
+   * - port1
+     - east
+     - 142
+     - y = 113.340
+     - y = 3.468
+     - 0.779
+   * - test_ring
+     - south
+     - 53
+     - x = 173.244
+     - x = 188.364
+     - 0.291
+
+In release 1.3 the same stretches run from y = 203.196 to 87.276 um (west),
+249.756 to 128.076 and 125.196 to 3.516 um (east), and x = 173.436 to
+207.660 um (south).
+
+10.2 Power and feed points
+--------------------------
+
+The grid keeps release 1.3's layers. The mesh on M8 and M9 has twice as
+many straps, 1.6 um wide at 10.8 um, where release 1.3 has them at 21.6
+um. The M9 straps remain the block's VDD and VSS pins.
+
+The drop was analysed at 108 feed points on M9, 60 VDD and 48 VSS, by
+the bump rule of section 5, with one difference: the bump array's origin
+lies 17 um west and 17 um south of the die's lower-left corner, so that
+the first VDD bump sits at (8, 8) um on the die. With that alignment all
+20 VDD and 16 VSS pads lie wholly on the die; with the origin on the
+corner, as for release 1.3, four VDD and four VSS pads would fall off the
+compact die. The chip must place the block so, or repeat the drop
+analysis with its own bumps. ``signoff/maize_mre_compact.feed_points.toml``
+lists the points, written by ``scripts/feed_points.py`` from the
+floorplan. The table below gives the block's drop at SS, 0.63 V, 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Block drop
+     - Left to the chip
+     - Worst point
+   * - VDD
+     - 2.15% (13.6 mV)
+     - 0.85% (5.3 mV)
+     - u_txc1.u_store.u_macro, (140.86, 126.528)
+   * - VSS
+     - 2.20% (13.9 mV)
+     - 0.80% (5.0 mV)
+     - u_txc1.u_store.u_macro, (140.86, 126.144)
+
+10.3 Spare cells
+----------------
+
+Release 2.0 carries 233 spare clusters of release 1.2's mix, names and
+tie scheme, 3,029 spare cells with their tie cells, placed by ECO 2's
+script on the routed layout (section 8 describes their use). Every one is
+free, and every logic cell has a free spare of each kind within the reach
+of the specification's section 14.2 on the final layout, with no pass of
+added clusters needed. The spare table (``maize_mre_spares.txt``) lists
+them. A metal-only change to release 2.0 follows section 8's procedure on
+release 2.0's database.
+
+10.4 Figures that differ from release 1.3
+------------------------------------------
+
+The table below gives the figures of the compact layout that differ from
+release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Die
+     - 211.086 x 253.26 um
+     - 191.592 x 229.5 um
+   * - Setup, worst (func, SS)
+     - +64.2 ps
+     - +64.1 ps
+   * - Hold, worst (FF)
+     - +6.2 ps
+     - +6.0 ps (shift)
+   * - Hold from input ports (FF)
+     - +13.6 ps (func)
+     - +11.4 ps (shift, FF)
+   * - Workload power at SS
+     - 44.63 mW
+     - 44.67 mW
+   * - Drop VDD, VSS
+     - 2.78%, 2.60%
+     - 2.15%, 2.20%
+   * - core_clk insertion and skew (SS)
+     - 300.3 ps, 66.8 ps
+     - 289.8 ps, 68.5 ps
+   * - Hold buffers
+     - 3.86% of cell area
+     - 3.58% of cell area
+   * - Idle ratio
+     - 13.3%
+     - 12.9%
+   * - Spares, free
+     - 3,572 in 276 clusters
+     - 3,029 in 233 clusters
+
+The clock insertion of every domain at every corner, and the port budgets
+that rest on it, are measured again by ``make handoff`` on release 2.0's
+views and differ from sections 1.3 and 4 by a few picoseconds; the tables
+there describe release 1.3.

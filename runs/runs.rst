@@ -38,6 +38,13 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 26     699e5e4  ECO 3, sign-off     +64.2     0         +6.2   --        0      10,917       57.2%
 27     699e5e4  release, clean      +64.2     0         +6.2   --        0      10,917       57.2%
 28     --       sign-off, 1.2-1.0   +64.2     0         +6.2   --        0      10,917       57.2%
+29a    699e5e4  compact, global     +99.6     0         +10.5  52 edges  --     --           --
+29b    699e5e4  compact, global     +90.9     0         +10.1  38 edges  --     --           --
+29c    699e5e4  compact, global     +100.9    0         +10.5  95 edges  --     --           --
+29d    699e5e4  compact, global     +101.9    0         +10.5  53 edges  --     --           --
+29e    699e5e4  compact, global     +97.0     0         +10.6  50 edges  --     --           --
+30     699e5e4  2.0, full sign-off  +64.1     0         +6.0   50 edges  0      10,836       69.4%
+31     --       sign-off, 1.3-1.0   +64.2     0         +6.2   --        0      10,917       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -70,6 +77,15 @@ Run 27 is the release run of release 1.3 at commit 1ad5573
 Run 28 signs off releases 1.2, 1.1 and 1.0 again on their rebuilt layouts
 with their own configurations after ECO 3; its row gives release 1.2's
 figures (``28_earlier_releases.rst``).
+Runs 29a to 29e are the five floorplans of release 2.0's compact outline,
+judged at global route on the flow's timing with release 1.3's sources,
+whose RTL is ECO 3's patched copy of 699e5e4 (``29_compact_floorplans.rst``).
+Run 30 is release 2.0's whole sign-off with ``--record`` on the fifth
+(``30_compact.rst``); its overflow is its global route's, which detailed
+routing cleared to 0 DRC. Run 31 signs off releases 1.3 to 1.0 again on
+their rebuilt layouts, with the hash check against run 27, after the feed
+points moved into a table per outline; its row gives release 1.3's figures
+(``31_earlier_releases.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.

@@ -18,6 +18,25 @@ maize_mre,setup_slack_ns,0.064708
 maize_mre,synth_cells,49943
 maize_mre,timed_endpoints,67366
 maize_mre,wire_length_um,691015
+maize_mre_compact,bench_frame_cycles,259
+maize_mre_compact,bench_idle_end_ns,65918
+maize_mre_compact,bench_idle_start_ns,61918
+maize_mre_compact,bench_large_bytes_per_us,3277
+maize_mre_compact,bench_workload_end_ns,60634
+maize_mre_compact,bench_workload_start_ns,1798
+maize_mre_compact,cell_area_um2,10836.3
+maize_mre_compact,core_area_um2,43065.5
+maize_mre_compact,die_area_um2,43970.4
+maize_mre_compact,excepted_endpoints,646
+maize_mre_compact,exceptions,26
+maize_mre_compact,hold_slack_ns,0.006049
+maize_mre_compact,max_delays_ns,15.1765
+maize_mre_compact,period_ns,0.941176
+maize_mre_compact,power_mw,44.6665
+maize_mre_compact,setup_slack_ns,0.064093
+maize_mre_compact,synth_cells,50141
+maize_mre_compact,timed_endpoints,67446
+maize_mre_compact,wire_length_um,677485
 maize_mre_eco1,bench_frame_cycles,259
 maize_mre_eco1,bench_idle_end_ns,65918
 maize_mre_eco1,bench_idle_start_ns,61918
