@@ -471,7 +471,7 @@ signoff: compact-final eco3-src views
 	$(MAKE) --no-print-directory timing-sides-compact || status=1; \
 	exit $$status
 
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-hashes measure-eco1 measure-eco2 measure-eco3 \
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-hashes check-hashes-case measure-eco1 measure-eco2 measure-eco3 \
         timing-sides-eco1 timing-sides-eco2 timing-sides-eco3
 
 # every measurement on an ECO's layout, with the patched sources and bench
@@ -515,6 +515,22 @@ check-hashes:
 	@sha256sum --strict -c $(BUILD)/hashes_$(HASH_RELEASE).sha256 \
 	  || { echo "check-hashes: release $(HASH_RELEASE) does not rebuild to $(HASH_FILE)"; exit 1; }
 	@echo "check-hashes: release $(HASH_RELEASE), $$(wc -l < $(BUILD)/hashes_$(HASH_RELEASE).sha256) files as in $(HASH_FILE)"
+
+# The hash check on a chain record of release 1.3 with two flops swapped,
+# which it must fail
+HASH_CASE_DIR := $(BUILD)/ci/cases/hashes
+
+check-hashes-case: eco3
+	@mkdir -p $(HASH_CASE_DIR)
+	@sed '3{h;d};4{G}' $(ECO3_CHAINS) > $(HASH_CASE_DIR)/scan_chains.txt
+	@! cmp -s $(ECO3_CHAINS) $(HASH_CASE_DIR)/scan_chains.txt || { echo "check-hashes-case: the edit changed nothing"; exit 1; }
+	@awk '$$3 == "$(ECO3_CHAINS)" { print $$1, $$2, "$(HASH_CASE_DIR)/scan_chains.txt" }' $(HASH_FILE) > $(HASH_CASE_DIR)/hashes.txt
+	@test -s $(HASH_CASE_DIR)/hashes.txt || { echo "check-hashes-case: $(HASH_FILE) has no line for $(ECO3_CHAINS)"; exit 1; }
+	@if $(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.3 HASH_FILE=$(HASH_CASE_DIR)/hashes.txt; then \
+	  echo "check-hashes-case: the check passed a changed chain record"; exit 1; \
+	else \
+	  echo "check-hashes-case: the check failed on the changed chain record, as it must"; \
+	fi
 
 signoff-1.3: final eco1 eco2 eco3
 	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.3

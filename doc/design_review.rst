@@ -652,7 +652,8 @@ floorplan was built.
      - runs/27_hashes.txt holds the hashes of run 27's routed DEFs, ECO
        netlists, chain records and ECO 3's synthesis; make signoff-1.0 to
        signoff-1.3 fail on any mismatch.
-     - make check-hashes, and its failure on a changed chain record
+     - make check-hashes, and make check-hashes-case, in which it fails
+       on a chain record with two flops swapped
    * - C5
      - The floorplan check and the utilization measurement held 54% for
        every layout, so the compact floorplan would fail them, and a
