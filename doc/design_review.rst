@@ -682,7 +682,7 @@ floorplan was built.
      - The feed points move into one table per outline; the compact one
        is derived by the same rule (P1, section 16.5), and the mesh is
        strengthened.
-     - sign-off's drop analysis of release 2.0, make feed-points-compact
+     - sign-off's drop analysis of release 2.0 (run 30), make check-feed-points
    * - P1
      - The pad rule of release 1.0's table also drops the VDD row at y =
        225 um on the compact die, so VDD keeps 16 of 20 bumps and 24 of

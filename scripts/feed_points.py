@@ -84,7 +84,7 @@ def feed_points(die, straps, origin):
                             points[rail].append(point)
                         else:
                             dropped[rail].append((x, y + step))
-                else:
+                elif die[0] <= x <= die[2] and die[1] <= y <= die[3]:
                     dropped[rail].extend((x, y + step) for step in POINT_STEPS)
                 x += BUMP_PITCH
             y += BUMP_PITCH
@@ -142,7 +142,7 @@ def main():
     for rail in BUMP_OFFSET:
         bumps = len(points[rail]) // len(POINT_STEPS)
         print(f"feed_points: {rail} {bumps} bumps, {len(points[rail])} points, "
-              f"{len(dropped[rail])} points of bumps whose pad leaves the die")
+              f"{len(dropped[rail])} points of bumps centred on the die whose pad leaves it")
 
     if args.output:
         write_table(points, die, args.origin, args.def_path, args.output)
