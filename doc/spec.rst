@@ -13,7 +13,10 @@ integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
 The ports, frame formats and registers are specified in the document
 *maize_mre interface*. This document gives the design behind them.
 
-This is the specification of release 1.3. Release 1.1 is release 1.0 with
+This is the specification of releases 2.0 and 1.3. Release 2.0 is
+release 1.3's engine laid out again from its sources in a smaller die
+(section 16), and sections 10.1 and 10.3 give release 1.3's outline and
+centre band. Release 1.1 is release 1.0 with
 one change made as an ECO on its routed layout (ECO 1, section 5.8).
 Release 1.2 adds spare cells to release 1.1's layout (ECO 2, section 14).
 Release 1.3 makes two changes of function in metal and via layers alone,
@@ -2629,7 +2632,9 @@ bumps at x = 33, 83 and 183 um) feeds M7 through up to 10.8 um of M8.
 M5, M6 and M7 keep release 1.0's straps. The goal is 2.7% or less on each
 rail, a tenth below the limit. If the mesh does not reach it, M7's straps
 are set to 10.8 um as well, under every M9 strap, which costs M7 about 6%
-of its signal tracks, and only then are the M6 straps widened.
+of its signal tracks, and only then are the M6 straps widened. The mesh
+alone reached it: 2.15% on VDD and 2.20% on VSS (run 30), so M7 kept its
+straps.
 
 16.6 Clock trees
 ----------------
