@@ -751,3 +751,109 @@ floorplan was built.
      - Release 1.0's early sign-off leaves CI (its layout is held to run
        27's hashes instead), and release 2.0's runs.
      - the release run's make ci times
+
+
+7 Review of release 1.4
+=======================
+
+The request for release 1.4 (ECO 4, a status byte of 0 in PROTOCOL
+completions and the ID 0x4D524503, in metal alone on release 1.3) was
+reviewed once before it was filed, in one reading of the request against
+the requirements and the project as released with release 2.0: the
+interface's sections 2.4 and 3.8 to 3.10, the specification's sections 13
+to 16, the merger, parser and sequencer, the reference model, ECO 3's
+scripts and make rules, the sign-off configurations and runs 26, 27 and
+32. Its faults are P1 to P7 below, and the request was fixed for each. The
+plan of *maize_mre specification*, section 17, was then reviewed once,
+before the edit table was committed and before the estimate or ECO 4's
+script first ran, by a reader who had no part in it and who recomputed its
+mapping, counts, distances and estimates against release 1.3's netlist,
+spare table and routed slack. Its faults are Q1 onward, and the plan was
+fixed for each before the edit table was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 31 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Section 14.2's reach, D = (S - 10 - t) / 3, leaves a path near
+       +10 ps. A status-byte path at S = 100 ps with a fast AND2 (t = 28.3
+       ps) is in reach up to 20.6 um, and at 20 um estimates +11.7 ps, 38
+       ps under the +50 ps bar, and a spare BUF on that same path would
+       take it to -24.6 ps.
+     - high
+     - ECO 4 takes its spares within its own reach against the bar, D = (S
+       - 60 - t) / 3 on each new or lengthened path (section 17.6); a BUF
+       only takes loads off a loaded driver on an existing path, and
+       otherwise a nearer or faster spare is taken, or the fix is cut where
+       the slack allows it.
+     - make eco4-plan before the ECO is built, make eco4-estimate against
+       the routed slack in ECO 4's record, and sign-off's setup
+   * - P2
+     - A launching flop of the status path at S = 110 ps, 18 um from its
+       half-tile cluster (reach 22.5 um), falls to 66.7 ps after a fast
+       AND2 5 um away, still above +50, and its reach becomes 8.1 um
+       standard and 12.0 um fast, a miss that the exception for a spare
+       taken from a cell does not cover.
+     - medium
+     - The reach measurement also excepts cells whose reach shrank because
+       ECO 4 took slack from their paths, listed with slack before and
+       after; any other miss fails (section 17.8).
+     - the spare reach measurement on ECO 4's layout
+   * - P3
+     - make eco3-protocol-status is hard-wired to ECO 3's mutant copy,
+       built from eco/*.patch and eco/eco3/*.patch only, so it fails
+       whatever ECO 4 does, and editing it would remove the target of the
+       miss that releases 1.0 to 1.3 and 2.0 keep.
+     - medium
+     - make eco4-protocol-status runs the sense test with format-error
+       statuses 0x02, 0x5A and 0xA5 on ECO 4's copy and must pass; ECO 3's
+       target stays, failing, as the listed miss of the earlier releases.
+     - both targets in the release run
+   * - P4
+     - The view selection defaulted to release 2.0 and sent any release
+       that it did not know to the compact layout, so make views
+       VIEW_RELEASE=1.4 would write release 2.0's views under 1.4's name.
+     - medium
+     - Release 1.4 joins the view selection with ECO 4's results, DEF,
+       configuration and spare table, and an unknown release fails; the
+       release run calls make handoff VIEW_RELEASE=1.4.
+     - make handoff VIEW_RELEASE=1.4 in the release run
+   * - P5
+     - In a fresh clone make signoff rebuilds releases 1.0 to 1.3 and runs
+       ECO 4 on that rebuild, which the frozen table and the mask
+       comparison also take as the cut layout, while the hash check ran
+       only in make signoff-1.3, so a rebuild that differs from the cut
+       layout would still let release 1.4 pass.
+     - medium
+     - make signoff, and the rule of ECO 4's layout itself, check release
+       1.3's rebuilt files against run 27's hashes before ECO 4's script
+       runs.
+     - make signoff in the release run
+   * - P6
+     - The lock holds release 1.3's bench, model and patches but nothing of
+       ECO 4, and the bench that decides release 1.4 is built with ECO 4's
+       bench patch, so a patch that took the expected ID from the design's
+       constant, or expected the status byte on PROTOCOL, would pass the
+       lock together with a matching RTL error.
+     - medium
+     - The patch adds cases and the ID literal only, changes no existing
+       check and not the reference model, and its diffstat is in the
+       record; ECO 4's hand mutants stand for it until it joins the lock
+       at the review of release 1.4.
+     - make eco4-mutants; the lock from its review on
+   * - P7
+     - The request timed the review before the first commit of a netlist
+       edit, database or routed result, but netlists and databases are
+       never committed, so an edit table built in the working tree before
+       the review, as ECO 3's was, would meet the rule.
+     - medium
+     - These rows are committed before the edit table is committed and
+       before the estimate or ECO 4's script first runs in any tree, and
+       the record names both commits.
+     - ECO 4's run record and the commit order

@@ -8,14 +8,19 @@ ring on the south edge configures it and reads its counters. This document
 specifies what is seen at these ports and registers. The design behind them is
 given in *maize_mre specification*.
 
-This is the interface of release 1.3. Release 1.1 is release 1.0 with one
+This is the interface of release 1.4. Release 1.1 is release 1.0 with one
 change made as an ECO on its routed layout (ECO 1), which adds the port
 activity bits of STATUS (sections 4.2 and 4.3). Release 1.2 adds spare cells
 (ECO 2) and changes nothing at these ports. Release 1.3 makes two changes in
 metal alone with those spares (ECO 3): the sense key is taken from short
 sense data (section 3.8), and the ID register reads a new revision (section
-4.2). Text that holds from release 1.1 on is marked ECO 1, and text that
-holds for release 1.3 alone is marked ECO 3.
+4.2). Release 1.4 makes two more in metal alone on release 1.3 (ECO 4): a
+completion whose code is not TARGET carries a status byte of 0 (section
+2.4), and the ID register reads a new revision (section 4.2). Release 2.0
+is release 1.3's engine in a smaller die, with release 1.3's function and
+ID. Text that holds from release 1.1 on is marked ECO 1, text that holds
+from release 1.3 on is marked ECO 3, and text that holds for release 1.4
+alone is marked ECO 4.
 
 
 1 Ports
@@ -382,7 +387,12 @@ below.
      - engine tag
 
 The status byte, sense key, ASC and ASCQ are taken from the reported FCP_RSP
-for code TARGET and are 0 for every other code. The codes are listed below.
+for code TARGET and are 0 for every other code, whichever port's end is
+reported and in whichever order the two ends arrive (ECO 4). Releases 1.0 to
+1.3 and 2.0 miss this rule in one case: an FCP_RSP with a format error
+(section 3.9) and a non-zero SCSI status ends with PROTOCOL and reports that
+status byte. Their sense key, ASC and ASCQ are 0 there, as the rule says.
+The codes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -849,9 +859,9 @@ count one per event.
    * - 0x00
      - ID
      - RO
-     - 0x4D524502
-     - identity; 0x4D524501 up to release 1.2, 0x4D524502 from release 1.3
-       (ECO 3)
+     - 0x4D524503
+     - identity; 0x4D524501 up to release 1.2, 0x4D524502 in releases 1.3
+       (ECO 3) and 2.0, 0x4D524503 in release 1.4 (ECO 4)
    * - 0x01
      - CTRL
      - RW

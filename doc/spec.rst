@@ -13,10 +13,12 @@ integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
 The ports, frame formats and registers are specified in the document
 *maize_mre interface*. This document gives the design behind them.
 
-This is the specification of releases 2.0 and 1.3. Release 2.0 is
+This is the specification of releases 2.0, 1.4 and 1.3. Release 2.0 is
 release 1.3's engine laid out again from its sources in a smaller die
 (section 16), and sections 10.1 and 10.3 give release 1.3's outline and
-centre band. Release 1.1 is release 1.0 with
+centre band. Release 1.4 makes two more changes of function on release
+1.3's layout in metal alone, with the spares that ECO 3 left (ECO 4,
+section 17). Release 1.1 is release 1.0 with
 one change made as an ECO on its routed layout (ECO 1, section 5.8).
 Release 1.2 adds spare cells to release 1.1's layout (ECO 2, section 14).
 Release 1.3 makes two changes of function in metal and via layers alone,
@@ -2696,3 +2698,391 @@ east-west traffic meets the west end of the row and only M6 crosses the
 store. That arrangement was routed to judge its routability by the
 detailed router's DRC count, which reached 0. The gate is a listed miss
 of release 2.0.
+
+
+17 PROTOCOL status and revision (ECO 4, release 1.4)
+====================================================
+
+Release 1.3's base layers and metal are taken as cut. Release 1.4 makes two
+changes of function on release 1.3's routed layout in metal and via layers
+alone, with the spare cells of section 14 that ECO 3 left free, and no cell
+is added, removed, moved or resized, no threshold changes and no filler is
+touched.
+
+* A completion whose code is not TARGET carries a status byte, sense key,
+  ASC and ASCQ of 0 (*maize_mre interface*, section 2.4), on both ports,
+  whichever port's end is reported and in whichever order the two ends
+  arrive. TARGET completions keep the response's fields, and good
+  completions do not change. Releases 1.0 to 1.3 report the SCSI status
+  byte of an FCP_RSP with a format error in its PROTOCOL completion.
+* The ID register reads 0x4D524503 (*maize_mre interface*, section 4.2).
+
+Release 2.0 is not changed. It keeps release 1.3's function and ID, and
+the PROTOCOL status miss stays listed for it and for releases 1.0 to 1.3.
+
+17.1 Paths
+----------
+
+A completion's status byte, sense key, ASC and ASCQ come from an exchange
+end, through four stages. Each is traced below in the RTL of ECO 3's copy.
+
+1. The parser's end event. At the end of a kept frame the parser loads
+   ``ev.scsi_status`` with the status byte captured from word 4 whatever
+   the frame is, so an XFER_RDY event can carry any byte there too. It
+   loads ``ev.sense_key`` only under ``key_valid`` and ``ev.asc`` and
+   ``ev.ascq`` only under ``sense_valid``, and both terms need an FCP_RSP
+   without a format error, so the three sense fields are 0 on an XFER_RDY
+   event and on a format error.
+2. The sequencer's response record. The pipeline copies the event into
+   ``event_scsi_status`` and the sense fields, and builds the record
+   ``rsp_next`` from 0. Only an FCP_RSP that closes a fresh exchange
+   (``closed_by_rsp``) copies the four fields, with code PROTOCOL for a
+   format error, TARGET for a response that is not good and GOOD
+   otherwise. A refused XFER_RDY (``protocol_fail``, PROTOCOL), a timeout
+   (TIMEOUT) and a port reset (PORT_RESET) leave all four fields at 0, so
+   the status byte of an XFER_RDY event never leaves the pipeline.
+3. The partner store. The first end of a command to reach the merger is
+   written to its port's store, 32 bits (good, code and the four fields),
+   and read back when the other port's end arrives. The store keeps the
+   fields as written.
+4. The merger's two legs. The completion build reports the stored end
+   when it is not good (the first leg) and the arriving end otherwise
+   when that is not good (the second leg), each with its code and four
+   fields. A REJECTED completion, which the sequencer's reject record
+   feeds, carries only its code. A good completion carries code GOOD and
+   zero fields.
+
+A GOOD end has status 0, since ``rsp_good`` needs it, and its fields are
+not reported. The ends with another code than TARGET and a non-zero field
+are therefore the PROTOCOL ends of an FCP_RSP with a format error, whose
+status byte is any byte the target sent, and whose sense fields stage 1
+has already cleared. That is the only case that reaches a completion
+today.
+
+The fix cuts the status byte in stage 4, in both legs: each leg reports
+the status byte only when its code is TARGET. A cut there covers every
+code (PROTOCOL of either cause, TIMEOUT, PORT_RESET and REJECTED), both
+ports, since the legs take either port's end, and both orders, since the
+stored end and the arriving end each pass one leg. The sense key, ASC and
+ASCQ are not cut: stage 1 already gives 0 for every end that is not
+TARGET, and a cut on them would add 20 gates to the patch for no change of
+function. A cut in stage 1 would need a gate on each of the 16 event bits
+of the two parsers, and one in stage 2 the same, so stage 4, with 8 gates
+and one decode beside the completion queue, is the smallest.
+
+17.2 Cases
+----------
+
+The bench's change is ``eco/eco4/bench.patch``, applied to ECO 4's copy
+of the sources only. It adds cases and the ID literal, and changes no
+existing check and not the reference model, which already gives 0 for
+every code but TARGET. The cases run inside the sign-off bench's runs,
+since it takes at most twelve, and ``+test=protocol_status`` runs them
+alone.
+
+* A format-error FCP_RSP with a non-zero status on each port, arriving
+  first and arriving second, with the other port good, and with the other
+  port failing TARGET in both orders, so that the first failing end is
+  reported either way.
+* Status values 0x02, 0x5A and 0xA5, which between them set every bit of
+  the byte.
+* The same values in TARGET responses, reported unchanged.
+* A refused XFER_RDY, a timeout and a port reset, each with 0 in all four
+  fields.
+* The expected ID, the interface's literal 0x4D524503, typed in the bench's
+  own package.
+
+The patch joins the lock at the review of release 1.4; until then ECO 4's
+hand mutants (``make eco4-mutants``) stand for it. ``make
+eco4-protocol-status`` runs the sense test with format-error statuses
+0x02, 0x5A and 0xA5 on ECO 4's copy and must pass. ``make
+eco3-protocol-status`` stays as it is and keeps failing on release 1.3's
+sources, the listed miss of releases 1.0 to 1.3 and 2.0.
+
+17.3 RTL change
+---------------
+
+The change is ``eco/eco4/rtl.patch`` over ECO 3's patched sources. In the
+merger's completion build each leg's status byte becomes
+
+    first leg:  scsi_status = (first.code == TARGET) ? first.scsi_status : 0
+    second leg: scsi_status = (arriving.code == TARGET) ? arriving.scsi_status : 0
+
+with the two legs otherwise unchanged, and ``ID_VALUE`` in the design's
+package becomes 0x4D524503. The changed terms are the eight status bits of
+the completion that the completion queue's write port takes (bits 31 to 24
+of its data) and bit 0 of the ID value. The synthesis of the patched sources
+(``make eco4-synth``) is the equivalence reference. It holds 50,626 cells
+and 15,562 registers, against 50,161 and 15,562 for ECO 3's sources: the
+registers do not change, and the synthesis maps the cone beside the
+completion queue afresh.
+
+17.4 Gate-level patch
+---------------------
+
+No tool computes a functional patch, so the changed cones are mapped by
+hand onto release 1.3's final netlist, and the result is the edit table
+``eco/eco4/edits.txt``, in the format of ECO 3's: one line a pin, with the
+net that it leaves and the net that it joins, and the equations in its
+comments.
+
+In release 1.3's netlist each of the eight status bits is one OAI22 gate
+that selects between the stored end's register and the arriving end's,
+followed on seven bits by two or three hold buffers, and the last net of
+each bit has one load, the completion queue macro's write data pin
+(``u_merger.u_cplq.u_macro``, west edge at x = 31.81 um, bits 24 to 31
+from y = 27.13 to 29.15 um). The code bits c2, c1 and c0 (write data 19
+to 17) are built the same way, and the nets at hand are c2 (net12842), c0
+(net12830) and NOT c1 (net12916, the input of the inverter that drives
+bit 18). The patch keeps every existing gate and puts one AND function of
+the status bit and a decode of the code between each status net and its
+macro pin:
+
+    code_low_off  = NAND2(NOT c1, c0)              c1 set or c0 clear
+    code_target   = NOR2(c2, code_low_off)         code == 1, TARGET
+    status_N      = AND(status net N, code_target) for N = 24 to 31
+
+Each status net then drives the spare's input alone, and the macro pin
+moves to the spare's output. The spares are taken from the two standard
+clusters nearest the pins, c000 at (24.5, 28.3) um and c006 at (29.4,
+41.3) um, listed below. All are RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 32 36
+
+   * - Spare
+     - Kind
+     - Function and unused inputs
+     - Loads and distance (um, Manhattan)
+   * - spare_c000_nand2
+     - NAND2x1
+     - code_low_off = NAND2(net12916, net12830)
+     - the NOR2, 1.1
+   * - spare_c000_nor2
+     - NOR2x1
+     - code_target = NOR2(net12842, code_low_off)
+     - four gates of c000 (0.4 to 1.1) and four of c006 (17.6 to 17.9)
+   * - spare_c000_and2
+     - AND2x2
+     - bit 26 = AND2(net12878, code_target)
+     - macro pin, 7.2
+   * - spare_c000_ao21
+     - AO21x1
+     - bit 25 = AO21(net12881, code_target, B); B moves from the tie high
+       net to the tie low net
+     - macro pin, 7.5
+   * - spare_c000_and5
+     - AND5x1
+     - bit 28 = AND5(net12850, code_target, C, D, E); C, D and E move from
+       the tie low net to the tie high net
+     - macro pin, 8.0
+   * - spare_c000_aoi21, spare_c000_inv
+     - AOI21x1, INVx2
+     - bit 24 = INV(AOI21(_017887_, code_target, B)); B stays on the tie low
+       net, so the AOI21 is a NAND2
+     - the INV, 0.7; macro pin, 9.3
+   * - spare_c006_and2
+     - AND2x2
+     - bit 31 = AND2(net12815, code_target)
+     - macro pin, 14.4
+   * - spare_c006_ao21
+     - AO21x1
+     - bit 30 = AO21(net12812, code_target, B); B to the tie low net
+     - macro pin, 15.0
+   * - spare_c006_and5
+     - AND5x1
+     - bit 29 = AND5(net12820, code_target, C, D, E); C, D and E to the tie
+       high net
+     - macro pin, 16.1
+   * - spare_c006_nand2, spare_c006_inv
+     - NAND2x1, INVx2
+     - bit 27 = INV(NAND2(net12844, code_target))
+     - the INV, 2.3; macro pin, 15.5
+
+The kinds follow from what each cluster holds: a cluster has one AND2, one
+AO21 and one AND5, which serve as AND2 once their unused inputs sit at the
+level that passes, and one NAND2 or AOI21 with the INV for a fourth. Cluster
+c000 gives its NAND2 and NOR2 to the decode, because the decode's three
+inputs lie 7.8 to 8.7 um from it, and its gates take the three bits of
+least slack (25, 26 and 28) and bit 24. Cluster c006 takes the other four.
+The two-stage gates take bits 24 and 27, which have the most slack. The
+decode's inputs are the code nets after their hold buffers, beside the
+macro, so the new paths start late and keep their hold margin.
+
+Release 1.3's status nets lose the macro pin and gain the spare input, the
+three code nets gain one load each, and the tie nets of c000 and c006 lose
+or gain the unused inputs. The table moves 51 pins (30 of them leave tie
+nets), creates 12 nets and touches 29: the 12 new ones, 13 functional nets
+that gain or lose a pin and the 4 tie nets.
+
+17.5 ID
+-------
+
+The ID register is no register. The ring's read path builds its value as
+terms of the read multiplexer, and read_hold bit 0 loads through the AO32
+gate ``_056147_``: (value AND load AND A3) OR (read_hold AND NOT load).
+Up to release 1.2 its A3 input was a second copy of the load enable
+(net3089), and the value term gave bit 0 = 1 at index 0. ECO 3 moved A3
+to the existing term "index is not 0" (``_021796_``), which cleared bit 0
+at index 0 for 0x4D524502 (section 15.3). Release 1.4 sets bit 0 to 1 by
+moving A3 back to the load enable, with no spare: at index 0 the bit is
+then release 1.2's value term, which is 1, and at every other index
+"index is not 0" is 1, so the bit is unchanged there. Bits 1 to 31 do not
+change.
+
+17.6 Timing plan
+----------------
+
+Section 14.2's reach, D = (S - 10 ps - t) / 3 ps/um, is sized for sign-off's
+bar of 0 and leaves a path near +10 ps. ECO 4 takes its spares within its
+own reach against ECO 3's bar of +50 ps (section 15.5),
+
+    D = (S - 60 ps - t) / (3 ps/um)
+
+on each new or lengthened path, with S that path's routed slack before the
+change, at SS in functional mode, and t the standard delays of section
+14.2. Each path's estimate below is S less t and 1.5 ps for each micron of
+wire that the change adds, before the change is made; the estimate of
+``make eco4-plan``, taken on release 1.3's database with the edit table
+applied in memory, and the routed slack are added beside it in the run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 15 15
+
+   * - Path (end pin)
+     - S (ps)
+     - t (ps)
+     - D (um)
+     - Wire to spare (um)
+     - Wire added (um)
+     - Estimate (ps)
+   * - status bit 26, AND2 of c000
+     - 253.0
+     - 40.5
+     - 50.8
+     - 5.9
+     - 11.6
+     - 195.1
+   * - status bit 25, AO21 of c000
+     - 260.4
+     - 45.0
+     - 51.8
+     - 6.6
+     - 12.1
+     - 197.3
+   * - status bit 28, AND5 of c000
+     - 267.6
+     - 71.8
+     - 45.3
+     - 5.9
+     - 11.8
+     - 178.1
+   * - status bit 24, AOI21 and INV of c000
+     - 392.5
+     - 50.0
+     - 94.2
+     - 10.7
+     - 15.2
+     - 319.6
+   * - status bit 31, AND2 of c006
+     - 330.8
+     - 40.5
+     - 76.8
+     - 13.5
+     - 25.7
+     - 251.8
+   * - status bit 30, AO21 of c006
+     - 329.6
+     - 45.0
+     - 74.9
+     - 14.1
+     - 27.4
+     - 243.4
+   * - status bit 29, AND5 of c006
+     - 331.0
+     - 71.8
+     - 66.4
+     - 15.5
+     - 29.7
+     - 214.6
+   * - status bit 27, NAND2 and INV of c006
+     - 337.0
+     - 51.6
+     - 75.1
+     - 14.6
+     - 28.5
+     - 242.6
+   * - c0 through the decode to bit 29 (new)
+     - 342.1
+     - 133.5
+     - 49.5
+     - 8.7
+     - 43.7
+     - 143.0
+
+The path from c0 through the NAND2, the NOR2 and c006's AND5 is the
+longest new one: its S is that of c0's own macro pin, the wire runs 8.7 um
+to the decode, 17.8 um to the AND5 and 16.1 um to the pin, and it stands
+about 90 ps above the bar. The paths from c2 (S = 340.6 ps) and NOT c1
+(470.9 ps) skip the NAND2 or start later and stand above it. The drivers
+that gain a load, the hold buffers of c2 and c0 and the buffer before bit
+18's inverter, each drive one macro pin or the inverter beside it with
+340.6, 342.1 and 470.9 ps of slack, and the load of one spare input with
+its wire costs a few picoseconds, so no spare buffer takes loads off them.
+ID bit 0's A3 joins the load enable net3089, whose worst load has 495 ps;
+its new path from the load enable to read_hold bit 0 is the path that A2
+already has.
+
+Hold at FF: the eight status pins have 15.9 to 29.3 ps of hold slack in
+release 1.3, which the hold buffers of the flow set, and every path to
+them gains a spare's delay and wire, so their hold rises. The new paths
+from the code nets pass the decode and a gate after the hold buffers of
+the code bits, whose own pins have 17.6 to 24.6 ps, so they stand above
+those figures by at least three gate delays. Shift mode is unchanged:
+ECO 4 touches no flop, scan pin or clock net.
+
+17.7 Layers
+-----------
+
+The change may use M1 to M7 and V1 to V6, as ECO 3 did (section 15.6): the
+router's range is M2 to M7, it reaches the cells' pins through M1 and V1,
+and the macro's write data pins lie on M4. M8 and M9, which carry power,
+and V7 and V8, which reach them, keep every shape, and the sign-off
+configuration freezes them by name. No base layer may change: every cell,
+filler and tap keeps its master and place, which the sign-off's frozen
+check and the per-layer comparison of release 1.3's and release 1.4's GDS
+(``make eco4-masks``) both judge. The run record lists the masks that
+changed.
+
+17.8 Spares left and reach
+--------------------------
+
+ECO 4 uses 12 of the 3,572 spares that ECO 3 left free, seven of cluster
+c000 and five of c006, so 3,560 stay free. The spare reach on ECO 4's
+layout is measured with the free spares only. It passes when no logic cell
+is beyond reach except the cells that lost their last spare of a kind
+within reach to a used spare, which it lists by cell, kind and distance to
+the next free one, and the cells whose reach shrank because ECO 4 took
+slack from their paths, listed with their slack before and after. Any
+other cell beyond reach fails it. Release 1.3 lists no cell (section
+15.7).
+
+17.9 Build and sign-off
+-----------------------
+
+ECO 4's copy of the sources is ECO 3's copy with ``eco/eco4/*.patch``
+applied. ``make signoff`` rebuilds release 1.3 through release 1.0's flow
+and ECO 1 to ECO 3, checks the rebuilt files against run 27's hashes,
+since the frozen table and the mask comparison take that rebuild as the
+cut layout, and only then runs ECO 4's script on release 1.3's final
+database. The script applies the edit table, destroys the wiring of the
+touched nets only, routes them incrementally and extracts, with no
+placement, legalization or filler step. ECO 4's sign-off configuration
+includes the locked limits and release 1.0's feed points, and its frozen
+table against release 1.3's final layout keeps ports, base layers,
+placement, pins, pin order, outline and clock tree, with M8, M9, V7 and V8
+frozen by name. ECO 4 joins no flop to a clock leaf, so the table names no
+exception. Its goals hold cells added, removed, moved and resized at 0.
