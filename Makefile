@@ -202,8 +202,10 @@ include eco/eco.mk
 include eco/eco2.mk
 include eco/eco2_power.mk
 include eco/eco3/eco3.mk
+include eco/eco4/eco4.mk
 include eco/mutants.mk
 include eco/eco3/mutants.mk
+include eco/eco4/mutants.mk
 include flow/compact.mk
 
 # ---------------------------------------------------------------- hand-off views
@@ -212,18 +214,19 @@ include flow/compact.mk
 # order and, from release 1.2 on, the spare table. The views read the
 # routed layout as it stands and start no stage of the flow, so the
 # release's layout comes first (make compact-final for release 2.0, make
-# final, eco1, eco2 and eco3 for the earlier ones). They are redone when
-# the content of the layout or of their own inputs changes. They are
-# release 2.0's, from the compact layout, in build/views; VIEW_RELEASE=1.3,
+# final and eco1 to eco4 for the others). They are redone when the
+# content of the layout or of their own inputs changes. They are release
+# 2.0's, from the compact layout, in build/views; VIEW_RELEASE=1.4, 1.3,
 # 1.2, 1.1 or 1.0 writes that release's from its own into
-# build/views_RELEASE.
-VIEW_RELEASE ?= 2.0
-view_pick     = $(word $(words $(filter-out $(VIEW_RELEASE),1.0 1.1 1.2 1.3 2.0) x),$(1))
-VIEW_RESULTS := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_RESULTS),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_RESULTS),$(COMPACT_RESULTS)))))
-VIEW_DEF     := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_DEF),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_DEF),$(COMPACT_DEF)))))
-VIEW_CONFIG  := $(if $(filter 2.0,$(VIEW_RELEASE)),$(COMPACT_CONFIG),flow/config.mk)
-VIEWS        := $(BUILD)/views$(if $(filter 2.0,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
-VIEW_SPARES  := $(filter 1.2 1.3 2.0,$(VIEW_RELEASE))
+# build/views_RELEASE, and any other release fails.
+VIEW_RELEASE  ?= 2.0
+VIEW_RELEASES := 1.0 1.1 1.2 1.3 1.4 2.0
+VIEW_KNOWN    := $(filter $(VIEW_RELEASES),$(VIEW_RELEASE))
+VIEW_RESULTS  := $(if $(filter 1.0,$(VIEW_RELEASE)),$(RESULTS),$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_RESULTS),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_RESULTS),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_RESULTS),$(if $(filter 1.4,$(VIEW_RELEASE)),$(ECO4_RESULTS),$(COMPACT_RESULTS))))))
+VIEW_DEF      := $(if $(filter 1.0,$(VIEW_RELEASE)),$(DEFS)/6_final.def,$(if $(filter 1.1,$(VIEW_RELEASE)),$(ECO1_DEF),$(if $(filter 1.2,$(VIEW_RELEASE)),$(ECO2_DEF),$(if $(filter 1.3,$(VIEW_RELEASE)),$(ECO3_DEF),$(if $(filter 1.4,$(VIEW_RELEASE)),$(ECO4_DEF),$(COMPACT_DEF))))))
+VIEW_CONFIG   := $(if $(filter 2.0,$(VIEW_RELEASE)),$(COMPACT_CONFIG),flow/config.mk)
+VIEWS         := $(BUILD)/views$(if $(filter 2.0,$(VIEW_RELEASE)),,_$(VIEW_RELEASE))
+VIEW_SPARES   := $(filter 1.2 1.3 1.4 2.0,$(VIEW_RELEASE))
 VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
                 $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
@@ -252,6 +255,7 @@ views: $(VIEWS)/views.done
 
 # the hash of the routed layout and the view scripts
 $(VIEWS)/inputs.sha: FORCE
+	@test -n "$(VIEW_KNOWN)" || { echo "views: release '$(VIEW_RELEASE)' is none of $(VIEW_RELEASES)"; exit 1; }
 	@mkdir -p $(@D)
 	@for input in $(VIEW_LAYOUT); do \
 	  test -f $$input || { echo "views: $$input is missing, build release $(VIEW_RELEASE)'s layout first"; exit 1; }; \
@@ -403,19 +407,23 @@ include scripts/scripts.mk
 include ci.mk
 
 # ---------------------------------------------------------------- sign-off
-# Release 2.0 is release 1.3's sources laid out again in the compact
-# outline (flow/compact). make signoff builds it to GDS with its spares
-# and views, then runs its sign-off and the project's measurements of its
-# layout side by side, each whatever the other's verdict, and the flow's
-# timing beside sign-off's. SIGNOFF_FLAGS takes --record, which renews
+# Release 1.4 is ECO 4 on release 1.3's layout, which is ECO 3 on release
+# 1.2's, ECO 2 on release 1.1's and ECO 1 on release 1.0's. make signoff
+# builds every stage of release 1.0 to GDS and ECO 1 to ECO 3, checks the
+# rebuilt files of release 1.3 against run 27's hashes before ECO 4's
+# script runs, then builds ECO 4 and release 1.4's views, and runs its
+# sign-off and the project's measurements of its layout side by side,
+# each whatever the other's verdict, then the flow's timing beside
+# sign-off's, the mask comparison with release 1.3 and the routed slack
+# against the plan's estimate. SIGNOFF_FLAGS takes --record, which renews
 # runs/signoff.csv, or --release.
 #
-# Release 1.3 is ECO 3 on release 1.2's layout, which is ECO 2 on release
-# 1.1's, which is ECO 1 on release 1.0's. make signoff-1.3 builds every
-# stage of release 1.0 to GDS, the three ECOs and release 1.3's views,
-# compares the rebuilt files with run 27's hashes, then signs off ECO 3's
-# layout in the same way; make signoff-1.2, signoff-1.1 and signoff-1.0
-# do the same for the earlier releases.
+# Release 2.0 is release 1.3's sources laid out again in the compact
+# outline (flow/compact). make signoff-2.0 builds it to GDS with its
+# spares and views, checks its routed DEF, netlist, chain record and
+# spare table against run 30's hashes, and signs it off in the same way.
+# make signoff-1.3 to signoff-1.0 build their release, compare the rebuilt
+# files with run 27's hashes and sign it off.
 SIGNOFF_OUT   := $(BUILD)/signoff/maize_mre_eco3
 SIGNOFF_FLAGS ?=
 
@@ -460,7 +468,9 @@ timing-sides-compact:
 	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(COMPACT_DIR)/measure SIDES_FLOW=$(COMPACT_REPORTS) \
 	  SIDES_SIGNOFF=$(SIGNOFF_COMPACT)
 
-signoff: compact-final eco3-src views
+signoff-2.0: compact-final eco3-src
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=2.0
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=2.0 HASH_FILE=runs/30_hashes.txt
 	@mkdir -p $(dir $(SIGNOFF_COMPACT))
 	status=0; \
 	signoff run signoff/maize_mre_compact.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_COMPACT) > $(SIGNOFF_COMPACT).log 2>&1 & \
@@ -469,6 +479,46 @@ signoff: compact-final eco3-src views
 	wait $$run || status=1; \
 	cat $(SIGNOFF_COMPACT).log; \
 	$(MAKE) --no-print-directory timing-sides-compact || status=1; \
+	exit $$status
+
+# Release 1.4 keeps release 1.3's chain records and has its own sources,
+# synthesis and layout. Its spare reach reads release 1.3's reach listing,
+# which measure-eco4 writes first when it is missing.
+ECO3_REACH   := $(ECO3_DIR)/measure/spare_reach/spare_reach.txt
+ECO4_MEASURE := MEASURE_DIR=$(ECO4_DIR)/measure MEASURE_FINAL_DEF=$(ECO4_DEF) MEASURE_NETLIST=$(ECO4_NETLIST) \
+                MEASURE_FINAL_SPEF=$(ECO4_SPEF) MEASURE_BASE_REACH=$(ECO3_REACH) \
+                MEASURE_SYNTH=$(ECO4_SYNTH)/maize_mre.v MEASURE_CHAINS=$(ECO3_CHAINS) MEASURE_SUMMARY=$(ECO3_SUMMARY) \
+                RTL_FILES="$(ECO4_RTL)" TB_RTL="$(ECO4_RTL)" BENCH_FILES="$(ECO4_BENCH)" TB_BENCH="$(ECO4_BENCH)" \
+                IDLE_FILES="$(addprefix $(ECO4_SRC)/,tb/mre_gate_monitor.sv tb/mre_idle_gates_tb.sv)"
+SIGNOFF_ECO4 := $(BUILD)/signoff/maize_mre_eco4
+
+.PHONY: signoff-2.0 measure-eco4 timing-sides-eco4
+
+measure-eco4: eco4
+	@status=0; \
+	$(MAKE) --no-print-directory measure $(ECO4_MEASURE) || status=1; \
+	test -f $(ECO3_REACH) || $(MAKE) --no-print-directory measure-spares $(ECO3_MEASURE) || status=1; \
+	$(MAKE) --no-print-directory measure-spares $(ECO4_MEASURE) || status=1; \
+	exit $$status
+
+timing-sides-eco4:
+	@$(MAKE) --no-print-directory timing-sides MEASURE_DIR=$(ECO4_DIR)/measure SIDES_FLOW=$(ECO4_REPORTS) \
+	  SIDES_SIGNOFF=$(SIGNOFF_ECO4)
+
+signoff: final eco1 eco2 eco3
+	@$(MAKE) --no-print-directory check-hashes HASH_RELEASE=1.3
+	@$(MAKE) --no-print-directory eco4 eco4-src
+	@$(MAKE) --no-print-directory views VIEW_RELEASE=1.4
+	@mkdir -p $(dir $(SIGNOFF_ECO4))
+	status=0; \
+	signoff run signoff/maize_mre_eco4.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO4) > $(SIGNOFF_ECO4).log 2>&1 & \
+	run=$$!; \
+	$(MAKE) --no-print-directory measure-eco4 || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_ECO4).log; \
+	$(MAKE) --no-print-directory timing-sides-eco4 || status=1; \
+	$(MAKE) --no-print-directory eco4-masks || status=1; \
+	$(MAKE) --no-print-directory eco4-estimate || status=1; \
 	exit $$status
 
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 check-hashes check-hashes-case measure-eco1 measure-eco2 measure-eco3 \

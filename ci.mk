@@ -4,7 +4,7 @@
 
 CI_DIR    := $(BUILD)/ci
 CI_CONFIG := signoff/maize_mre.toml
-CI_ECO3   := signoff/maize_mre_eco3.toml
+CI_ECO4   := signoff/maize_mre_eco4.toml
 CI_MODES  := func shift
 CI_JOBS   ?= $(if $(CI),8,4)
 CI_STEPS  := ci-signoff ci-activity ci-flow ci-equivalence ci-floorplan \
@@ -41,13 +41,14 @@ ci:
 	cat $(CI_DIR)/times.txt; echo "ci: $$passed passed, 0 failed"
 
 # ---------------------------------------------------------------- sign-off on the sources
-# The sources that ship are release 1.0's with the patches of ECO 1 and
-# ECO 3 applied, so these checks run on ECO 3's patched copy, whose bench
-# holds ECO 3's sense test. Release 1.0's own sources are unchanged since
-# its release run, and running them again would take CI past its time.
-# Coverage is held from RTL freeze on.
-ci-signoff: eco3-src
-	signoff run $(CI_ECO3) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
+# The sources that ship are release 1.0's with the patches of ECO 1, ECO 3
+# and ECO 4 applied, so these checks run on ECO 4's patched copy, whose
+# bench holds ECO 3's sense test and ECO 4's PROTOCOL status cases.
+# Release 1.0's own sources are unchanged since its release run, and
+# running them again would take CI past its time. Coverage is held from
+# RTL freeze on.
+ci-signoff: eco4-src
+	signoff run $(CI_ECO4) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- port activity terms
 # The sign-off bench sees only the ports; this check holds STATUS bits 3

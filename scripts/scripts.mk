@@ -282,13 +282,16 @@ timing-sides:
 # ---------------------------------------------------------------- spare reach
 # From release 1.2 on: every logic cell's distance to the nearest free
 # spare of each kind against the reach that its setup slack allows. Spares
-# put to use count as logic cells.
+# put to use count as logic cells. MEASURE_BASE_REACH, when given, is the
+# listing of the layout that a metal-only change started from.
 MEASURE_FINAL_SPEF ?= $(RESULTS)/6_final.spef
+MEASURE_BASE_REACH ?=
 
 measure-spares:
-	$(call measure_inputs,spare_reach,$(MEASURE_FINAL_DEF) $(MEASURE_FINAL_SPEF) $(MEASURE_SDC))
+	$(call measure_inputs,spare_reach,$(MEASURE_FINAL_DEF) $(MEASURE_FINAL_SPEF) $(MEASURE_SDC) $(MEASURE_BASE_REACH))
 	$(call measure_layout,spare_reach,spare_reach,\
-	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SPEF=$(MEASURE_FINAL_SPEF) MEASURE_SDC=$(MEASURE_SDC),\
+	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SPEF=$(MEASURE_FINAL_SPEF) MEASURE_SDC=$(MEASURE_SDC) \
+	  MEASURE_BASE_REACH=$(MEASURE_BASE_REACH),\
 	  scripts/spare_reach.tcl)
 
 # ---------------------------------------------------------------- bad inputs

@@ -374,6 +374,33 @@ foreach kind $kinds {
   }
 }
 
+# ---------------------------------------------------------------- earlier slack
+# MEASURE_BASE_REACH names the listing of this measurement on the layout
+# that a metal-only change started from. A cell that misses now, but
+# would be served by today's free spares at its slack in that listing,
+# lost reach to the slack that the change took, and is listed apart.
+set base_slack {}
+if {[info exists ::env(MEASURE_BASE_REACH)] && $::env(MEASURE_BASE_REACH) ne ""} {
+  set base_path $::env(MEASURE_BASE_REACH)
+  if {![file exists $base_path]} {
+    measure_fail $measure_name "the earlier listing $base_path is missing"
+  }
+  set base_file [open $base_path]
+  while {[gets $base_file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] < 6 || ![string is double -strict [lindex $line 4]]} {
+      measure_fail $measure_name "cannot read the earlier listing line: $line"
+    }
+    dict set base_slack [lindex $line 0] [lindex $line 4]
+  }
+  close $base_file
+  if {[dict size $base_slack] == 0} {
+    measure_fail $measure_name "the earlier listing $base_path holds no cell"
+  }
+}
+
 # ---------------------------------------------------------------- misses
 # A cell is served by a kind when a free standard spare of it lies within
 # the standard reach or a free fast one within the fast reach. A cell that
@@ -387,6 +414,7 @@ foreach region $regions {
 }
 set misses {}
 set excepted {}
+set shrunk {}
 set unservable 0
 for {set index 0} {$index < $cells} {incr index} {
   set region [lindex $cell_regions $index]
@@ -409,6 +437,16 @@ for {set index 0} {$index < $cells} {incr index} {
                                [lindex $distances_all($kind,L) $index] - [dict get $reach L])}]
       if {$short_all <= 0.0} {
         lappend excepted [list $index $kind]
+        continue
+      }
+    }
+    set name [lindex $names $index]
+    if {[dict exists $base_slack $name] && [dict get $base_slack $name] > [lindex $slacks $index]} {
+      set before [dict get $base_slack $name]
+      set short_before [expr {min($standard - min($reach_cap_um, ($before - $margin_ps - [dict get $gate_ps R]) / (2.0 * $wire_ps_per_um)),
+                                  $fast - min($reach_cap_um, ($before - $margin_ps - [dict get $gate_ps L]) / (2.0 * $wire_ps_per_um)))}]
+      if {$short_before <= 0.0} {
+        lappend shrunk [list $index $kind $before]
         continue
       }
     }
@@ -471,6 +509,21 @@ if {[llength $excepted] > 0} {
     set reach [lindex $reaches $index]
     puts [format "  %-60s %-6s %8.1f %8.1f %8.1f %8.1f" [lindex $names $index] $kind \
       [lindex $distances($kind,R) $index] [lindex $distances($kind,L) $index] [dict get $reach R] [dict get $reach L]]
+  }
+}
+
+# cells whose reach shrank with the slack that the change took
+if {[dict size $base_slack] > 0} {
+  set shrunk_cells [llength [lsort -unique [lmap entry $shrunk { lindex $entry 0 }]]]
+  puts "spare_reach: $shrunk_cells cells lost reach to the slack that the change took, [llength $shrunk] cell and kind pairs, which do not fail"
+  if {[llength $shrunk] > 0} {
+    puts "Each such cell and kind, with its slack before and after in ps and the distance to the nearest free spare of the kind in um:"
+    puts [format "  %-60s %-6s %8s %8s %8s %8s" cell kind before after standard fast]
+    foreach entry [lsort -index 0 -integer $shrunk] {
+      lassign $entry index kind before
+      puts [format "  %-60s %-6s %8.1f %8.1f %8.1f %8.1f" [lindex $names $index] $kind $before [lindex $slacks $index] \
+        [lindex $distances($kind,R) $index] [lindex $distances($kind,L) $index]]
+    }
   }
 }
 

@@ -1,0 +1,3 @@
+# ============================================================================
+# mutants.mk : hand mutants of the ECO 4 logic against the bench
+# ============================================================================
