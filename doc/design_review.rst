@@ -857,3 +857,39 @@ fixed for each before the edit table was committed.
        before the estimate or ECO 4's script first runs in any tree, and
        the record names both commits.
      - ECO 4's run record and the commit order
+   * - Q1
+     - The reach measurement lists cells whose reach shrank only when it is
+       given release 1.3's reach listing, and a fresh clone's make signoff
+       never measures release 1.3, so such a cell would count as a plain
+       miss and fail the measurement, where section 17.8 lists it. No cell
+       of the 69 in the fan-in of the changed pins falls out of reach on
+       the plan's figures, so no verdict changes today.
+     - low
+     - ECO 4's measurements pass release 1.3's listing, and make
+       measure-eco4 first measures release 1.3's spare reach when the
+       listing is missing.
+     - make measure-eco4, whose log shows the line of cells that lost
+       reach to the change, and which fails when the listing is missing
+   * - Q2
+     - make signoff signs off release 1.4 from this release on and no
+       longer release 2.0, which moved to make signoff-2.0, while section
+       17.9 and the README's table of targets said nothing of it.
+     - low
+     - Section 17.9 names both targets, and the README's table of targets
+       follows the Makefile.
+     - the release run's make signoff and make signoff-2.0
+   * - Q3
+     - The decode path's estimate took section 14.2's delays at 2 fF, while
+       the NOR2 drives eight spare inputs and about 21 um of wire; the
+       kit's SS tables give about 66 ps for the NOR2 and 124 ps for the
+       AND5 that follows, and the path's estimate falls from 143 to about
+       121 ps. The two-stage bits 24 and 27 left out the wire between
+       their stages (0.7 and 2.3 um). The hold range of the status pins
+       was quoted from a pin inside a cone (29.3 ps, not 27.3 ps), c2's
+       new path has two gate delays and not three, and shift mode's
+       timing at the eight macro pins changes by the added delay.
+     - low
+     - Section 17.6 gives the corrected figures and sentences; every
+       estimate stays above the bar, and make eco4-plan replaces the hand
+       figures with timed ones in both modes.
+     - make eco4-plan and make eco4-estimate in ECO 4's record

@@ -2985,8 +2985,8 @@ record.
      - 50.0
      - 94.2
      - 10.7
-     - 15.2
-     - 319.6
+     - 16.2
+     - 318.2
    * - status bit 31, AND2 of c006
      - 330.8
      - 40.5
@@ -3013,20 +3013,25 @@ record.
      - 51.6
      - 75.1
      - 14.6
-     - 28.5
-     - 242.6
+     - 30.9
+     - 239.1
    * - c0 through the decode to bit 29 (new)
      - 342.1
      - 133.5
      - 49.5
      - 8.7
      - 43.7
-     - 143.0
+     - 121
 
 The path from c0 through the NAND2, the NOR2 and c006's AND5 is the
-longest new one: its S is that of c0's own macro pin, the wire runs 8.7 um
-to the decode, 17.8 um to the AND5 and 16.1 um to the pin, and it stands
-about 90 ps above the bar. The paths from c2 (S = 340.6 ps) and NOT c1
+longest new one: its S is that of c0's own macro pin, and the wire runs
+8.7 um to the decode, 17.8 um to the AND5 and 16.1 um to the pin. The
+delays t of section 14.2 are taken at 2 fF, but the NOR2 drives eight
+spare inputs and about 21 um of wire (about 8.3 fF), which the kit's SS
+tables give as about 66 ps with a slow edge, and the AND5 then drives the
+macro pin and 16 um of wire from that edge in about 124 ps. The path's
+estimate is therefore about 121 ps, not the 143 ps that the 2 fF delays
+give, still about 70 ps above the bar. The paths from c2 (S = 340.6 ps) and NOT c1
 (470.9 ps) skip the NAND2 or start later and stand above it. The drivers
 that gain a load, the hold buffers of c2 and c0 and the buffer before bit
 18's inverter, each drive one macro pin or the inverter beside it with
@@ -3036,13 +3041,15 @@ ID bit 0's A3 joins the load enable net3089, whose worst load has 495 ps;
 its new path from the load enable to read_hold bit 0 is the path that A2
 already has.
 
-Hold at FF: the eight status pins have 15.9 to 29.3 ps of hold slack in
+Hold at FF: the eight status pins have 15.9 to 27.3 ps of hold slack in
 release 1.3, which the hold buffers of the flow set, and every path to
 them gains a spare's delay and wire, so their hold rises. The new paths
 from the code nets pass the decode and a gate after the hold buffers of
 the code bits, whose own pins have 17.6 to 24.6 ps, so they stand above
-those figures by at least three gate delays. Shift mode is unchanged:
-ECO 4 touches no flop, scan pin or clock net.
+those figures by at least two gate delays (c2's path passes the NOR2 and
+one gate). ECO 4 touches no flop, scan pin or clock net, so the scan
+chains and their shift paths do not change; in shift mode the same eight
+macro pins gain the same delay, and the estimate times both modes.
 
 17.7 Layers
 -----------
@@ -3074,7 +3081,11 @@ other cell beyond reach fails it. Release 1.3 lists no cell (section
 -----------------------
 
 ECO 4's copy of the sources is ECO 3's copy with ``eco/eco4/*.patch``
-applied. ``make signoff`` rebuilds release 1.3 through release 1.0's flow
+applied. From release 1.4 on, ``make signoff`` signs off release 1.4 and
+``make signoff-2.0`` signs off release 2.0, after checking its routed DEF,
+netlist, chain record and spare table against the hashes of run 30 (its
+release run 32 rebuilt the DEF, netlist and chain record to the same
+hashes). ``make signoff`` rebuilds release 1.3 through release 1.0's flow
 and ECO 1 to ECO 3, checks the rebuilt files against run 27's hashes,
 since the frozen table and the mask comparison take that rebuild as the
 cut layout, and only then runs ECO 4's script on release 1.3's final

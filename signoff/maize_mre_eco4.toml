@@ -21,7 +21,7 @@ layers = ["M8", "M9", "V7", "V8"]
 
 # ---------------------------------------------------------------- goals
 # The specification plans the change with release 1.2's spares alone
-# (section 17.3).
+# (section 17.4).
 [[goal]]
 figure = "cells_added"
 max    = 0
