@@ -149,7 +149,7 @@ puts "eco4: wiring faults $wiring_faults, antenna faults $antenna_faults"
 
 # ---------------------------------------------------------------- timing
 extract_wires $::env(RESULTS_DIR)/6_1_eco4.spef
-slack_summary "eco 3"
+slack_summary "eco 4"
 
 # ---------------------------------------------------------------- figures
 set touched_names {}
