@@ -153,7 +153,8 @@ eco4-estimate: $(ECO4_PLAN)/plan.txt $(ECO4_GDS)
 .PHONY: eco4-spares-used
 
 eco4-spares-used: $(ECO4_GDS)
-	python3 eco/eco4/spare_use.py --edits $(ECO4_EDITS) --def $(ECO4_DEF)
+	python3 eco/eco4/spare_use.py --edits $(ECO4_EDITS) --def $(ECO4_DEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # ---------------------------------------------------------------- masks
 # a per-layer comparison of release 1.3's and release 1.4's GDS: it passes
