@@ -26,7 +26,7 @@ ECO4_NETLIST := $(ECO4_RESULTS)/6_final.v
 ECO4_SPEF    := $(ECO4_RESULTS)/6_final.spef
 ECO4_DEF     := $(ECO4_DEFS)/6_final.def
 ECO4_RTL     := $(patsubst rtl/%,$(ECO4_SRC)/rtl/%,$(RTL_FILES))
-ECO4_BENCH   := $(addprefix $(ECO4_SRC)/,$(BENCH_FILES))
+ECO4_BENCH    = $(addprefix $(ECO4_SRC)/,$(BENCH_FILES))
 ECO4_EDITS   := eco/eco4/edits.txt
 
 .PHONY: eco4 eco4-src eco4-synth
