@@ -9,21 +9,25 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-These notes describe release 1.3 and, in section 10, release 2.0, the
-same engine laid out again in a smaller die. Release 1.3 is ECO 3, a
-change of function
-made in metal and via layers alone with 16 of the spare cells of release
-1.2 (section 8.1), on the routed layout of release 1.2. Release 1.2 is
-ECO 2, the spare cells (section 8), on the routed layout of release 1.1,
-itself ECO 1 made on release 1.0's. ECO 3 kept every cell, its place and
-master, every clock buffer and every pin of release 1.2, and changed the
-wiring of 52 nets inside the block, so the figures below that come from
-release 1.1's sign-off run 18 still describe release 1.3 at the boundary,
-and those that the project's scripts and sign-off give were measured again
-on ECO 3's layout (run 26). The source is named with each table, and the
-few figures from release 1.0 are marked as such (run 15's layout and
-sign-off run 16). ``make views VIEW_RELEASE=1.3`` writes release 1.3's
-views from ECO 3's layout, and ``make views`` writes release 2.0's.
+These notes describe release 1.3, with release 1.4 in section 8.2 and
+release 2.0 in section 10, the same engine laid out again in a smaller
+die. Release 1.3 is ECO 3, a change of function made in metal and via
+layers alone with 16 of the spare cells of release 1.2 (section 8.1), on
+the routed layout of release 1.2. Release 1.2 is ECO 2, the spare cells
+(section 8), on the routed layout of release 1.1, itself ECO 1 made on
+release 1.0's. ECO 3 kept every cell, its place and master, every clock
+buffer and every pin of release 1.2, and changed the wiring of 52 nets
+inside the block, so the figures below that come from release 1.1's
+sign-off run 18 still describe release 1.3 at the boundary, and those that
+the project's scripts and sign-off give were measured again on ECO 3's
+layout (run 26). Release 1.4 is ECO 4, two more changes of function made
+in metal alone on release 1.3 with 12 more spares (section 8.2); it keeps
+every cell, pin and clock buffer of release 1.3 and changes the wiring of
+29 nets. The source is named with each table, and the few figures from
+release 1.0 are marked as such (run 15's layout and sign-off run 16).
+``make views VIEW_RELEASE=1.3`` writes release 1.3's views from ECO 3's
+layout, ``make views VIEW_RELEASE=1.4`` release 1.4's from ECO 4's, and
+``make views`` writes release 2.0's.
 
 What the chip sees change in release 1.3 (*maize_mre interface*, sections
 3.8 and 4.2):
@@ -36,6 +40,19 @@ What the chip sees change in release 1.3 (*maize_mre interface*, sections
   additional sense length of 0 (8 sense bytes) now reports its sense key.
   ASC and ASCQ still need at least 14, and a response with a format error
   still reports all three as 0. Both ports change alike.
+
+What the chip sees change in release 1.4 (*maize_mre interface*, sections
+2.4 and 4.2):
+
+* The ID register reads 0x4D524503.
+* A completion whose code is not TARGET carries a status byte of 0 (bits
+  31 to 24), on both ports and in either order of the two ends. Up to
+  release 1.3, and in release 2.0, an FCP_RSP with a format error and a
+  non-zero SCSI status completes with code PROTOCOL and that status byte.
+  TARGET and good completions do not change, and the sense key, ASC and
+  ASCQ of every code but TARGET were 0 already.
+
+Release 2.0 keeps release 1.3's function and ID (section 10).
 
 Nothing else changes at the block's pins, in its registers or in its
 timing views beyond the picoseconds that the tables below give. The make target ``handoff`` writes them, reads them back
@@ -673,8 +690,9 @@ last edge and 2.9 ns before the next.
 
 ``make views`` builds release 2.0's views below into ``build/views`` from
 the compact routed layout as it stands, and starts no stage of the flow.
-``make views VIEW_RELEASE=1.3``, ``1.2``, ``1.1`` or ``1.0`` writes that
-release's into ``build/views_1.3`` and so on from its own layout. The Liberty views are written one corner a session, so
+``make views VIEW_RELEASE=1.4``, ``1.3``, ``1.2``, ``1.1`` or ``1.0`` writes
+that release's into ``build/views_1.4`` and so on from its own layout, and
+any other release fails. The Liberty views are written one corner a session, so
 that each carries its own corner's clock-to-output times. ``make views-readback`` reads each view back once with
 the open tools.
 
@@ -824,6 +842,38 @@ or resized (run 26).
   kind within the reach of the specification's section 14.2 (run 26).
 * Timing, hold, power and drop came out as release 1.2's within 0.3 ps and
   0.001 mW (run 26, section 6 of its record).
+
+8.2 ECO 4 in release 1.4
+------------------------
+
+ECO 4 (*maize_mre specification*, section 17) cleared the status byte of
+every completion whose code is not TARGET and changed the ID value, with
+12 of the 3,572 spares that ECO 3 left free, all RVT, in two clusters
+beside the completion queue, and no cell was added, removed, moved or
+resized (run 33).
+
+* A NAND2 and a NOR2 of cluster c000 decode "code is TARGET" from the
+  completion's code bits, and eight AND functions (the AND2, AO21 and AND5
+  of clusters c000 and c006, an AOI21 and a NAND2 each with an INV) gate
+  the eight status bits before the completion queue's write data pins.
+  No flop, clock or scan chain changed, so the chain records and the clock
+  trees are release 1.3's.
+* The ID's bit 0 needed no spare: an existing gate input moved back to the
+  load enable that it had up to release 1.2.
+* 29 nets were routed again: 12 new, 13 existing functional nets that
+  gained or lost a pin and 4 tie nets. No neighbouring net moved.
+* The masks that release 1.4 changes are the thirteen signal masks M1 to
+  M7 and V1 to V6. Every base layer, V0, M8, M9, V7 and V8 are release
+  1.3's.
+* 3,560 spares are left free. Every logic cell still has a free spare of
+  each kind within the reach of the specification's section 14.2 (run
+  33).
+* Timing, hold, power and drop came out as release 1.3's within 0.1 ps
+  and 0.001 mW (run 33, section 6 of its record); the changed paths keep
+  at least 127.9 ps of setup slack at SS.
+
+Release 2.0 keeps release 1.3's function and ID, so the same change on
+its layout would be a later release of its own.
 
 9 Estimates and limitations
 ===========================

@@ -2785,10 +2785,15 @@ alone.
   port failing TARGET in both orders, so that the first failing end is
   reported either way.
 * Status values 0x02, 0x5A and 0xA5, which between them set every bit of
-  the byte.
+  the byte, and 0xFF.
 * The same values in TARGET responses, reported unchanged.
 * A refused XFER_RDY, a timeout and a port reset, each with 0 in all four
-  fields.
+  fields, each before and after the other port's end.
+
+Each case checks the whole completion word, and that the reference
+model's windows for the two ends do not overlap and come in the order
+that the case names, so that no case tests the other order unseen. The
+later FCP_RSP of a pair waits 1,500 port cycles.
 * The expected ID, the interface's literal 0x4D524503, typed in the bench's
   own package.
 
@@ -3031,7 +3036,10 @@ spare inputs and about 21 um of wire (about 8.3 fF), which the kit's SS
 tables give as about 66 ps with a slow edge, and the AND5 then drives the
 macro pin and 16 um of wire from that edge in about 124 ps. The path's
 estimate is therefore about 121 ps, not the 143 ps that the 2 fF delays
-give, still about 70 ps above the bar. The paths from c2 (S = 340.6 ps) and NOT c1
+give, still about 70 ps above the bar. ``make eco4-plan`` timed it at
+113.4 ps at the macro pin before the change, and the routed layout at
+127.9 ps, 77.9 ps above the bar; every other changed path was routed
+with more (run 33). The paths from c2 (S = 340.6 ps) and NOT c1
 (470.9 ps) skip the NAND2 or start later and stand above it. The drivers
 that gain a load, the hold buffers of c2 and c0 and the buffer before bit
 18's inverter, each drive one macro pin or the inverter beside it with
@@ -3075,7 +3083,9 @@ within reach to a used spare, which it lists by cell, kind and distance to
 the next free one, and the cells whose reach shrank because ECO 4 took
 slack from their paths, listed with their slack before and after. Any
 other cell beyond reach fails it. Release 1.3 lists no cell (section
-15.7).
+15.7). On ECO 4's layout none of the 62,235 logic cells (the 28 used
+spares among them) is beyond reach, none lost its last spare of a kind and
+none lost reach to ECO 4's slack, so both lists are empty (run 33).
 
 17.9 Build and sign-off
 -----------------------

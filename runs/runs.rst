@@ -46,6 +46,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 30     699e5e4  2.0, full sign-off  +64.1     0         +6.0   50 edges  0      10,836       69.4%
 31     --       sign-off, 1.3-1.0   +64.2     0         +6.2   --        0      10,917       57.2%
 32     699e5e4  2.0 release, clean  +64.1     0         +6.0   50 edges  0      10,836       69.4%
+33     c09b2d0  1.4, full sign-off  +64.2     0         +6.2   --        0      10,917       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -88,6 +89,10 @@ their rebuilt layouts, with the hash check against run 27, after the feed
 points moved into a table per outline; its row gives release 1.3's figures
 (``31_earlier_releases.rst``). Run 32 is the release run of release 2.0,
 commit 46f7091, from a fresh clone (``32_release.rst``).
+Run 33 is ECO 4 on release 1.3's routed layout, release 1.4, whose RTL is
+ECO 3's patched copy with ``eco/eco4/rtl.patch`` of c09b2d0, signed off
+with ``--record`` (``33_eco4.rst``); like run 18's, its global route was
+not run again.
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.

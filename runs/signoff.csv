@@ -94,3 +94,22 @@ maize_mre_eco3,setup_slack_ns,0.06419
 maize_mre_eco3,synth_cells,50141
 maize_mre_eco3,timed_endpoints,67446
 maize_mre_eco3,wire_length_um,695363
+maize_mre_eco4,bench_frame_cycles,259
+maize_mre_eco4,bench_idle_end_ns,65918
+maize_mre_eco4,bench_idle_start_ns,61918
+maize_mre_eco4,bench_large_bytes_per_us,3277
+maize_mre_eco4,bench_workload_end_ns,60634
+maize_mre_eco4,bench_workload_start_ns,1798
+maize_mre_eco4,cell_area_um2,10916.7
+maize_mre_eco4,core_area_um2,52461.3
+maize_mre_eco4,die_area_um2,53459.6
+maize_mre_eco4,excepted_endpoints,646
+maize_mre_eco4,exceptions,26
+maize_mre_eco4,hold_slack_ns,0.006171
+maize_mre_eco4,max_delays_ns,15.1765
+maize_mre_eco4,period_ns,0.941176
+maize_mre_eco4,power_mw,44.6284
+maize_mre_eco4,setup_slack_ns,0.06419
+maize_mre_eco4,synth_cells,50606
+maize_mre_eco4,timed_endpoints,67446
+maize_mre_eco4,wire_length_um,695558
