@@ -47,6 +47,8 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 31     --       sign-off, 1.3-1.0   +64.2     0         +6.2   --        0      10,917       57.2%
 32     699e5e4  2.0 release, clean  +64.1     0         +6.0   50 edges  0      10,836       69.4%
 33     c09b2d0  1.4, full sign-off  +64.2     0         +6.2   --        0      10,917       57.2%
+34     c09b2d0  1.4 release, clean  +64.2     0         +6.2   --        0      10,917       57.2%
+35     --       sign-off, 2.0-1.0   +64.1     0         +6.0   --        0      10,836       69.4%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -92,7 +94,11 @@ commit 46f7091, from a fresh clone (``32_release.rst``).
 Run 33 is ECO 4 on release 1.3's routed layout, release 1.4, whose RTL is
 ECO 3's patched copy with ``eco/eco4/rtl.patch`` of c09b2d0, signed off
 with ``--record`` (``33_eco4.rst``); like run 18's, its global route was
-not run again.
+not run again. Run 34 is the release run of release 1.4, commit
+fcf5e9d, from a fresh clone (``34_release.rst``). Run 35 signs off
+releases 2.0 and 1.3 to 1.0 again after release 1.4's changes, with their
+hash checks (``35_earlier_releases.rst``); its row gives release 2.0's
+figures.
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
