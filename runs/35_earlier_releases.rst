@@ -17,7 +17,7 @@ earlier release, against the committed hashes:
    make signoff-1.1    05:00 to 06:03, CPUs 0 to 7, at 92d4cbc
    make signoff-2.0    06:03 to 06:53, CPUs 0 to 7, at fcf5e9d
    make signoff-1.3    07:48 to 08:22, CPUs 0 to 7, at fcf5e9d, after release run 34's sign-off
-   make signoff-1.2    from 08:22, CPUs 0 to 7, at 3c40f14; sign-off verdict at 09:00
+   make signoff-1.2    from 08:22, CPUs 0 to 7, at 3c40f14, to 09:17
 
 The times are those of the machine on 25 December; the next whole
 sign-off began after the previous target's end, and release 1.4's
@@ -58,7 +58,8 @@ views were written again by the run below.
    SIGNOFF PASS maize_mre_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
    PASS  record       21 of 21 items passed
    timing_sides: 18 rows, 2 over the tolerance of 5.0 ps
-   measure-eco2: running after the sign-off when this record was written; its verdict follows in a later commit
+   measure: PASS
+   spare_reach: PASS     (0 of 62207 cells beyond reach)
 
    check-hashes: release 1.1, 8 files as in runs/27_hashes.txt
    SIGNOFF PASS maize_mre_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
