@@ -130,6 +130,9 @@ module maize_mre
   logic [15:0] cfg_timeout;
   logic        init_busy;
   logic [1:0]  port_hold;
+  logic [1:0]  port_busy;
+  logic [1:0]  tx_busy;
+  logic [1:0]  port_active;
   logic [1:0]  stat_stale;
   logic [1:0]  stat_rx_drop;
   logic [1:0]  stat_timeout;
@@ -291,6 +294,7 @@ module maize_mre
     .rel_valid    (rel_valid),
     .rel_tag      (rel_tag),
     .port_hold    (port_hold),
+    .port_busy    (port_busy),
     .init_busy    (init_busy),
     .stat_stale   (stat_stale),
     .stat_timeout (stat_timeout),
@@ -328,7 +332,8 @@ module maize_mre
     .txl_valid      (txl_valid[0]),
     .txl_words      (txl_words[0]),
     .txc_free_words (txc_free_words[0]),
-    .txl_full       (txl_full[0])
+    .txl_full       (txl_full[0]),
+    .tx_busy        (tx_busy[0])
   );
 
   mre_framer #(.PENDING_BURSTS(PENDING_BURSTS)) u_framer1 (
@@ -358,7 +363,8 @@ module maize_mre
     .txl_valid      (txl_valid[1]),
     .txl_words      (txl_words[1]),
     .txc_free_words (txc_free_words[1]),
-    .txl_full       (txl_full[1])
+    .txl_full       (txl_full[1]),
+    .tx_busy        (tx_busy[1])
   );
 
   // ------------------------------------------------------------------------
@@ -528,6 +534,8 @@ module maize_mre
   // register ring
   // ------------------------------------------------------------------------
 
+  assign port_active = port_busy | tx_busy;
+
   mre_ring u_ring (
     .ring_clk       (ring_clk),
     .rst_ring_n     (rst_ring_n),
@@ -546,6 +554,7 @@ module maize_mre
     .cfg_timeout    (cfg_timeout),
     .init_busy      (init_busy),
     .port_hold      (port_hold),
+    .port_active    (port_active),
     .stat_stale     (stat_stale),
     .stat_rx_drop   (stat_rx_drop),
     .stat_timeout   (stat_timeout),

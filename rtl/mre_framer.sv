@@ -39,7 +39,10 @@ module mre_framer
   output logic              txl_valid,
   output logic [8:0]        txl_words,
   input  logic [7:0]        txc_free_words,
-  input  logic              txl_full
+  input  logic              txl_full,
+
+  // activity for STATUS
+  output logic              tx_busy
 );
 
   typedef enum logic [1:0] {
@@ -159,6 +162,10 @@ module mre_framer
   assign datapath_active = cmnd_valid | cmnd_full | head_valid | burst_open | done_valid
                          | (state != IDLE) | (inflight != 4'd0) | txl_valid | txw_valid
                          | bufr_rvalid | second_half;
+
+  // The gate's enable, and every queued burst whether or not its data is
+  // in the buffer yet, since the queue's head valid waits for the data.
+  assign tx_busy = datapath_active | ~rst_port_n | (burst_free != 5'(PENDING_BURSTS));
 
   mre_clock_gate u_gate (
     .clk      (core_clk),

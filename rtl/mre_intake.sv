@@ -147,8 +147,13 @@ module mre_intake
   logic [31:0]  beat_length;
   logic         length_bad;
 
+  // A core reset clears the acknowledge a few hif_clk cycles before the
+  // host side is reset, which makes an even-numbered descriptor look
+  // granted. The grant therefore also needs the core side out of reset.
   assign desc_post    = (cmd_state_q == CMD_WAIT_SECOND) & cmd_valid_q;
-  assign desc_granted = (cmd_state_q == CMD_POSTED) & (desc_toggle_q == desc_ack_q);
+  assign desc_granted = rst_core_n
+                      & (cmd_state_q == CMD_POSTED)
+                      & (desc_toggle_q == desc_ack_q);
 
   // length rule
   assign beat_length = cmd_beat_q[95:64];

@@ -302,6 +302,11 @@ module mre_merger
   end
 
   // The stored response arrived first, so its failure is reported first.
+  // Each leg reports the status byte of a TARGET end only: an FCP_RSP with
+  // a format error ends with PROTOCOL and may carry any status byte, which
+  // the completion gives as 0. The sense key, ASC and ASCQ of an
+  // end that is not TARGET are 0 already, since the parser clears them on
+  // a format error and the sequencer's other ends carry none.
   assign first_bad  = !s3_first_q.good;
   assign second_bad = !s3_rsp_q.good;
 
@@ -314,14 +319,14 @@ module mre_merger
     end else if (first_bad) begin
       completion.code        = s3_first_q.code;
       completion.port        = !s3_port_q;
-      completion.scsi_status = s3_first_q.scsi_status;
+      completion.scsi_status = (s3_first_q.code == CODE_TARGET) ? s3_first_q.scsi_status : 8'd0;
       completion.sense_key   = s3_first_q.sense_key;
       completion.asc         = s3_first_q.asc;
       completion.ascq        = s3_first_q.ascq;
     end else if (second_bad) begin
       completion.code        = s3_rsp_q.code;
       completion.port        = s3_port_q;
-      completion.scsi_status = s3_rsp_q.scsi_status;
+      completion.scsi_status = (s3_rsp_q.code == CODE_TARGET) ? s3_rsp_q.scsi_status : 8'd0;
       completion.sense_key   = s3_rsp_q.sense_key;
       completion.asc         = s3_rsp_q.asc;
       completion.ascq        = s3_rsp_q.ascq;

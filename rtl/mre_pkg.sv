@@ -39,7 +39,7 @@ package mre_pkg;
 
   // --------------------------------------------------------------- register ring
   localparam logic [3:0]  RING_NODE       = 4'h2;
-  localparam logic [31:0] ID_VALUE        = 32'h4D52_4501;
+  localparam logic [31:0] ID_VALUE        = 32'h4D52_4503;
   localparam logic [15:0] TIMEOUT_RESET   = 16'h0400;
   localparam int          TIMEOUT_UNIT    = 4096;
 

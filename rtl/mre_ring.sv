@@ -28,6 +28,7 @@ module mre_ring
   // status and event pulses
   input  logic             init_busy,
   input  logic [1:0]       port_hold,
+  input  logic [1:0]       port_active,
   input  logic [1:0]       stat_stale,
   input  logic [1:0]       stat_rx_drop,
   input  logic [1:0]       stat_timeout,
@@ -366,7 +367,7 @@ module mre_ring
       REG_P0_D_ID:     read_value = {8'd0, cfg_d_id[0]};
       REG_P1_D_ID:     read_value = {8'd0, cfg_d_id[1]};
       REG_TIMEOUT:     read_value = {16'd0, cfg_timeout};
-      REG_STATUS:      read_value = {29'd0, port_hold, init_busy};
+      REG_STATUS:      read_value = {27'd0, port_active, port_hold, init_busy};
       REG_P0_STALE:    read_value = counter[0];
       REG_P1_STALE:    read_value = counter[1];
       REG_P0_RX_DROP:  read_value = counter[2];

@@ -53,6 +53,7 @@ module mre_seq_pipe
 
   // status
   output logic              port_hold,
+  output logic              any_open,
   output logic              stat_stale,
   output logic              stat_timeout,
   output logic              stat_proto,
@@ -545,6 +546,35 @@ module mre_seq_pipe
       rsp_next.code = CODE_PORT_RESET;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // open exchange count
+  // ------------------------------------------------------------------------
+
+  // The count follows every write that takes a context into or out of
+  // OPEN. Initialization is not counted, because the core reset clears the
+  // count, and the sweep's close is taken from the old word that it reads.
+  // An open reads no low word, so s2_dynamic is not its context. Every
+  // open counts, because a tag opens again only after its command's
+  // completion, when neither exchange is OPEN.
+  logic             opening;
+  logic             leaving_open;
+  logic [TAG_W:0]   open_count;
+
+  assign opening      = s2_valid && s2_op == OP_OPEN;
+  assign leaving_open = s2_valid && (closing || swept_open);
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_core_n) begin
+      open_count <= '0;
+    end else if (opening) begin
+      open_count <= open_count + 1'b1;
+    end else if (leaving_open) begin
+      open_count <= open_count - 1'b1;
+    end
+  end
+
+  assign any_open = open_count != '0;
 
   assign done_finish  = s2_valid && s2_op == OP_DONE;
   assign event_finish = s2_valid && (s2_op == OP_XFER || s2_op == OP_RSP);

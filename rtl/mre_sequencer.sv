@@ -50,6 +50,7 @@ module mre_sequencer
 
   // status and counters
   output logic [1:0]             port_hold,
+  output logic [1:0]             port_busy,
   output logic                   init_busy,
   output logic [1:0]             stat_stale,
   output logic [1:0]             stat_timeout,
@@ -167,6 +168,8 @@ module mre_sequencer
   logic [1:0] open_slot;
   logic [1:0] open_busy;
   logic [1:0][GEN_W-1:0] cmnd_gen;
+  logic       entry_waiting;
+  logic [1:0] any_open;
 
   // one entry at a time: it feeds both FCP_CMND requests until both are taken
   assign cmdq_pop = cmdq_valid && !entry_valid && cfg_enable && !init_busy && !port_hold[0]
@@ -202,6 +205,11 @@ module mre_sequencer
       entry_issued <= 1'b0;
     end
   end
+
+  // A command entry that has not opened will open on both ports, also
+  // when a port hold delays it.
+  assign entry_waiting = entry_valid && !entry_issued && !rej_valid;
+  assign port_busy     = port_hold | any_open | open_busy | {2{entry_waiting}};
 
   always_comb begin
     rej        = '0;
@@ -272,6 +280,7 @@ module mre_sequencer
     .rel_valid    (rel_valid[0]),
     .rel_tag      (rel_tag[0]),
     .port_hold    (port_hold[0]),
+    .any_open     (any_open[0]),
     .stat_stale   (stat_stale[0]),
     .stat_timeout (stat_timeout[0]),
     .stat_proto   (stat_proto[0]),
@@ -345,6 +354,7 @@ module mre_sequencer
     .rel_valid    (rel_valid[1]),
     .rel_tag      (rel_tag[1]),
     .port_hold    (port_hold[1]),
+    .any_open     (any_open[1]),
     .stat_stale   (stat_stale[1]),
     .stat_timeout (stat_timeout[1]),
     .stat_proto   (stat_proto[1]),
