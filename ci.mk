@@ -4,28 +4,21 @@
 
 CI_DIR    := $(BUILD)/ci
 CI_CONFIG := signoff/maize_mre.toml
-CI_ECO4   := signoff/maize_mre_eco4.toml
 CI_MODES  := func shift
 CI_JOBS   ?= $(if $(CI),8,4)
-CI_STEPS  := ci-signoff ci-activity ci-flow ci-equivalence ci-floorplan \
-             ci-compact-flow ci-compact-equivalence ci-compact-early ci-compact-floorplan
-CI_COMPACT := signoff/maize_mre_compact.toml
+CI_STEPS  := ci-signoff ci-activity ci-flow ci-equivalence ci-early ci-floorplan
 
 LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
 CI_LEFS   := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LEF_DIR)/$(memory).lef)
 
+FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
+
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py $(addprefix --lef ,$(CI_LEFS)) \
-                   --targets flow/floorplan_targets.mk --floorplan-def $(DEFS)/2_floorplan.def
+                   --settings $(COMPACT_CONFIG) --design-config $(COMPACT_CONFIG) --targets $(COMPACT_TARGETS) \
+                   --floorplan-def $(COMPACT_DEFS)/2_floorplan.def
 
-FLOORPLAN_CASES         := $(filter-out tests/cases/floorplan_compact_%,$(sort $(wildcard tests/cases/floorplan_*)))
-FLOORPLAN_CASES_COMPACT := $(sort $(wildcard tests/cases/floorplan_compact_*))
-
-COMPACT_FLOORPLAN_CHECK := python3 flow/check_floorplan.py $(addprefix --lef ,$(CI_LEFS)) \
-                           --settings $(COMPACT_CONFIG) --design-config $(COMPACT_CONFIG) --targets $(COMPACT_TARGETS) \
-                           --floorplan-def $(COMPACT_DEFS)/2_floorplan.def
-
-.PHONY: ci $(CI_STEPS) check-floorplan-cases check-floorplan-cases-compact
+.PHONY: ci $(CI_STEPS) check-floorplan-cases
 
 # ---------------------------------------------------------------- all steps
 # Steps run in order and the first failure ends the run; each is timed.
@@ -41,20 +34,16 @@ ci:
 	cat $(CI_DIR)/times.txt; echo "ci: $$passed passed, 0 failed"
 
 # ---------------------------------------------------------------- sign-off on the sources
-# The sources that ship are release 1.0's with the patches of ECO 1, ECO 3
-# and ECO 4 applied, so these checks run on ECO 4's patched copy, whose
-# bench holds ECO 3's sense test and ECO 4's PROTOCOL status cases.
-# Release 1.0's own sources are unchanged since its release run, and
-# running them again would take CI past its time. Coverage is held from
-# RTL freeze on.
-ci-signoff: eco4-src
-	signoff run $(CI_ECO4) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
+# the RTL with the patched bench of build/src; coverage is held from RTL
+# freeze on
+ci-signoff: src
+	signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- port activity terms
 # The sign-off bench sees only the ports; this check holds STATUS bits 3
-# and 4 to each term of the port activity table inside the patched design.
-ci-activity: eco1-src
-	$(MAKE) --no-print-directory eco1-activity
+# and 4 to each term of the port activity table inside the design.
+ci-activity: src
+	$(MAKE) --no-print-directory activity
 
 # ---------------------------------------------------------------- flow through placement
 # The placed stage is read again with each mode's constraints as written,
@@ -63,7 +52,7 @@ ci-flow: place
 	@mkdir -p $(CI_DIR)/integrity
 	@for mode in $(CI_MODES); do \
 	  echo "ci-flow: reports of the placed stage in mode $$mode"; \
-	  $(PINNED) $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_integrity.tcl RUN_LOG_NAME_STEM=integrity_$$mode \
+	  $(PINNED) $(COMPACT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_integrity.tcl RUN_LOG_NAME_STEM=integrity_$$mode \
 	    INTEGRITY_STAGE=3_place.odb INTEGRITY_MODE=$$mode INTEGRITY_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    INTEGRITY_DIR=$(CURDIR)/$(CI_DIR)/integrity > $(CI_DIR)/integrity/$$mode.log 2>&1 \
 	    || { tail -n 20 $(CI_DIR)/integrity/$$mode.log; exit 1; }; \
@@ -75,22 +64,20 @@ ci-flow: place
 # the netlist written from the placed database, scan flops included
 ci-equivalence: place
 	@mkdir -p $(CI_DIR)
-	STAGE_DB=$(RESULTS)/3_place.odb STAGE_NETLIST=$(CI_DIR)/3_place.v \
+	STAGE_DB=$(COMPACT_RESULTS)/3_place.odb STAGE_NETLIST=$(CI_DIR)/3_place.v \
 	  $(PINNED) $(LAYOUT_EXE) -exit flow/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(CI_DIR)/write_netlist.log; exit 1; }
 	$(PINNED) python3 tools/equivalence.py --netlist $(CI_DIR)/3_place.v --stages $(SYNTH_DIR)/stages \
 	  --work $(CI_DIR)/equivalence --threads 4
 
 # ---------------------------------------------------------------- early sign-off
-# constraints and taps on the placed DEF; its best verdict is PARTIAL.
-# Release 1.0's run is left out of CI for time, since its layout is
-# rebuilt to run 27's hashes by make signoff-1.0; release 2.0's runs.
-ci-early: place
-	signoff run $(CI_CONFIG) --early $(DEFS)/3_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
+# constraints and taps on the placed DEF; its best verdict is PARTIAL
+ci-early: place src
+	signoff run $(CI_CONFIG) --early $(COMPACT_DEFS)/3_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- floorplan and scan targets
 ci-floorplan: place
-	$(FLOORPLAN_CHECK) --placed-def $(DEFS)/3_place.def
+	$(FLOORPLAN_CHECK) --placed-def $(COMPACT_DEFS)/3_place.def
 
 # Each case must make the floorplan check fail with the message it names:
 # a .sed case edits the placed DEF, a .mk case replaces the settings.
@@ -98,58 +85,12 @@ check-floorplan-cases: place
 	@mkdir -p $(CI_DIR)/cases; failed=0; \
 	for input in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$input); expect=$$(sed -n 's/^# expect: //p' $$input); \
-	  placed=$(DEFS)/3_place.def; settings=flow/config.mk; \
+	  placed=$(COMPACT_DEFS)/3_place.def; settings=$(COMPACT_CONFIG); \
 	  case $$input in \
-	    *.sed) placed=$(CI_DIR)/cases/$$name.def; sed -f $$input $(DEFS)/3_place.def > $$placed ;; \
+	    *.sed) placed=$(CI_DIR)/cases/$$name.def; sed -f $$input $(COMPACT_DEFS)/3_place.def > $$placed ;; \
 	    *.mk)  settings=$$input ;; \
 	  esac; \
 	  if $(FLOORPLAN_CHECK) --placed-def $$placed --settings $$settings > $(CI_DIR)/cases/$$name.log 2>&1; then \
-	    echo "$$name: the check passed, it should have failed"; failed=1; \
-	  elif grep -qF -- "$$expect" $(CI_DIR)/cases/$$name.log; then \
-	    echo "$$name: failed as it should:"; grep -F -- "$$expect" $(CI_DIR)/cases/$$name.log; \
-	  else \
-	    echo "$$name: failed without '$$expect'"; cat $(CI_DIR)/cases/$$name.log; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
-
-# ---------------------------------------------------------------- release 2.0 through placement
-# The compact outline's placed stage, read again with each mode's
-# constraints, proved equal to release 1.3's sources, signed off early and
-# held to its own floorplan targets.
-ci-compact-flow: compact-place
-	@mkdir -p $(CI_DIR)/compact/integrity
-	@for mode in $(CI_MODES); do \
-	  echo "ci-compact-flow: reports of the placed stage in mode $$mode"; \
-	  $(PINNED) $(COMPACT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_integrity.tcl RUN_LOG_NAME_STEM=integrity_$$mode \
-	    INTEGRITY_STAGE=3_place.odb INTEGRITY_MODE=$$mode INTEGRITY_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    INTEGRITY_DIR=$(CURDIR)/$(CI_DIR)/compact/integrity > $(CI_DIR)/compact/integrity/$$mode.log 2>&1 \
-	    || { tail -n 20 $(CI_DIR)/compact/integrity/$$mode.log; exit 1; }; \
-	done
-	python3 flow/check_integrity.py --reports $(CI_DIR)/compact/integrity \
-	  $(foreach mode,$(CI_MODES),--log $(mode)=$(CI_DIR)/compact/integrity/$(mode).log)
-
-ci-compact-equivalence: compact-place
-	@mkdir -p $(CI_DIR)/compact
-	STAGE_DB=$(COMPACT_RESULTS)/3_place.odb STAGE_NETLIST=$(CI_DIR)/compact/3_place.v \
-	  $(PINNED) $(LAYOUT_EXE) -exit flow/write_netlist.tcl > $(CI_DIR)/compact/write_netlist.log 2>&1 \
-	  || { tail -n 20 $(CI_DIR)/compact/write_netlist.log; exit 1; }
-	$(PINNED) python3 tools/equivalence.py --netlist $(CI_DIR)/compact/3_place.v --stages $(ECO3_SYNTH)/stages \
-	  --design $(ECO3_SRC)/design.json --work $(CI_DIR)/compact/equivalence --threads 4
-
-ci-compact-early: compact-place
-	signoff run $(CI_COMPACT) --early $(COMPACT_DEFS)/3_place.def --out $(CI_DIR)/compact/early -j $(CI_JOBS)
-
-ci-compact-floorplan: compact-place
-	$(COMPACT_FLOORPLAN_CHECK) --placed-def $(COMPACT_DEFS)/3_place.def
-
-# the compact outline's own cases, on its placed DEF
-check-floorplan-cases-compact: compact-place
-	@mkdir -p $(CI_DIR)/cases; failed=0; \
-	for input in $(FLOORPLAN_CASES_COMPACT); do \
-	  name=$$(basename $$input); expect=$$(sed -n 's/^# expect: //p' $$input); \
-	  placed=$(CI_DIR)/cases/$$name.def; sed -f $$input $(COMPACT_DEFS)/3_place.def > $$placed; \
-	  if $(COMPACT_FLOORPLAN_CHECK) --placed-def $$placed > $(CI_DIR)/cases/$$name.log 2>&1; then \
 	    echo "$$name: the check passed, it should have failed"; failed=1; \
 	  elif grep -qF -- "$$expect" $(CI_DIR)/cases/$$name.log; then \
 	    echo "$$name: failed as it should:"; grep -F -- "$$expect" $(CI_DIR)/cases/$$name.log; \

@@ -1,9 +1,9 @@
 # ============================================================================
-# eco2.tcl : ECO 2, spare cell clusters on release 1.1's layout
+# eco2.tcl : spare cell clusters on a routed layout
 # ============================================================================
 
-# Release 1.2 adds clusters of spare cells to the routed layout of release
-# 1.1, so that a later change can be made in metal alone. Each spare's
+# Adds clusters of spare cells to a routed layout, so that a later change
+# can be made in metal alone. Each spare's
 # inputs are held by its cluster's tie cells and its outputs stay open.
 # No existing cell is moved, removed or resized, and no existing
 # connection changes.
@@ -63,7 +63,7 @@ proc slack_summary {label} {
   puts [format "eco2: %-12s setup %7.1f ps  hold %6.1f ps" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-slack_summary "release 1.1"
+slack_summary "routed"
 
 # ---------------------------------------------------------------- reach
 # A metal-only fix that takes a spare D away adds up to 2 D of wire to its
@@ -410,7 +410,7 @@ global_connect
 
 # ---------------------------------------------------------------- timing
 extract_wires $::env(RESULTS_DIR)/6_1_eco2.spef
-slack_summary "eco 2"
+slack_summary "with spares"
 
 # ---------------------------------------------------------------- figures
 set removed 0
@@ -452,6 +452,6 @@ puts "eco2: filler cells removed $fillers_removed, added $fillers_added"
 
 # ---------------------------------------------------------------- write
 # The flow's finishing steps take 6_1_fill from here; the constraints are
-# those of release 1.1.
+# those of the layout read.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_BASE_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,12 +1,11 @@
 # ============================================================================
-# compact.mk : release 2.0, release 1.3's sources in the compact outline
+# compact.mk : layout stages in the compact outline
 # ============================================================================
 
-# Included by the project Makefile after eco/eco3/eco3.mk. Release 2.0 is
-# laid out from release 1.3's sources, as ECO 3's synthesis makes them,
-# with release 1.0's scripts and the settings of flow/config_compact.mk,
-# in a flow variant of its own. Every stage saves its database and DEF
-# and is redone when the content of its inputs changes.
+# Included by the project Makefile after synthesis. The layout runs the
+# scripts of flow/ with the settings of flow/config_compact.mk, in a flow
+# variant of its own. Every stage saves its database and DEF and is redone
+# when the content of its inputs changes.
 
 # ---------------------------------------------------------------- folders
 COMPACT_VARIANT := compact
@@ -51,18 +50,18 @@ define compact_timing
 endef
 
 # ---------------------------------------------------------------- floorplan
-# release 1.3's synthesis, outline, pins, scan flops, macros, taps and grid
-COMPACT_FLOORPLAN_INPUTS := $(ECO3_SYNTH)/maize_mre.v $(FUNC_SDC) $(FLOW_SDC) $(COMPACT_CONFIG) flow/config.mk \
+# synthesis, outline, pins, scan flops, macros, taps and grid
+COMPACT_FLOORPLAN_INPUTS := $(SYNTH_DIR)/maize_mre.v $(FUNC_SDC) $(FLOW_SDC) $(COMPACT_CONFIG) flow/config.mk \
                             flow/dont_use.tcl flow/bands.tcl flow/pins.tcl flow/pin_order.txt flow/scan_replace.tcl \
                             flow/macros.tcl flow/macros_compact.tcl flow/tapcell.tcl flow/pdn_compact.tcl flow/write_def.tcl
 
-$(eval $(call content_stamp,compact_floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(LAYOUT_VERSION),$(ECO3_SYNTH)/maize_mre.v))
+$(eval $(call content_stamp,compact_floorplan,$(COMPACT_FLOORPLAN_INPUTS),$(LAYOUT_VERSION),$(SYNTH_DIR)/maize_mre.v))
 
 compact-floorplan: $(COMPACT_RESULTS)/2_floorplan.odb
 
 $(COMPACT_RESULTS)/2_floorplan.odb: $(STAMPS)/compact_floorplan.sha
 	mkdir -p $(COMPACT_RESULTS)
-	cp $(ECO3_SYNTH)/maize_mre.v $(COMPACT_RESULTS)/1_2_yosys.v
+	cp $(SYNTH_DIR)/maize_mre.v $(COMPACT_RESULTS)/1_2_yosys.v
 	cat $(FUNC_SDC) $(FLOW_SDC) > $(COMPACT_RESULTS)/1_2_yosys.sdc
 	$(PINNED) $(COMPACT_FLOW) do-1_synth do-floorplan
 	$(call compact_def,2_floorplan)
@@ -112,7 +111,7 @@ $(COMPACT_RESULTS)/5_2_route.odb: $(STAMPS)/compact_route.sha
 	$(PINNED) $(COMPACT_FLOW) do-5_2_route
 
 # ---------------------------------------------------------------- routed ECO
-# release 1.0's routed ECO: tree balance, SLVT to LVT by slack, then
+# tree balance, SLVT to LVT by slack, then
 # input-port hold in each mode at FF, and the filler cells
 COMPACT_ECO_INPUTS := $(STAMPS)/compact_route.sha flow/eco.tcl flow/eco_ports.tcl flow/eco_route.tcl \
                       flow/clock_span.tcl $(FUNC_SDC) $(SHIFT_SDC)
@@ -137,7 +136,7 @@ $(COMPACT_RESULTS)/5_route.odb: $(STAMPS)/compact_eco.sha
 	$(call compact_def,5_route)
 
 # ---------------------------------------------------------------- spare cells
-# ECO 2's script places the spare grid on the routed layout after the
+# eco/eco2.tcl places the spare grid on the routed layout after the
 # routed ECO, so that the grid is sized on the slack left once the SLVT
 # cells with room are LVT. The spare reach on the final layout is then
 # the gate of the stage: each failing measurement is followed by a pass
@@ -222,11 +221,10 @@ $(COMPACT_GDS): $(STAMPS)/compact_final.sha
 	@grep -h '^corner_timing:' $(COMPACT_REPORTS)/6_timing_*.rpt
 
 # ---------------------------------------------------------------- feed points
-# The compact outline's feed points are written by scripts/feed_points.py
-# from the floorplan's M9 straps, with the bump array's origin 17 um west
-# and south of the die's corner (specification, section 16.5). The check
-# fails when the committed table differs from what the rule gives, and the
-# same rule must give release 1.0's table from release 1.0's floorplan.
+# The feed points are written by scripts/feed_points.py from the
+# floorplan's M9 straps, with the bump array's origin 17 um west and south
+# of the die's corner (specification, section 10.5). The check fails when
+# the committed table differs from what the rule gives.
 COMPACT_FEED_POINTS := signoff/maize_mre_compact.feed_points.toml
 COMPACT_BUMP_ORIGIN := -17 -17
 
@@ -236,9 +234,8 @@ feed-points-compact: $(COMPACT_RESULTS)/2_floorplan.odb
 	python3 scripts/feed_points.py --def $(COMPACT_DEFS)/2_floorplan.def --origin $(COMPACT_BUMP_ORIGIN) \
 	  --output $(COMPACT_FEED_POINTS)
 
-check-feed-points: $(COMPACT_RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.odb
+check-feed-points: $(COMPACT_RESULTS)/2_floorplan.odb
 	@mkdir -p $(COMPACT_DIR)
-	python3 scripts/feed_points.py --def $(DEFS)/2_floorplan.def --compare signoff/maize_mre.feed_points.toml
 	python3 scripts/feed_points.py --def $(COMPACT_DEFS)/2_floorplan.def --origin $(COMPACT_BUMP_ORIGIN) \
 	  --compare $(COMPACT_FEED_POINTS)
 
@@ -256,5 +253,5 @@ $(COMPACT_DIR)/routed.png: $(COMPACT_GDS) flow/picture.tcl
 $(COMPACT_DIR)/congestion.png: $(COMPACT_RESULTS)/5_1_grt.odb flow/congestion_picture.py
 	STAGE_DEF=$(COMPACT_DEFS)/5_1_grt.def STAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  CONGESTION_REPORT=$(FLOW_WORK)/reports/asap7/maize_mre/$(COMPACT_VARIANT)/congestion.rpt \
-	  TITLE="maize_mre release 2.0, global route" \
+	  TITLE="maize_mre, global route" \
 	  $(PINNED) $(PYTHON_EXE) flow/congestion_picture.py

@@ -1,10 +1,11 @@
 # ============================================================================
-# config_compact.mk : layout settings of release 2.0, the compact outline
+# config_compact.mk : layout settings of the compact outline
 # ============================================================================
 
-# Release 2.0 takes release 1.0's settings and scripts and changes only
-# what the smaller outline needs. The flow runs it as FLOW_VARIANT=compact,
-# so its results, logs and reports stand apart from release 1.0's.
+# The compact outline takes the settings and scripts of config.mk and
+# changes only what the smaller die needs. The flow runs it as
+# FLOW_VARIANT=compact, so its results, logs and reports have a folder of
+# their own.
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # ---------------------------------------------------------------- floorplan
@@ -15,7 +16,7 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export DIE_AREA  = 0 0 191.592 229.5
 export CORE_AREA = 1.08 1.08 190.512 228.42
 
-# The bands keep release 1.0's order and channels; the four regfiles stand
+# The bands keep the order and channels of macros.tcl; the four regfiles stand
 # in one row at the east end of the centre band.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_compact.tcl
 
@@ -24,7 +25,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_compact.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn_compact.tcl
 
 # ---------------------------------------------------------------- placement
-# The area outside the macros is 24,235 um2 against release 1.0's 33,630,
+# The area outside the macros is 24,235 um2 against 33,630 in config.mk,
 # so the cells of the scan-inserted netlist fill 39% of it at the start and
 # about 46% once routed. The target leaves the placer room above that
 # average for the centre band.

@@ -2,8 +2,8 @@
 # macros_compact.tcl : compact outline, regfiles in one centre-band row
 # ============================================================================
 
-# Release 1.0's script places the bands, the channel mouths and, for a
-# moment, the regfiles by its own rule. The compact centre band is too
+# macros.tcl places the bands, the channel mouths and, for a moment, the
+# regfiles by its own rule. The compact centre band is too
 # low for a pair of regfiles stacked in each half, so they are moved here
 # into one row at the east end of the band.
 source [file join [file dirname [info script]] macros.tcl]
@@ -58,7 +58,7 @@ if {$centre_west < 0.5 * $core_w} {
   error "macros: the regfile row leaves [format %.2f $centre_west] um of the centre band, less than half of it"
 }
 
-# release 1.0's script left them FIRM, which forbids a move
+# macros.tcl left them FIRM, which forbids a move
 foreach store [list $rx1_store $tx1_store $rx0_store $tx0_store] {
   $store setPlacementStatus PLACED
 }

@@ -28,7 +28,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -of
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.60 -offset 2.528
 
 # The compact die keeps 12 of its 16 VSS bumps, so the mesh has twice the
-# straps of release 1.0, at half its pitch, which doubles the copper of
+# straps of pdn.tcl, at half its pitch, which doubles the copper of
 # the two layers that carry no signal; both layers allow no strap wider
 # than 2 um. Every other M9 strap lies over an M7 strap.
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 2.000

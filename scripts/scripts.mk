@@ -10,12 +10,12 @@
 # The flow's files; each may be named on the command line to measure
 # another stage, such as MEASURE_FINAL_DEF=$(DEFS)/4_cts.def.
 MEASURE_DIR       ?= $(BUILD)/measure
-MEASURE_START_DEF ?= $(DEFS)/2_floorplan.def
-MEASURE_FINAL_DEF ?= $(DEFS)/6_final.def
-MEASURE_NETLIST   ?= $(RESULTS)/6_final.v
+MEASURE_START_DEF ?= $(COMPACT_DEFS)/2_floorplan.def
+MEASURE_FINAL_DEF ?= $(COMPACT_DEF)
+MEASURE_NETLIST   ?= $(COMPACT_NETLIST)
 MEASURE_SYNTH     ?= $(SYNTH_DIR)/maize_mre.v
-MEASURE_CHAINS    ?= $(FLOW_WORK)/scan_chains.txt
-MEASURE_SUMMARY   ?= $(FLOW_WORK)/scan_summary.txt
+MEASURE_CHAINS    ?= $(COMPACT_CHAINS)
+MEASURE_SUMMARY   ?= $(COMPACT_SUMMARY)
 MEASURE_SDC       ?= $(FUNC_SDC)
 
 # ---------------------------------------------------------------- tools
@@ -108,9 +108,9 @@ measure-clocks:
 	  MEASURE_DEF=$(MEASURE_FINAL_DEF) MEASURE_SDC=$(MEASURE_SDC),scripts/clock_skew.tcl)
 
 # ---------------------------------------------------------------- utilization
-# the floorplan of the scan-inserted netlist against the release's planned
-# figure, then the routed layout
-MEASURE_TARGETS ?= flow/floorplan_targets.mk
+# the floorplan of the scan-inserted netlist against the planned figure,
+# then the routed layout
+MEASURE_TARGETS ?= $(COMPACT_TARGETS)
 measure_target   = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(MEASURE_TARGETS))
 
 measure-utilization:
@@ -271,7 +271,7 @@ measure-gates:
 # ---------------------------------------------------------------- flow beside sign-off
 # the flow's worst slack of each mode, corner and check, one mode and corner
 # a session, beside the last sign-off run's; a table, not a target
-SIDES_FLOW    ?= $(REPORTS)
+SIDES_FLOW    ?= $(COMPACT_REPORTS)
 SIDES_SIGNOFF ?= $(BUILD)/signoff/maize_mre
 
 timing-sides:
@@ -280,11 +280,10 @@ timing-sides:
 	  status=$$?; cat $(MEASURE_DIR)/timing_sides.txt; exit $$status
 
 # ---------------------------------------------------------------- spare reach
-# From release 1.2 on: every logic cell's distance to the nearest free
-# spare of each kind against the reach that its setup slack allows. Spares
+# Every logic cell's distance to the nearest free spare of each kind against the reach that its setup slack allows. Spares
 # put to use count as logic cells. MEASURE_BASE_REACH, when given, is the
 # listing of the layout that a metal-only change started from.
-MEASURE_FINAL_SPEF ?= $(RESULTS)/6_final.spef
+MEASURE_FINAL_SPEF ?= $(COMPACT_SPEF)
 MEASURE_BASE_REACH ?=
 
 measure-spares:
@@ -345,10 +344,10 @@ measure-case-wires:
 	  MEASURE_ACTIVITY_FROM=none MEASURE_WORKLOAD_ACTIVITY=$(CASE_DIR)/partly_routed.def \
 	  MEASURE_IDLE_ACTIVITY=$(CASE_DIR)/partly_routed.def,scripts/idle_power.tcl)
 
-# release 1.1's layout, which holds no spares
+# the routed layout before the spare stage, which holds no spares
 measure-case-spares:
 	@$(MAKE) --no-print-directory measure-spares MEASURE_DIR=$(CASE_DIR) \
-	  MEASURE_FINAL_DEF=$(ECO1_DEF) MEASURE_FINAL_SPEF=$(ECO1_SPEF)
+	  MEASURE_FINAL_DEF=$(COMPACT_DEFS)/5_route.def MEASURE_FINAL_SPEF=$(COMPACT_RESULTS)/5_route.spef
 
 measure-cases:
 	@mkdir -p $(CASE_DIR)
