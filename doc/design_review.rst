@@ -455,13 +455,17 @@ filed, in one reading of the request, the requirements, the plan, the
 released specification and interface, the integration notes, the parser,
 ring, model and bench sources, ECO 1's and ECO 2's make rules, scripts and
 sign-off configurations and run records 18, 23 and 24. Its faults are M1
-to M5 below, and the request was fixed for each. The plan of *maize_mre
-specification*, section 15, with the edit table, the ECO and estimate
-scripts, the mutants and the sign-off configuration, was then reviewed
+to M5 below, and the request was fixed for each. The plan of section 15
+of *maize_mre specification* as it stood at commit fe48c47, with the edit
+table, the ECO and estimate scripts, the mutants and the sign-off
+configuration, was then reviewed
 once by a reader who had no part in it. That review was made after a
 first build of the ECO in the working tree and before its recorded
 sign-off and release run, not before the first build as the project's
 rule asks; its faults are M6 onwards.
+
+Section numbers in the table below are those of the specification and
+interface as they stood at commit fe48c47, where these releases are built.
 
 .. list-table::
    :header-rows: 1
@@ -604,12 +608,15 @@ The request for release 2.0 (release 1.3's engine in a compact outline)
 was reviewed once before it was filed, in one reading of the request, the
 released specification, the floorplan, grid and spare scripts, the
 sign-off configurations and run 27. Its faults are C1 to C7 below, and the
-request was fixed for each. The plan of *maize_mre specification*, section
-16, was then reviewed once, before the first layout of the compact
+request was fixed for each. The plan of section 16 of *maize_mre
+specification* as it stood at commit fe48c47 was then reviewed once, before the first layout of the compact
 outline, by a reader who had no part in it and who recomputed its sums,
 positions and estimates against the scripts and the kit's views. Its
 faults are P1 to P8, and the plan was fixed for each before the first
 floorplan was built.
+
+Section numbers in the table below are those of the specification and
+interface as they stood at commit fe48c47, where these releases are built.
 
 .. list-table::
    :header-rows: 1
@@ -764,12 +771,16 @@ interface's sections 2.4 and 3.8 to 3.10, the specification's sections 13
 to 16, the merger, parser and sequencer, the reference model, ECO 3's
 scripts and make rules, the sign-off configurations and runs 26, 27 and
 32. Its faults are P1 to P7 below, and the request was fixed for each. The
-plan of *maize_mre specification*, section 17, was then reviewed once,
+plan of section 17 of *maize_mre specification* as it stood at commit
+fe48c47, was then reviewed once,
 before the edit table was committed and before the estimate or ECO 4's
 script first ran, by a reader who had no part in it and who recomputed its
 mapping, counts, distances and estimates against release 1.3's netlist,
 spare table and routed slack. Its faults are Q1 onward, and the plan was
 fixed for each before the edit table was committed.
+
+Section numbers in the table below are those of the specification and
+interface as they stood at commit fe48c47, where these releases are built.
 
 .. list-table::
    :header-rows: 1

@@ -8,19 +8,6 @@ ring on the south edge configures it and reads its counters. This document
 specifies what is seen at these ports and registers. The design behind them is
 given in *maize_mre specification*.
 
-This is the interface of release 1.4. Release 1.1 is release 1.0 with one
-change made as an ECO on its routed layout (ECO 1), which adds the port
-activity bits of STATUS (sections 4.2 and 4.3). Release 1.2 adds spare cells
-(ECO 2) and changes nothing at these ports. Release 1.3 makes two changes in
-metal alone with those spares (ECO 3): the sense key is taken from short
-sense data (section 3.8), and the ID register reads a new revision (section
-4.2). Release 1.4 makes two more in metal alone on release 1.3 (ECO 4): a
-completion whose code is not TARGET carries a status byte of 0 (section
-2.4), and the ID register reads a new revision (section 4.2). Release 2.0
-is release 1.3's engine in a smaller die, with release 1.3's function and
-ID. Text that holds from release 1.1 on is marked ECO 1, text that holds
-from release 1.3 on is marked ECO 3, and text that holds for release 1.4
-alone is marked ECO 4.
 
 
 1 Ports
@@ -263,8 +250,10 @@ valid.
 A frame on a transmit or receive stream starts with a word that has sof set
 and ends with a word that has eof set. The MAC delivers only whole frames on
 the receive stream. Within a frame that the engine sends, tx_valid stays high
-from the sof word to the eof word, with no idle cycle between words. A cut
-frame (section 5.1) is the only exception, and it ends with an abort word.
+from the sof word to the eof word, with no idle cycle between words. A frame
+cut by a reset is the only exception: a core reset closes it with an abort
+word (section 5.1), and a port reset cuts it without an end word (section
+5.2).
 
 No port accepts a transfer while the logic behind it is in reset or held.
 Section 5 gives the state of each port during each reset.
@@ -315,19 +304,26 @@ low between them.
 A command is accepted when its length is at least 16, at most 32,768 and a
 multiple of 16. Any other length (0, above 32,768 or not a multiple of 16) is
 rejected. A rejected command takes a tag and a command queue entry but no
-buffer space, opens no exchange, counts one in HOST_REJECT and completes with
-code REJECTED.
+buffer space, opens no exchange, counts one in HOST_REJECT when it is taken
+and completes with code REJECTED.
 
 The intake takes a descriptor when all of the conditions below hold.
 
 * The tag at the allocation pointer is free. Tags are allocated in increasing
-  order modulo 256. A tag is free again once the host has taken its
-  completion and its buffer space has been released.
+  order modulo 256, from tag 0 after a core reset. A tag is free again once
+  the host has taken its completion and its buffer space has been released.
 * For an accepted command, length / 16 words of buffer are free. The buffer
   is a ring of 2,048 words, allocated in order and wrapping around, and space
   is freed in allocation order.
 * The command queue (64 entries) has room.
 * The core side is out of reset.
+
+The intake takes the first beat of a descriptor at most 2 hif_clk cycles
+after it is offered. Once these conditions hold, the intake takes the
+descriptor's second beat within 4 hif_clk cycles of its offer, or of the
+cycle in which the conditions come to hold if that is later. A cycle count
+here starts at the first rising edge of hif_clk at which the beat is
+offered, and the beat is taken at the edge that the count reaches.
 
 Descriptors are accepted while CTRL.ENABLE is 0, and they wait in the command
 queue until it is set.
@@ -338,7 +334,9 @@ queue until it is set.
 Every command, accepted or rejected, is followed on host_wr by its data stream,
 in descriptor order, ending with a beat that has tlast set. The intake takes
 beats only for a descriptor that it has already accepted, and holds
-host_wr_tready low otherwise.
+host_wr_tready low otherwise. The intake takes each beat of an accepted
+command within 2 hif_clk cycles of its offer, counted as in section 2.2, or
+of the acceptance of its descriptor if that is later.
 
 An accepted command's stream has exactly length / 16 beats. Beat i holds
 command bytes 16i to 16i+15, with byte k of the beat at bits 8k+7 to 8k. The
@@ -388,10 +386,9 @@ below.
 
 The status byte, sense key, ASC and ASCQ are taken from the reported FCP_RSP
 for code TARGET and are 0 for every other code, whichever port's end is
-reported and in whichever order the two ends arrive (ECO 4). Releases 1.0 to
-1.3 and 2.0 miss this rule in one case: an FCP_RSP with a format error
-(section 3.9) and a non-zero SCSI status ends with PROTOCOL and reports that
-status byte. Their sense key, ASC and ASCQ are 0 there, as the rule says.
+reported and in whichever order the two ends arrive. An FCP_RSP with a format
+error (section 3.9) therefore completes with PROTOCOL and a status byte of 0,
+whatever status it carries.
 The codes are listed below.
 
 .. list-table::
@@ -435,6 +432,14 @@ port held. That can be before earlier commands complete. A completion can also
 come before the host has streamed all of the command's data, for example after
 an early FCP_RSP on both ports. The host still sends the whole stream of
 section 2.3.
+
+host_cpl_valid rises at most 26 + W core cycles after the end word of the
+frame that ends the second exchange, where W is that frame's length in
+words (32 core cycles, 30 ns, for a 48-byte FCP_RSP). The bound holds when
+no completion waits ahead of it and the port's receive path is not backed
+up (section 3.6). Each operation that goes ahead of the frame's event in the
+port's sequencer pipeline adds 2 core cycles (*maize_mre specification*,
+section 3.5).
 
 2.6 Throughput range and split rule
 -----------------------------------
@@ -600,11 +605,22 @@ payload bytes, followed by one shorter frame with the rest when BURST_LEN is
 not a multiple of 2,048. Frame j of the burst carries command bytes from
 offset DATA_RO + 2,048j, and its PARAMETER holds that offset.
 
-A port sends the FCP_CMND of each command as soon as it is between frames. It
-starts the oldest requested burst whose first frame is wholly in the buffer,
-and sends that burst to its end before it starts another. Each data frame
-starts only when its whole payload is in the buffer. FCP_CMND frames of other
-commands may be sent between the frames of a burst.
+The FCP_CMND request of a command reaches the frame builder of each port at
+most 4 core cycles after the command's second descriptor beat is taken,
+when CTRL.ENABLE is set and nothing is ahead of it: the command queue holds
+no other command, and no other operation waits in either port's sequencer
+pipeline. From then on, the frame that the port is building is the only
+wait, and the port sends the FCP_CMND as soon as it is between frames.
+
+A port starts the oldest requested burst whose first frame is wholly in the
+buffer, and sends that burst to its end before it starts another. Each data
+frame starts only when its whole payload is in the buffer. FCP_CMND frames
+of other commands may be sent between the frames of a burst. The frame
+builder chooses the next burst once it has read the last buffer word of the
+running burst. FCP_CMND frames that wait then, or come later, still go
+before the chosen burst's first frame. With up to 130 words still in the
+transmit crossing (section 3.11), the choice can come well before the
+running burst's last word leaves the port.
 
 3.5 Sequence rules
 ------------------
@@ -637,7 +653,15 @@ below.
   FCP_RSP.
 
 No other header field is checked. Each frame that is not dropped becomes one
-event for the exchange named by its OX_ID.
+event for the exchange named by its OX_ID. Words that arrive outside a
+frame, such as the rest of a frame cut by a reset, are discarded and not
+counted.
+
+An XFER_RDY that waits for a pending-burst entry (section 6) holds the
+port's receive path. Behind it, the receive path takes every frame up to and
+including the next one that the parser keeps, and then four more frames if
+together they hold at most 127 words. rx_ready then stays low until the
+XFER_RDY has entered the sequencer.
 
 3.7 XFER_RDY
 ------------
@@ -708,8 +732,7 @@ starts at payload byte 24 + R and is read in fixed format. The sense key is
 bits 3 to 0 of sense byte 2, ASC is sense byte 12 and ASCQ is sense byte 13.
 ASC and ASCQ are taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is at
 least 14, and are 0 otherwise. The sense key is taken when FCP_SNS_LEN_VALID
-is set and FCP_SNS_LEN is at least 3, and is 0 otherwise (ECO 3; up to
-release 1.2 the sense key followed the rule of at least 14). A target that
+is set and FCP_SNS_LEN is at least 3, and is 0 otherwise. A target that
 returns fixed-format sense data with an additional sense length of 0 sends 8
 sense bytes, and its sense key is reported. On a response with a format
 error, the sense key, ASC and ASCQ are all 0.
@@ -771,13 +794,22 @@ PROTOCOL. A port reset ends it with PORT_RESET (section 5.2). The timeout ends
 it with TIMEOUT.
 
 The TIMEOUT register sets a tick period of TIMEOUT x 4,096 core cycles, and 0
-disables the timeout. An exchange that stays open with no activity fails
-between 2 and 3 tick periods after its last activity, where activity is the
-open, an accepted XFER_RDY, or the end of one of its bursts. The sequencer
-visits the 256 tags of a tick in free pipeline slots, which takes at least 256
-core cycles and longer under load, and the failure can come that much later. With the reset value 0x0400 the tick
-period is 3.95 ms, and an idle exchange fails between 7.9 ms and 11.8 ms after
-its last activity. PP_TIMEOUT counts one for each timed-out exchange.
+disables the timeout. At each tick the sequencer visits the 256 tags of each
+port in free pipeline slots, at the lowest priority. Activity is the open, an
+accepted XFER_RDY, or the end of one of the exchange's bursts. A tag's visit
+in one tick can come up to D = 4,500 core cycles (4.2 us) later than in
+another, so an exchange that stays open with no activity fails between 2
+tick periods less D and 3 tick periods plus D after its last activity. D is
+derived in *maize_mre specification*, section 5.6, and holds for TIMEOUT of
+2 or more. With TIMEOUT 1 a round of visits can outlast the tick period
+under the heaviest load, a tick is then skipped, and the failure can come
+later. With the reset value 0x0400 the tick period is 3.95 ms, and an idle
+exchange fails between 7.89 ms and 11.85 ms after its last activity.
+PP_TIMEOUT counts one for each timed-out exchange.
+
+A new TIMEOUT value takes effect at the next multiple of 4,096 core cycles.
+Ages are kept, so an open exchange can fail at any tick after the write, and
+fails at the latest 3 new tick periods plus D after it.
 
 The engine sends no ABTS. Bursts already queued for an exchange that has
 ended are still sent to their end, and the target discards them. Any later
@@ -837,7 +869,9 @@ same index, and the register's value (after the write, for a write). Every
 other packet is forwarded unchanged one ring_clk cycle later. The ring master
 waits for each response before it sends the next request, and forwarded
 packets and responses never overlap. A request that arrives while another is
-pending is taken off and gets no response. The response latency is not fixed.
+pending is taken off, is not performed and gets no response. While the core
+side is out of reset, the response's first byte leaves at most 6 ring_clk
+cycles after the request's last byte.
 
 4.2 Register map
 ----------------
@@ -860,8 +894,7 @@ count one per event.
      - ID
      - RO
      - 0x4D524503
-     - identity; 0x4D524501 up to release 1.2, 0x4D524502 in releases 1.3
-       (ECO 3) and 2.0, 0x4D524503 in release 1.4 (ECO 4)
+     - identity
    * - 0x01
      - CTRL
      - RW
@@ -892,7 +925,7 @@ count one per event.
      - RO
      - live
      - bit 0 initialization busy, bit 1 port 0 held, bit 2 port 1 held,
-       bit 3 port 0 active, bit 4 port 1 active (bits 3 and 4: ECO 1)
+       bit 3 port 0 active, bit 4 port 1 active
    * - 0x08
      - P0_STALE
      - RO
@@ -944,14 +977,15 @@ count one per event.
      - 0
      - 31:0, accepted commands whose tlast was misplaced
 
-Clearing CTRL.ENABLE stops new exchanges from opening and makes both parsers
-drop every received frame. Exchanges that are open then end by timeout. The
+Clearing CTRL.ENABLE stops commands from leaving the command queue, so no
+exchange opens apart from those of a command already taken from it, and
+makes both parsers drop every received frame. Exchanges that are open then end by timeout. The
 host changes S_ID, P0_D_ID and P1_D_ID only while neither port is active
 (section 4.3), because each frame header takes the addresses as the frame is
 built, and a frame built while they change may carry either value.
 
-4.3 Port activity (ECO 1)
--------------------------
+4.3 Port activity
+-----------------
 
 STATUS bit 3 (port 0) and bit 4 (port 1) read 1 while anything remains on the
 port that can still build a frame with the configured addresses. That is the
@@ -1026,7 +1060,10 @@ the configuration), the core side of every crossing, both sides of the ring
 handshake, and the port side of each crossing except the transmit streamer's
 open-frame state. While it is asserted, the rules below apply.
 
-* host_cmd_ready, host_wr_tready and host_cpl_valid are low.
+* host_cmd_ready and host_wr_tready are low from 3 hif_clk cycles after the
+  pin falls, and host_cpl_valid from 5. A descriptor beat or data beat
+  taken before then is lost with the reset, and a completion taken before
+  then is delivered.
 * Every command, data word, exchange and completion held by the engine is lost
   without a completion.
 * On each port, a word already offered when the reset reaches the port side
@@ -1040,7 +1077,7 @@ open-frame state. While it is asserted, the rules below apply.
   the engine during the reset gets no response.
 
 After release, the engine initializes its contexts for at most 270 core cycles
-(254 ns), with STATUS bit 0 set (ECO 1: bits 3 and 4 read 1 as well). The
+(254 ns), with STATUS bits 0, 3 and 4 set. The
 registers hold their reset values, and the host writes S_ID, P0_D_ID, P1_D_ID
 and, where needed, TIMEOUT again.
 Descriptors are accepted into the command queue, but no exchange opens and
@@ -1049,9 +1086,10 @@ CTRL.ENABLE.
 
 The host must set ENABLE only after it knows that no exchange opened before
 the reset can still be answered, which means that the old exchanges on both
-ports have been terminated. Generations start again at 0 after the reset, so a
-late FCP_RSP from an old exchange could otherwise close a new exchange with
-the same OX_ID as good.
+ports have been terminated. Tags are allocated from tag 0 again, and
+generations start again at 0 after the reset, so the first exchange on each
+tag carries generation 1. A late FCP_RSP from an old exchange could
+otherwise close a new exchange with the same OX_ID as good.
 
 5.2 Port reset alone
 --------------------
@@ -1066,7 +1104,7 @@ until the port's sweep has ended, the port is held, and the rules below apply.
 * The port's pending bursts and any FCP_CMND not yet sent are lost.
 * No command is popped from the command queue, and no exchange opens on
   either port. STATUS bit 1 (port 0) or bit 2 (port 1) is set, and so is
-  the port's active bit (ECO 1).
+  the port's active bit.
 * After the reset is released, every OPEN exchange of the port ends with
   PORT_RESET, and the port's hold on buffer words is released.
 
@@ -1084,7 +1122,9 @@ While it is asserted, ring_out_valid is low and packets on ring_in are neither
 forwarded nor answered. A register access in progress is lost and gets no
 response. A write in progress either takes effect whole or not at all. The
 register holds its old value or the written value. Register values are kept,
-and the engine's traffic is not affected.
+and the engine's traffic is not affected. The ring has no ready, so the ring
+master sends no packet that starts earlier than 3 ring_clk cycles after
+ring_rst_n rises. One that does may be forwarded in part.
 
 5.4 Minimum lengths and release
 -------------------------------
@@ -1115,23 +1155,43 @@ derivation is given in *maize_mre specification*, section 4.3.
        access, with margin
 
 After a reset pin rises, the release latencies below apply before the first
-transfer that the reset had blocked.
+transfer that the reset had blocked. Each is counted from the pin's rise and
+includes the synchronizer of 3 cycles of the port's clock. The derivation is
+given in *maize_mre specification*, section 4.4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 22 60
 
    * - Reset
+     - Port
      - Release latency
    * - core_rst_n
-     - 3 cycles of each domain for its synchronizer, then context
-       initialization of at most 270 core cycles (254 ns) before CTRL.ENABLE
-       takes effect
+     - host_cmd
+     - host_cmd_ready rises at the fifth or sixth rising edge of hif_clk
+       with valid held, and the beat is taken at the next edge
+   * - core_rst_n
+     - host_wr
+     - host_wr_tready rises only for the stream of an accepted descriptor,
+       at most 2 hif_clk cycles after that descriptor's second beat is
+       taken (section 2.3)
+   * - core_rst_n
+     - host_cpl
+     - no completion before CTRL.ENABLE is set and the context
+       initialization of at most 270 core cycles (254 ns) has ended, since
+       every command must first leave the command queue
+   * - core_rst_n
+     - pP_rx
+     - rx_ready can rise at most 270 core cycles and 4 p_clk cycles
+       (264 ns) after the pin rises, and frames are taken and dropped
+       (counted in PP_RX_DROP) until CTRL.ENABLE is set
    * - p0_rst_n, p1_rst_n
+     - pP_rx, pP_tx
      - at most 350 core cycles (329 ns) for the synchronizer, the sweep of 256
        tags and the pipeline, then 3 p_clk cycles (7.1 ns) before rx_ready can
        rise
    * - ring_rst_n
+     - ring
      - 3 ring_clk cycles (30 ns)
 
 A transfer offered in the first cycle after a release is taken as soon as the
@@ -1185,10 +1245,9 @@ below, or it is stated that the order is free.
      - the XFER_RDY waits until a burst ends, and the port's receive path
        backs up behind it
    * - ring request while another is pending
-     - taken off the ring and not answered
+     - taken off the ring, not performed and not answered
    * - STATUS read in the same cycle as one of its bits changes
      - each bit that changes reads its value before or after the change,
-       order free, and the other bits read their value (ECO 1: bits 3 and 4
-       likewise)
+       order free, and the other bits read their value
    * - port reset while the command's exchange on the other port is open
      - the other exchange continues, and the command completes when it ends

@@ -13,19 +13,8 @@ integration as GDS, LEF, Liberty, netlist, SPEF and SDC.
 The ports, frame formats and registers are specified in the document
 *maize_mre interface*. This document gives the design behind them.
 
-This is the specification of releases 2.0, 1.4 and 1.3. Release 2.0 is
-release 1.3's engine laid out again from its sources in a smaller die
-(section 16), and sections 10.1 and 10.3 give release 1.3's outline and
-centre band. Release 1.4 makes two more changes of function on release
-1.3's layout in metal alone, with the spares that ECO 3 left (ECO 4,
-section 17). Release 1.1 is release 1.0 with
-one change made as an ECO on its routed layout (ECO 1, section 5.8).
-Release 1.2 adds spare cells to release 1.1's layout (ECO 2, section 14).
-Release 1.3 makes two changes of function in metal and via layers alone,
-with those spares (ECO 3, section 15). Release 1.0's RTL and flow scripts
-and the patches and scripts of ECO 1 and ECO 2 stay as they were, so that
-each earlier layout is rebuilt exactly, and each change is a patch to a
-copy of the sources.
+Earlier layouts of the block, with their flow scripts and patches, are kept
+in the repository's history.
 
 
 1 Function and data flow
@@ -112,6 +101,11 @@ the top module ``maize_mre``, and every unit is built at full size.
      - ring_clk, core_clk
      - ring forwarding, register access handshake into core_clk,
        configuration and counters
+
+The ring node also answers the ID register, which reads 0x4D524503
+(*maize_mre interface*, section 4.2). The ID holds no flops. Its value,
+ID_VALUE of the design's package, is a constant term of the node's read
+multiplexer.
 
 1.3 Level and modes
 -------------------
@@ -385,6 +379,64 @@ smaller of its two clock periods, clock latency not counted and hold not
 checked. Since core_clk is one side of each crossing, the bound is 941.2 ps. At most one
 change of a Gray pointer is then in flight at a time.
 
+3.5 Port latencies
+------------------
+
+The latencies that *maize_mre interface* gives at the ports follow from the
+register stages below. A hif_clk edge is every other core_clk edge, and a
+count of hif_clk cycles starts at the first rising edge at which the host
+offers the beat.
+
+* Descriptor, first beat (2 hif_clk cycles). The intake registers
+  host_cmd_valid at the first edge (cmd_valid_q), raises host_cmd_ready at
+  the second and takes the beat at the third edge, two cycles later.
+* Descriptor, second beat (4 hif_clk cycles). The registered valid moves
+  the intake to POSTED and toggles desc_toggle_q at the second edge. The
+  core side sees the descriptor pending, registers its check in the next
+  core cycle (desc_seen_q, check_ok_q) and allocates in the one after,
+  which toggles desc_ack_q at the third hif_clk edge. The host side sees the
+  grant at the fourth edge, raises host_cmd_ready, and takes the beat at the
+  fifth, four cycles after the first. When the conditions of the
+  allocation come to hold later, the registered check and the allocation
+  take 2 core cycles, and the grant and the ready 2 hif_clk edges more.
+* Write data (2 hif_clk cycles). host_wr_tvalid is registered at the first
+  edge (wr_valid_q), host_wr_tready is registered at the second, and the
+  beat is taken at the third. While the stream goes on, ready stays high
+  and each further beat is taken at its first edge. The first beat of a
+  stream needs the stream's grant, which the core side posts within 4 core
+  cycles of the allocation, so the first beat is also taken within 2
+  hif_clk cycles of the descriptor's acceptance.
+* Completion (26 + W core cycles from the end word of the frame that ends
+  the second exchange, W words long). The end word is stored and its length
+  entry pushed one p_clk cycle later (2.5 core cycles). The length FIFO's
+  Gray pointer takes up to 4 core cycles to reach the core side, the
+  crossing then reads the frame's W words to the parser at one a cycle
+  behind 2 register stages, and the parser needs 2 cycles for its finish
+  and event registers. The event is held and issued in the next cycle, and
+  the 3 pipeline stages end in the registered merger event. The merger's
+  input queue, its 3 stages and the completion queue's write, read and
+  crossing register take 8 cycles, and the host side loads host_cpl_valid
+  at the next hif_clk edge, up to 2 core cycles later. The sum is 24.5 + W,
+  and one cycle is added for a synchronizer that resolves late. Each
+  operation that goes ahead of the event in the port's pipeline (section
+  5.2) takes its issue and write-back cycles, 2 in all.
+* FCP_CMND request (7 core cycles from the allocation). The allocation
+  writes the command queue, which is read in the next cycle and lands in
+  the head register 2 cycles later. The sequencer pops it into its entry
+  register, issues the open into both port pipelines in the next cycle, and
+  the third stage registers the FCP_CMND request to both frame builders.
+  The host side takes the second beat 3 or 4 core cycles after the
+  allocation, so the request follows it by at most 4 core cycles.
+* Ring response (at most 6 ring_clk cycles from the request's last byte).
+  The ring side raises its request one ring_clk cycle after the last byte.
+  The core side sees it through a two-flop synchronizer within 3 core
+  cycles, writes or reads the register over 2 cycles and acknowledges in
+  the next, 6 core cycles (5.6 ns) in all, which is less than one ring_clk
+  cycle. The acknowledge reaches the ring side through its two-flop
+  synchronizer within 2 more cycles, the response starts in the next and
+  its first byte leaves the output register one cycle later: 5 cycles, or
+  6 when the synchronizer resolves a cycle late.
+
 
 4 Clocking and reset
 ====================
@@ -500,6 +552,27 @@ handshake. The register values are reset by rst_core_n only.
 A clock gate's enable is forced on while its domain is in reset (input
 force_on of mre_clock_gate), so that synchronous resets see clock edges.
 
+core_rst_n reaches the core side through u_rst_core in 3 core cycles and the
+host side through u_rst_hif in 3 hif_clk cycles, so the core reset clears
+core-side state a few cycles before the host side is reset. Every host-side
+handshake that compares with core-side state is therefore also gated by
+rst_core_n, the core side's synchronized reset. The gated handshakes are
+listed below.
+
+* the intake's take of a descriptor's first beat
+* the intake's grant of a descriptor's second beat
+* the intake's write data ready (host_wr_tready)
+* the merger's load of a completion into the completion port
+  (host_cpl_valid)
+
+Without the gate, the host side would compare with state that the reset has
+already cleared and could take a transfer while the logic behind it is in
+reset. The intake's descriptor acknowledge, for example, clears to 0, so an
+even-numbered descriptor that waits for buffer space would look granted, and
+its second beat would be taken with the core side in reset. rst_core_n is a
+core_clk register and hif_clk is synchronous to core_clk, so each gate is an
+ordinary timed path.
+
 4.3 Minimum reset lengths
 -------------------------
 
@@ -562,6 +635,27 @@ cycles later. The engine adds the latencies in the table below.
    * - ring_rst_n
      - none
      - 3 ring_clk cycles (30 ns)
+
+At the host ports the synchronizer's 3 hif_clk edges come first. The
+intake then registers host_cmd_valid at the fourth edge and raises
+host_cmd_ready at the fifth, or at the sixth when the synchronizer resolves
+a cycle late, and a beat held on the port is taken at the next edge. The
+first data beat needs an accepted descriptor, and the first completion a
+command that has left the command queue, which waits for CTRL.ENABLE and the
+end of the initialization. Each receive port's rx_ready needs the port open
+again: the port hold ends one core cycle after the initialization, the port
+side sees it through mre_sync within 2 p_clk cycles and registers rx_ready in
+the next, at most 270 core cycles and 4 p_clk cycles (264 ns) after the pin.
+
+When core_rst_n falls, rst_core_n falls at the third core_clk edge that
+samples the pin low, or at the fourth, which is at most 2 hif_clk periods
+after the pin. host_cmd_ready and host_wr_tready are set only while
+rst_core_n is high, and each is a one-cycle register, so no beat is taken
+after the third hif_clk edge that follows the pin, at most 3 hif_clk cycles
+after it. host_cpl_valid is cleared by the host side's own reset, which
+falls at the third or fourth hif_clk edge, at the next edge, at most 5
+hif_clk cycles after the pin. A beat taken in that window is lost with the
+core side's state, and a completion taken in it was already complete.
 
 
 5 Exchange sequencer
@@ -735,10 +829,68 @@ The TIMEOUT register sets a tick period in units of 4,096 core cycles, and 0
 disables the timeout. At each tick the sequencer visits every tag of each port
 in free pipeline slots and adds 1 to the 2-bit age of each OPEN exchange. The
 open, an accepted XFER_RDY and each burst done set the age to 0. An exchange
-whose age would pass 2 ends with TIMEOUT. It fails between 2 and 3 tick
-periods after its last activity. With the reset value 0x0400 the tick period
-is 4,194,304 core cycles (3.95 ms), and an exchange times out between 7.9 ms
-and 11.8 ms after its last activity.
+whose age would pass 2 ends with TIMEOUT at its third visit after its last
+activity.
+
+The visits of a tick come at the lowest priority of section 5.2, so a tag's
+visit can come later in one tick than in another. Let D be the largest such
+difference. The last activity can fall just before a late visit, which is
+followed by two visits on time, and just after an early visit, which is
+followed by three late ones, so an exchange fails between 2 tick periods
+less D and 3 tick periods plus D after its last activity.
+
+D follows from the cost of a visit round. Each operation writes its
+context back in stage 2, and the context macros are single-port, so every
+operation takes two cycles of the pipeline: a free pipeline visits two tags
+in four cycles, tag t about 2t cycles after the tick, and a round of 256
+visits takes 512 cycles. Each operation that goes ahead of a visit costs the
+round two more cycles. The table below bounds those operations in a window
+of W core cycles on one port. A sweep or an initialization is left out,
+since it ends or clears every exchange of its port. The bounds take a
+kept frame and a burst to be at least 5 port words (36 bytes and 16 payload
+bytes, section 7.4 and *maize_mre interface*, section 3.6), one port word
+per p_clk cycle (2.5 core cycles), and one descriptor per 8 hif_clk cycles
+(section 3.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Operation ahead of a visit
+     - Waiting at the start
+     - Rate
+   * - parser event
+     - 6 (sequencer hold, parser, 4 frames in the crossing)
+     - one per 12.5 core cycles
+   * - burst done
+     - 26 (130 words of the transmit crossing, *maize_mre interface*, section 3.11)
+     - one per 12.5 core cycles
+   * - open
+     - 64 (command queue)
+     - one per 16 core cycles
+   * - other port's event or burst done, while an open waits for both
+       pipelines
+     - 32
+     - one per 6.25 core cycles
+   * - merger stall, one cycle per end that the port reports
+     - 6
+     - one per 12.5 core cycles
+
+Two cycles for each of the first four rows and one for the last give at
+most 262 + 0.845 W cycles taken from the visits. A round then lasts at most
+W = 512 + 262 + 0.845 W, so W is at most 4,994 core cycles, and D = W - 512
+is at most 4,482, which is stated as D = 4,500 core cycles (4.2 us). The
+bound assumes every stream at its fastest at once. It holds
+while a round fits in a tick period, that is, for TIMEOUT of 2 or more. With
+TIMEOUT 1 a round can outlast the tick period, and a second tick during a
+round is dropped (visit_again remembers one), so the failure can come later.
+
+With the reset value 0x0400 the tick period is 4,194,304 core cycles (3.95
+ms), and an exchange times out between 7.89 ms and 11.85 ms after its last
+activity. A new TIMEOUT value is compared at the next wrap of the 4,096-cycle
+prescaler, so it takes effect at the next multiple of 4,096 core cycles. The
+ages are kept, so an open exchange can fail at any tick after the write, and
+it fails at the latest 3 new tick periods plus D after it.
 
 The timeout makes sure that a lost or corrupted XFER_RDY or FCP_RSP cannot
 hold a tag and its buffer space for good. The engine sends no ABTS for a
@@ -758,9 +910,46 @@ written. The merger tells the intake when the host has taken a completion,
 because a tag is free again only after that and after its buffer space has
 been released.
 
+A completion reports the status byte, sense key, ASC and ASCQ of its
+reported end only when that end's code is TARGET. For every other code the
+four fields are 0 (*maize_mre interface*, section 2.4), whichever port's end
+is reported and in whichever order the two ends arrive. A good completion
+carries code GOOD and zero fields.
 
-5.8 Port activity (ECO 1, release 1.1)
---------------------------------------
+The fields reach a completion through the four stages below.
+
+1. The parser's end event carries the status byte of word 4 whatever the
+   frame is, so an XFER_RDY event can carry any byte there. Its sense key,
+   ASC and ASCQ follow the rule of section 7.4, which gives 0 on an
+   XFER_RDY event and on a format error.
+2. The sequencer builds its response record from 0. Only an FCP_RSP that
+   closes a fresh exchange (closed_by_rsp) copies the four fields, with code
+   PROTOCOL for a format error, TARGET for a response that is not good and
+   GOOD otherwise. A refused XFER_RDY (PROTOCOL), a timeout (TIMEOUT) and a
+   port reset (PORT_RESET) leave all four at 0.
+3. The partner store keeps the first end of a command as written, 32 bits
+   of good, code and the four fields.
+4. The completion build reports the stored end when it is not good (the
+   first leg), and otherwise the arriving end when that is not good (the
+   second leg). A REJECTED completion, which the sequencer's reject record
+   feeds, carries only its code.
+
+The only end with a code other than TARGET and a non-zero field is therefore
+the PROTOCOL end of an FCP_RSP with a format error, whose status byte is
+whatever the target sent. Each leg of stage 4 passes the status byte only
+when its own end's code is TARGET::
+
+    first leg:  scsi_status = (first.code == TARGET) ? first.scsi_status : 0
+    second leg: scsi_status = (arriving.code == TARGET) ? arriving.scsi_status : 0
+
+The cut covers every code, both ports, since either leg takes either port's
+end, and both orders, since the stored end and the arriving end each pass
+one leg. The sense key, ASC and ASCQ need no cut, because stage 1 already
+gives 0 for them on every end that is not TARGET.
+
+
+5.8 Port activity
+-----------------
 
 STATUS bits 3 and 4 show whether a port can still build a frame with the
 configured addresses (*maize_mre interface*, section 4.3). Each port's bit is
@@ -851,42 +1040,10 @@ A port reset asserts the frame builder's reset at once, and the port's hold
 follows one edge later and lasts until its sweep has ended. The reset term
 covers that first cycle.
 
-5.8.3 Size of the change
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The estimate below counts the cells of one port and of the shared logic, and
-gives 125 cells in all.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Logic
-     - Per port
-     - Shared
-   * - count flops, scan flops in the port's pipeline chain
-     - 9
-     -
-   * - count next state, up or down by 1 with hold and clear, 4 per bit
-     - 36
-     -
-   * - open decode, count not 0, open in stages 1 and 2
-     - 9
-     -
-   * - queue occupancy and the OR of the port's terms
-     - 5
-     -
-   * - waiting entry, STATUS decode and the two read bits
-     -
-     - 7
-   * - Total, two ports and the shared logic
-     - 118
-     - 7
-
-The ECO's sign-off takes twice this estimate, 250 cells, as its bound on the
-cells that it adds. The ECO as built adds 134 cells (run 18): the count
-takes the late close term three gates before its flops, which costs 9 more
-gates.
+The terms and the two open counts take about 125 cells (estimate). Each port
+takes 9 count flops, 36 cells of count next state, 9 of decode and 5 of queue
+occupancy and OR, and 7 cells are shared by the waiting entry, the STATUS
+decode and the two read bits.
 
 
 6 Buffer allocation and release
@@ -933,8 +1090,8 @@ command's words. Either case would corrupt another command's data if the
 words were freed on the exchange end alone.
 
 
-7 Frame builder and port crossings
-==================================
+7 Frame builder, port crossings and parser
+==========================================
 
 7.1 Pending-burst queue
 -----------------------
@@ -974,10 +1131,30 @@ frame is wholly in the buffer and sends that burst to its end, in frames of at
 most 2,048 payload bytes (128 buffer words). Each frame starts only when its
 whole payload is in the buffer. At most one burst, and with it one data sequence,
 is open per port. At the end of each burst the frame builder reports
-the burst's tag and word count to the sequencer. When the queue is full, the
-next XFER_RDY event waits at the entry of the sequencer's pipeline, and the
-port's receive path backs up behind it until a burst ends. The queue depth sets how
+the burst's tag and word count to the sequencer. The queue depth sets how
 many bursts a port holds ahead of its data, not the throughput.
+
+The frame builder takes the next entry from the queue once it has read the
+last buffer word of the running burst and reported it (the pop of
+mre_framer needs no open burst and no report waiting). A held FCP_CMND
+request goes first whenever the frame builder is between frames, so FCP_CMND
+frames that wait then, or come later, still go before the chosen burst's
+first frame. The running burst's last words can still be in the transmit
+crossing, up to 130 of them (*maize_mre interface*, section 3.11), when
+the choice is made.
+
+When the queue is full, the next XFER_RDY event waits in the sequencer's
+event hold at the entry of its pipeline, and the port's receive path backs
+up behind it until a burst ends. The parser then takes the next frame that
+it keeps into its event register, together with every frame that it drops
+before that one, and stops. Behind the parser, the receive crossing holds
+the frame whose length entry it has taken, with its first two words in its
+fetch and output registers, and up to three whole frames in its length FIFO,
+since the port side lowers rx_ready when three entries are waiting. Its
+store of 128 words lowers rx_ready at 127 words as well. The receive path
+thus takes every frame up to the next kept one and four more, when the
+four hold at most 127 words together, and then rx_ready stays low until the
+XFER_RDY enters the pipeline.
 
 7.2 Sequences
 -------------
@@ -1010,6 +1187,74 @@ The streamer's open-frame state is reset by its own port reset only. When
 core_rst_n cuts a frame, the streamer closes it with one end word flagged
 abort, held until the MAC takes it, and keeps valid low from then until the
 reset ends.
+
+7.4 Receive parser
+------------------
+
+Each receive parser takes the frames of its port's receive crossing,
+classifies them, extracts the fields of XFER_RDY and FCP_RSP and checks
+their format (*maize_mre interface*, sections 3.6 to 3.9). The two parsers
+are identical.
+
+The sense key is taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is at
+least 3, and ASC and ASCQ when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is at
+least 14 (*maize_mre interface*, section 3.8). A target that returns
+fixed-format sense data with an additional sense length of 0 sends 8 sense
+bytes, so its sense key is reported. A response with a format error reports
+all three as 0.
+
+When word 5 (FCP_SNS_LEN and FCP_RSP_LEN) is taken, the parser loads two
+registers::
+
+    sense_taken <= sns_len_valid & (sns_len >= 14)
+    key_taken   <= sns_len_valid & (sns_len >= 3)
+
+At the end of the frame the event's sense key is loaded under key_valid, and
+its ASC and ASCQ under sense_valid, each 0 otherwise::
+
+    key_valid   = rctl_rsp & key_taken & !format_error
+    sense_valid = rctl_rsp & sense_taken & !format_error
+
+The byte that the sense key is read from does not depend on FCP_SNS_LEN. It
+is captured in word 6 or 7, and a frame too short to hold it has a format
+error. The rule gives the cases in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Response
+     - Sense key
+     - ASC, ASCQ
+     - End
+   * - FCP_SNS_LEN_VALID clear, sense bytes present
+     - 0
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 0, 1 or 2, sense bytes present beyond it
+     - 0
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 3, 8 or 13
+     - taken
+     - 0
+     - as its status
+   * - FCP_SNS_LEN 14 or more
+     - taken
+     - taken
+     - as its status
+   * - each of the above with FCP_RSP_LEN_VALID and R of 0, 4 and 8
+     - as above, from the moved word
+     - as above
+     - as its status
+   * - payload shorter than 24 + R + S, key byte present and not 0
+     - 0
+     - 0
+     - PROTOCOL
+   * - good response
+     - 0
+     - 0
+     - good
 
 
 8 Throughput
@@ -1119,17 +1364,12 @@ synthesis.
 10.1 Outline
 ------------
 
-The outline is a rectangle at 1.2 to 1, with west and east as the long edges.
-Starting utilization is 54%, counted as the standard cells of the
-scan-inserted netlist, taps and macros over the core area. The plan's
-estimate of 8,000 um\ :sup:`2` of cells gave a core of about 50,000
-um\ :sup:`2`. The first floorplan of the scan-inserted netlist measured 9,249
-um\ :sup:`2` of standard cells, 236 um\ :sup:`2` of taps and 18,831
-um\ :sup:`2` of macros, so the core needs 28,316 / 0.54 = 52,437 um\ :sup:`2`.
-
-The outline is fixed at RTL freeze with the sizes in the table below. The
-core is rounded up to the site grid of 0.054 um by 0.27 um, and the die adds
-1.08 um on every side.
+The outline is a rectangle at 1.2 to 1, with west and east as the long edges,
+on the site grid of 0.054 by 0.27 um. The die adds 1.08 um to the core on
+every side and may cover at most 44,000 um\ :sup:`2`, a goal of the sign-off
+configuration. The core's height is at
+least 1.2 times its width, and the widest such core within that area is 3,508
+sites by 842 rows, with the sizes in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -1140,13 +1380,29 @@ core is rounded up to the site grid of 0.054 um by 0.27 um, and the die adds
      - Height (um)
      - Area (um\ :sup:`2`)
    * - Core
-     - 208.926
-     - 251.1
-     - 52,461
+     - 189.432
+     - 227.34
+     - 43,066
    * - Die
-     - 211.086
-     - 253.26
-     - 53,460
+     - 191.592
+     - 229.5
+     - 43,970
+
+Some figures below were measured on the block's first outline, a die of
+211.086 x 253.26 um (53,460 um\ :sup:`2`) at 54% starting utilization, and
+are marked with the run that measured them. They serve as the basis of
+derivations.
+
+Starting utilization is counted as the standard cells of the scan-inserted
+netlist, taps and macros over the core area, on the floorplan before any
+spare is placed. The first floorplan of the scan-inserted netlist (first
+outline, run 1) held 9,249 um\ :sup:`2` of standard cells, 236
+um\ :sup:`2` of taps and 18,831 um\ :sup:`2` of macros. The logic of
+sections 5.7, 5.8 and 7.4 adds about 21 um\ :sup:`2` of cells (estimate),
+and the shorter rows take about 22 um\ :sup:`2` fewer taps, so the core
+starts at about 28,315 / 43,066 = 65.8%. The floorplan check and the
+utilization measurement take this target within 0.5 points. The floorplan
+starts at 65.7% (run 36).
 
 RTL freeze is declared at commit c45a8b6, the last change for idle power.
 From then on an RTL change needs a reason from a report, a review finding or
@@ -1156,81 +1412,270 @@ a failing test, and the runs table names it.
 ----------------
 
 Data flows from west to east, and the floorplan follows it. Every macro is
-flush with a core edge or back to back with another macro, with a 1 um gap.
-Every pin edge faces a channel of at least 14 um (18 um between two banks),
-and no row beside a macro is narrower than 14 um. Flipped (FN) macros have their
-pins on the east edge, unflipped ones on the west. The two macro bands are
-84 um tall and hold the macros listed below from west to east.
+flush with a core edge or back to back with another macro, with a 1 um gap,
+and keeps a 1 um halo. Every pin edge faces a channel of at least 14 um (18 um
+between two banks), and no row beside a macro is narrower than 14 um. Flipped
+(FN) macros have their pins on the east edge, unflipped ones on the west. The
+two macro bands are 84 um tall, and flow/bands.tcl places them from the core
+width. They hold the macros listed below from west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 14 44 28 14
 
    * - Band
      - West to east
-     - Width (um)
+     - Sum without the free strip (um)
+     - Free strip (um)
    * - North, flush with the north edge
      - command queue FN, channel 14, bank 0 FN, channel 18, bank 1, bank 2
        FN, channel 18, bank 3, port 0 contexts FN stacked, channel 14, free
        strip
-     - 33.25 + 14 + 103.88 + 1 + 16.72 + 14 + 21 = 203.85
+     - 33.25 + 14 + 103.88 + 1 + 16.72 + 14 = 182.85
+     - 6.58
    * - South, flush with the south edge
      - response stores FN stacked, channel 14, completion queue, banks 4 FN
        to 7 as in the north, port 1 contexts FN stacked, channel 14, free
        strip
-     - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14 + 19.8 = 203.84
+     - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14 = 184.04
+     - 5.39
 
-The four banks of a band take 4 x 16.72 + 2 x 18 + 1 = 103.88 um. The free
-strips are the only slack in each band. Both bands fit while the core is at
-least 184.04 um wide (the south sum less its free strip), which at 1.2 to 1
-and 54% corresponds to about 3,100 um\ :sup:`2` of standard cells and taps.
-The measured cell area sets the width of the free strips. The floorplan
-script asserts that each band sum fits the core width, and if a band does not
-fit, the arrangement is redesigned, because the 54% utilization is fixed.
+The four banks of a band take 4 x 16.72 + 2 x 18 + 1 = 103.88 um. Both bands
+fit while the core is at least 184.04 um wide, which leaves 5.39 um to spare
+at the south. The floorplan script asserts that each band sum fits the core
+width. The east strips, a 14 um channel and the free strip, are 20.6 um wide
+in the north band and 19.4 um in the south. Each bank channel holds the
+read-data registers of its pair of banks, and soft blockages cover the
+channel mouths.
 
-10.3 Centre band and pins
--------------------------
+10.3 Centre band and regfiles
+-----------------------------
 
-The centre band between the macro bands is 245 - 2 x 84 = 77 um tall. It
-holds the intake at the west, the arbitration, write-data distribution and
-read select in the middle, and the sequencer, frame builders and parsers at
-the east. The four regfiles sit at the east end of the centre band, port 0's
-in its upper half and port 1's in its lower half, with their pins facing west.
-The port-clock logic lies between them and the east edge. The merger sits
-above the completion queue in the south band, and the ring interface in the
-south-east corner.
+The centre band between the macro bands is 227.34 - 2 x 84 = 59.34 um tall.
+It holds the intake at the west, the arbitration, write-data distribution
+and read select in the middle, and the sequencer, frame builders and parsers
+at the east. The merger sits above the completion queue in the south band,
+and the ring interface in the south-east corner.
 
-Macros keep 1 um halos. Soft blockages cover the mouths of the bank channels,
-and each bank channel holds the read-data registers of its pair of banks. The
-floorplan, pin placement and macro placement are scripts that find macros and
-ports by query. The table below gives the pins of each edge.
+A half of the band is 29.7 um, less than a regfile's 33.6 um, so a port's two
+regfiles cannot be stacked in its half of the band. The four regfiles
+therefore stand in one row at the band's east end. Every signal and clock
+pin of a regfile lies on one face, its write side and its read side alike,
+so each port's two stores face each other across a channel of their own,
+where that port's core_clk and port-clock logic meet. Port 1's channel lies
+under the mouths of the bank 2 and 3 and bank 6 and 7 channels, from the west
+side of the first (117.49 um) to the east side of the second (136.68 um), so
+that no store stands in front of a mouth. All four stores hang from the north
+band at one height, which leaves one lane of 24.5 um below the row for the
+traffic that crosses it. The positions are listed below from west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 38 40 12
+   :widths: 25 15 20 20 20
+
+   * - Regfile
+     - Pins
+     - x (um)
+     - y (um)
+     - East of it
+   * - port 1 receive store
+     - east
+     - 109.13
+     - 109.584
+     - port 1's channel, 19.19 um
+   * - port 1 transmit store
+     - west
+     - 136.68
+     - 109.584
+     - 1 um, back to back
+   * - port 0 receive store
+     - east
+     - 146.04
+     - 109.584
+     - port 0's channel, 18 um
+   * - port 0 transmit store
+     - west
+     - 172.40
+     - 109.584
+     - 9.75 um to the east edge
+
+The floorplan script asserts the vertical sum of a column, 33.6 + 2 x 1.192 =
+35.98 um against the band's 59.34 um, that port 1's channel is at least 18 um
+wide, that the east strip keeps at least 8 um for the port registers, and
+that the row leaves at least half of the core width to the west (108.05 um).
+The floorplan check holds the row's order, port 1's receive and transmit
+stores then port 0's, each store's pin face, the channels in front of the pin
+faces, and 10 um clear of every bank channel mouth. The arrangements of the
+row that were tried before this one, and the reason each was left, are kept
+in the record of run 29.
+
+The first outline's routed layout (run 27) placed the cells listed below in
+each region, with taps, hold buffers and spares and without fillers, on a
+0.1 um grid of areas. The table sets them against the area free of macros in
+each outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - First outline cells (um\ :sup:`2`)
+     - First outline area free of macros (um\ :sup:`2`)
+     - Area free of macros (um\ :sup:`2`)
+   * - centre band
+     - 6,959
+     - 16,154
+     - 10,033
+   * - north, under and beside the command queue
+     - 1,031
+     - 2,420
+     - 2,420
+   * - north and south bank channels
+     - 1,155
+     - 6,258
+     - 6,258
+   * - north east strip
+     - 789
+     - 3,464
+     - 1,822
+   * - south east strip
+     - 554
+     - 3,363
+     - 1,721
+   * - south west, beside the stores and above the completion queue
+     - 666
+     - 1,971
+     - 1,971
+   * - total
+     - 11,154
+     - 33,630
+     - 24,226
+
+The area free of macros is 24,226 um\ :sup:`2`, against 33,630 in the first
+outline, so the cells are on average 1.39 times denser, 46% of that area once
+routed. If every region kept the first outline's cells, the centre band would
+reach 69% and the east strips 43% and 32%. The centre band must therefore
+shed about a fifth of its cells into the bank channels and the north-west
+corner, which the first outline filled to 18% and 43%. The placement density
+is set to 0.55, above the average of 39% at the start and 46% once routed, so
+that the placer can use the channels and keep no bin of the centre band above
+55% before repair.
+
+Routing across the band is the tighter resource. The band's height holds
+3,811 horizontal tracks (M2, M4 and M6 at 0.036, 0.048 and 0.064 um pitch
+over 59.34 um), 29% fewer than the 5,337 over the first outline's 83.1 um,
+while the east-west traffic through the band is the same: the write data to
+the banks, the read data to the frame builders and the parser outputs to the
+merger. The vertical tracks, M3, M5 and M7, are 9% fewer, with the core
+width. No arrangement of the row tried in run 29 brought the global route's
+overflow down to the first outline's 23 gcell edges (run 27), so routability
+is judged by the detailed router's DRC count. The global route leaves 33
+gcell edges over their adjusted capacity in its first pass and 33 in its
+last, every one with free tracks, and detailed routing ends with no
+violation (run 36).
+
+10.4 Pins
+---------
+
+Every port has a fixed edge and a fixed place in the pin order, and
+flow/pins.tcl sets the ends of each stretch from the bands. The pins of each
+edge are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 30 8 16 12
 
    * - Edge
      - Span
      - Ports
      - Pins
+     - Pitch (um)
+     - Layer
    * - West
-     - 114.2 um between the south-west stack (84 um) and the command queue
-       (46.8 um)
+     - 92.54 um between the south-west stack and the command queue
      - host_cmd\_, host_wr\_, host_cpl\_, core_clk, hif_clk, core_rst_n
      - 330
+     - 0.280, 5.8 M4 tracks
+     - M4
    * - East
-     - whole edge (245 um), port 0 in the upper half, port 1 in the lower
+     - 110.67 um in each half, port 0 in the upper half, port 1 in the lower
      - p0_tx\_, p0_rx\_, p0_clk, p0_rst_n, p1_tx\_, p1_rx\_, p1_clk,
        p1_rst_n
-     - 284
+     - 142 each
+     - 0.779
+     - M4
    * - South
-     - 33.8 um east of the port 1 contexts
+     - 15.39 um east of the port 1 contexts
      - ring_in\_, ring_out\_, scan\_, ring_clk, ring_rst_n
      - 53
+     - 0.290, 6.0 M5 tracks
+     - M5
    * - North
      - none
      - none
      - 0
+     -
+     -
+
+A pin of the kit's minimum width on M4 or M5 needs one track and its spacing,
+so every span keeps at least four free tracks between neighbouring pins.
+
+10.5 Power grid and feed points
+-------------------------------
+
+The feed points stand for the chip's bump array. Each rail's bumps lie on a
+50 um grid, VDD at 25 + 50i um and VSS at 50 + 50i um in both directions from
+the array's origin. A bump whose 16 um pad lies wholly on the die feeds three
+points 6 um apart along the nearest M9 strap of its rail (bump y - 6, y and
+y + 6).
+
+With the origin on the die's lower-left corner, the VSS column at x = 200 um
+and the VDD row at y = 225 um would have their pads off the die. VDD would
+keep 16 of its 20 bumps and VSS 12 of its 16. From the drops of the first
+outline (2.78% on VDD and 2.60% on VSS, run 27), a first-order estimate at the
+same power is then 2.78% x 20 / 16 = 3.5% on VDD and 2.60% x 16 / 12 = 3.5% on
+VSS, both over the 3% limit.
+
+The die is 191.592 um wide and 229.5 um tall, which holds eight columns and
+nine rows of pads 25 um apart with 8 um to spare at each end. The bump
+array's origin is therefore set 17 um west and 17 um south of the die's
+lower-left corner, so that the first VDD bump lies at (8, 8) um on the die.
+The chip must keep this alignment. A bump at 25 + 50i um from the origin then
+has its pad on the die for all 20 VDD and 16 VSS bumps, and the feed-point
+table holds 108 points. scripts/feed_points.py writes the table from the
+floorplan (``make feed-points-compact``), and ``make check-feed-points``
+compares it with the floorplan.
+
+The mesh on M8 and M9 has straps of 1.6 um at a pitch of 10.8 um, twice the
+straps of the first outline's grid, since neither layer allows a strap wider
+than 2 um. This halves the resistance of the mesh. Every other M9 strap of a
+rail lies over an M7 strap, and every M8 strap crosses every M7 strap, so
+each strap reaches M7 through M8. A bump whose nearest strap has no M7 strap
+under it (the VDD bumps at x = 58 and 108 um and the VSS bumps at x = 33, 83
+and 183 um) feeds M7 through up to 10.8 um of M8. M5, M6 and M7 keep the
+straps of the first outline's grid. The goal is 2.7% or less on each rail, a
+tenth below the limit, and the drop is 2.15% on VDD and 2.20% on VSS (run 36).
+
+10.6 Clock trees
+----------------
+
+The trees are built as section 11.1 says. core_clk's register span is about
+9% smaller in each direction than in the first outline, where its insertion
+delay was 300 ps (run 27). The port clocks span more. In the first outline
+the regfile pins of port 1 lay between x = 159.3 um and the east edge at
+210.0 um, a span of 50.7 um. Here port 1's receive store has its pins at
+x = 117.5 um, so p1_clk's sinks span 73.0 um to the east edge at 190.5 um,
+still about a third of core_clk's span. The first outline's worst skew of
+66.8 ps (run 27) left 13.2 ps to the 80 ps limit. The routed skew and
+insertion delay of each domain are
+73.8 and 304.8 ps on core_clk, 22.6 and 284.2 ps on hif_clk, 42.4
+and 288.0 ps on p0_clk, 49.1 and 288.1 ps on p1_clk and 19.5 and 288.0 ps
+on ring_clk, at most, at SS (run 36). The bank gates stand
+at their banks in the bands and the port gates at the east end.
+
+The denser layout shortens data paths, so hold repair at FF grows. The first
+outline's hold buffers took 3.86% of standard-cell area (run 27), against the
+budget of 10% (section 11.2), so even twice that share passes.
 
 
 11 Clocks, power and test
@@ -1422,7 +1867,7 @@ The grid uses the layers in the table below.
      - standard-cell rails
    * - M4
      - SRAM supply pins, strapped on M5
-   * - M5, M6
+   * - M5, M6, M7
      - power straps
    * - M8, M9
      - power mesh, power only
@@ -1430,8 +1875,9 @@ The grid uses the layers in the table below.
      - signals
 
 The static drop is judged with the locked SRAM power figures, listed in
-*maize_mre integration notes*, section 4, at feed points on M9 that stand for
-the chip's bump array. It stays within 3% on each rail, 18.9 mV at 0.63 V.
+*maize_mre integration notes*, section 5, at the feed points of section 10.5,
+which stand for the chip's bump array. It stays within 3% on each rail,
+18.9 mV at 0.63 V.
 
 11.4 Scan
 ---------
@@ -1508,8 +1954,15 @@ two commands.
 13 Verification plan
 ====================
 
-The self-checking top-level testbench selects its run with plusargs. The runs
-and what each checks are listed below.
+The self-checking top-level testbench selects its run with plusargs. Its
+sources are tb/ and model/ with four patches, applied in this order in the
+bench copy that ``make src`` writes: eco/bench.patch (STATUS bits 3 and 4 and
+the port activity monitor), eco/eco3/bench.patch (the sense cases),
+eco/eco4/bench.patch (the status cases and the ID) and
+tb/core_reset_intake.patch (the descriptor hold). The files of tb/ and model/
+and the first two patches are kept equal to their locked copies, so every
+later addition to the bench is a patch. The sign-off bench takes the twelve
+runs below.
 
 .. list-table::
    :header-rows: 1
@@ -1527,18 +1980,19 @@ and what each checks are listed below.
    * - test=errors
      - rejected lengths and their data discarded, bad and repeated XFER_RDY,
        stale, duplicate and late FCP_RSP after tag reuse, oversize and
-       errored received frames, early FCP_RSP
+       errored received frames, early FCP_RSP, then the sense cases and the
+       status cases
    * - test=timeout
      - a dropped XFER_RDY and a dropped FCP_RSP end in TIMEOUT completions,
-       and traffic continues; both exchanges of one command time out in one
+       and traffic continues. Both exchanges of one command time out in one
        cycle and are reported on port 0
    * - test=port_reset
      - port reset in mid-frame with pending bursts, the sweep, and an access
        in the first cycle after release
    * - test=core_reset
      - core reset at each word of a frame with transmit ready high and low,
-       the abort end word, the ENABLE gate, and a late FCP_RSP after core
-       reset dropped
+       the abort end word, the ENABLE gate, a late FCP_RSP after core reset
+       dropped, then the descriptor hold
    * - test=ring_reset
      - ring and core resets in each cycle of a register access, with no
        register changed
@@ -1547,8 +2001,8 @@ and what each checks are listed below.
        start and in each cycle of a transfer between clocks, with commands
        open at each reset
    * - test=large
-     - 32 KB commands with newest-first service, no deadlock, rate printed;
-       each MAC stops once 131 and once 130 words before the end of a
+     - 32 KB commands with newest-first service, no deadlock, rate printed.
+       Each MAC stops once 131 and once 130 words before the end of a
        command, and the next command's descriptor is taken only at 130
        (*maize_mre interface*, section 3.11)
    * - test=interleave
@@ -1559,22 +2013,81 @@ and what each checks are listed below.
        port reset with 200 exchanges open, the sweep beside a visit round,
        and an access on each side in the first cycle after release
 
+Three groups of cases run inside these runs, because the sign-off bench takes
+at most twelve runs. Each group also runs alone with its own plusarg, as the
+table below shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cases
+     - Inside
+     - Alone
+   * - sense cases
+     - test=errors
+     - ``+test=sense``
+   * - status cases
+     - test=errors
+     - ``+test=protocol_status``
+   * - descriptor hold
+     - test=core_reset
+     - ``+test=core_reset_intake``
+
+The sense cases run each case of section 7.4 on both ports. A case tells a
+threshold apart only when the byte that it must not take is present and
+not 0. The cases that must report key 0 therefore carry at least 8 sense bytes
+beyond the announced ones, with a non-zero key in sense byte 2 (a payload
+longer than 24 + R + S is legal), and the case with FCP_SNS_LEN_VALID clear
+has an FCP_SNS_LEN field of 3 or more. The cases of FCP_SNS_LEN 3 to 13 carry
+sense bytes 12 and 13 with non-zero values, so that ASC and ASCQ taken at the
+key's threshold would show. Their format-error responses carry SCSI status 0.
+
+The status cases hold the rule of section 5.7 with the cases below.
+
+* A format-error FCP_RSP with a non-zero status on each port, arriving first
+  and arriving second, with the other port good, and with the other port
+  failing TARGET in both orders, so that the first failing end is reported
+  either way.
+* Status values 0x02, 0x5A and 0xA5, which between them set every bit of the
+  byte, and 0xFF.
+* The same values in TARGET responses, reported unchanged.
+* A refused XFER_RDY, a timeout and a port reset, each with 0 in all four
+  fields, each before and after the other port's end.
+
+Each status case checks the whole completion word, and that the reference
+model's windows for the two ends do not overlap and come in the order that
+the case names, so that no case tests the other order unseen. The later
+FCP_RSP of a pair waits 1,500 port cycles. The reference model gives 0 in
+the four fields for every code but TARGET. The bench expects the ID
+0x4D524503 from the interface's literal, typed in its own package, and not
+from the design's ID_VALUE.
+
+The descriptor hold keeps core_rst_n asserted while an even-numbered and then
+an odd-numbered descriptor waits for buffer space with its second beat
+offered, and checks that no beat is taken before the release (section 4.2).
+
+``make protocol-status`` runs the sense cases alone with the format-error
+responses sent with SCSI status 2, 90 and 165 (0x02, 0x5A and 0xA5), and
+each run must pass. It stands beside the sign-off bench and is not one of its
+twelve runs.
+
 Each counterexample that the protocol models find becomes a further run of
 this testbench.
 
-With ECO 1 (release 1.1) the reference model also predicts STATUS bits 3
-and 4. It keeps each condition of *maize_mre interface*, section 4.3, with
-the span in which it surely holds and the wider span in which it may, and
-judges every STATUS read over its capture window: a bit must read 1, must
-read 0, or may read either. Every run ends with both bits read 0. The cases
-below are added to the runs named.
+The reference model also predicts STATUS bits 3 and 4. It keeps each
+condition of *maize_mre interface*, section 4.3, with the span in which it
+surely holds and the wider span in which it may, and judges every STATUS
+read over its capture window. A bit must read 1, must read 0, or may read
+either. Every run ends with both bits read 0. The cases below are added to
+the runs named.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Run
-     - ECO 1 case
+     - Port activity case
    * - test=errors
      - a multi-frame burst after an early FCP_RSP and its completion, once
        with the next frame's host data late (which also reads a queued burst
@@ -1607,41 +2120,43 @@ as the measurement idle_gates (``make measure-gates``), and
 ``make measure-cases`` shows it failing on a copy of the intake with
 cmd_ready_q inverted in the host-side gate term.
 
-The port activity check of release 1.1 (``make eco1-activity``) runs
-test=errors, test=timeout, test=port_reset and test=interleave on the
-patched RTL with a monitor bound into the design. In every core cycle out
-of core reset, each port's bit as the ring node reads it must be 1 when any
-term of the table in section 5.8 is true for the port, and 0 when none is.
-The terms are taken from the registers that the table names. A run fails
-when a term of either port is never true in it, and the check reports, for
-each term, the cycles in which it alone was true. Like the idle gate check,
-it stands beside the sign-off bench and is not one of its twelve runs; it
-runs on the RTL only, since it reads the design's own register names. CI
-runs it (step ci-activity).
+The port activity check (``make activity``) runs test=errors, test=timeout,
+test=port_reset and test=interleave on the RTL with the patched bench and a
+monitor bound into the design. In every core cycle out of core reset, each
+port's bit as the ring node reads it must be 1 when any term of the table in
+section 5.8 is true for the port, and 0 when none is. The terms are taken
+from the registers that the table names. A run fails when a term of either
+port is never true in it, and the check reports, for each term, the cycles in
+which it alone was true. Like the idle gate check, it stands beside the
+sign-off bench and is not one of its twelve runs. It runs on the RTL only,
+since it reads the design's own register names. CI runs it (step
+ci-activity).
+
+``make hand-mutants`` applies each hand mutant, a sed script, to a copy of
+the RTL with the patched bench, and requires some bench run or some run of
+the port activity check to fail. The copy without a mutant runs first, and
+every one of its runs must pass, or no mutant is judged. The 25 mutants
+cover the port activity logic (eco/mutants), the sense rule (eco/eco3/mutants
+without its ID mutant, whose value the RTL no longer holds), the status cut
+and the ID (eco/eco4/mutants), and the descriptor grant without its
+core-reset term (tests/cases/mutant_grant_ungated.sed).
 
 Random runs of more than 75 commands get 8 us of drain time per command,
 with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
 every command completes, in 1.02 to 1.40 ms, since the bench's MACs take
 words only 54% to 73% of the time.
 
-Run one after another on one core, the twelve runs took 30 to 43 s of
-processor time in five rounds on a shared machine, and 35 to 41 s with
-copies of test=large running on the other three cores or on all four. The
-worst of these figures leaves 28% of the bench's budget of 60 s in hand.
+Run one after another on one core, the twelve runs take 26 s on run 36's
+sources, against the bench's budget of 60 s.
 
 13.1 Known gaps
 ---------------
 
-The figures below are those of release 1.0 on its own sources. The ECO 1
-figures follow at the end of this section.
-
-The twelve runs reach 99.8% of the RTL's lines and 99.4% of its branches
-in the sign-off command's coverage check. Its mutant check catches 29 of
-its 30 mutants over all modules and 20 of 20 in control logic. Bit 5 of
-port 1's transmit crossing free-word count stuck at 0 leaves that crossing
-97 or 98 words instead of 130. test=large catches it, because the command
-is then not released with 130 of its words left on port 1. The one
-survivor is listed below.
+The twelve runs reach
+99.8% of the lines and 99.4% of the branches (run 36). The
+sign-off's mutant check catches
+29 of 30 mutants over all modules and 20 of 20 in control logic. No
+bench run can catch the change below, and the idle gate check catches it.
 
 .. list-table::
    :header-rows: 1
@@ -1657,67 +2172,55 @@ survivor is listed below.
        sign-off's rule against reaching inside the design, and its netlist
        simulation flattens the gate cells, which leaves nothing to bind to.
        The idle gate check of section 13 fails on this mutant, on the RTL and
-       on the sign-off's mutated netlist, because the host-side gate passes
+       on the netlist, because the host-side gate passes
        all 2,125 edges of the 4 us idle window. This change is the check's
        bad input in ``make measure-cases``.
 
 The reference model accepts a PORT_RESET end up to 350 core cycles (329.4
 ns) after a port reset's release, the sweep's bound in section 4.4. Only
-test=context_stall reaches that window's edge: a window of 30 ns fails it,
+test=context_stall reaches that window's edge. A window of 30 ns fails it,
 while test=port_reset passes with any window. The model takes the core
 period as 941.176 ps and not from the bench's period setting.
 
-On the patched sources of release 1.1, ``make eco-mutants`` applies each
-hand mutant of ``eco/mutants`` to a copy and requires some bench run or
-some run of the port activity check to fail. The bench alone caught 9 of
-the 10 (run 18); with the activity check, all 10 are caught (run 21). The
-one that every bench run passes is the waiting command entry dropped from
-the activity terms. An entry waits visibly only when the sequencer takes a
-descriptor from the command queue in the cycle or two before a port hold
-begins, or in the cycle before the open issues, and the ports show neither
-when a descriptor is taken nor when the hold begins to the cycle. No bench
-run can therefore be sure that a STATUS read fell in that window. The
-activity check catches it in all four of its runs, each of which finds 8
-to 40 port cycles in which the entry term alone was true and the bit read
-0. The check holds the
-bit to the OR of the terms; how each term is derived (the open count, for
-example) is left to the bench, which catches every mutant of it.
+Among the hand mutants, the waiting command entry dropped from the activity
+terms passes every bench run. An
+entry waits visibly only when the sequencer takes a descriptor from the
+command queue in the cycle or two before a port hold begins, or in the cycle
+before the open issues, and the ports show neither when a descriptor is
+taken nor when the hold begins to the cycle. No bench run can therefore be
+sure that a STATUS read fell in that window. The port activity check catches
+it in all four of its runs, each of which finds port cycles in which the
+entry term alone was true and the bit read 0. The check holds the bit to the
+OR of the terms. How each term is derived (the open count, for example) is
+left to the bench, which catches every mutant of it.
 
-The twelve runs with the ECO 1 cases took 33.4 s one after another on one
-core and 40 s under sign-off on a loaded machine, so 33% of the budget is
-left.
-
-On the patched sources of release 1.3, ``make eco3-mutants`` applies each
-of ECO 3's six hand mutants to a copy; each is caught by the errors run,
-whose sense cases hold the rule of section 15.1, and the old ID also by
-every other run (run 26). ECO 3's sense cases run with SCSI status 0 in
-their format-error responses. With status 2 there (``make
-eco3-protocol-status``, which is not among the sign-off's runs) the bench
-fails, a listed miss: every release completes such a response with code
-PROTOCOL and the response's status byte, where *maize_mre interface*,
-section 2.4, gives 0 for every code but TARGET. ECO 3 does not change it.
+The last two bench patches, the status cases and the descriptor hold, are
+not among the locked copies of the bench. The hand mutants of the status cut,
+the ID and the descriptor grant stand for them.
 
 
+14 Spare cells
+==============
 
-14 Spare cells (ECO 2, release 1.2)
-===================================
-
-Release 1.1 holds no spare cells, so a change after it needs new cells and
-new base layers. Release 1.2 adds clusters of spare cells to release 1.1's
-routed layout, with no change of function, so that the next change can be
-made in metal and via layers alone. Each spare's inputs are held by tie
-cells of its own cluster and its outputs are left open. No cell of release
-1.1 is moved, removed or resized, and none of its connections changes.
+The layout carries clusters of spare cells with no function, so that a later
+change can be made in metal and via layers alone. Each spare's inputs are
+held by tie cells of its own cluster and its outputs are left open. The
+spare stage places the clusters on the routed layout after the repairs that
+follow detailed routing (tree balance, threshold swap and hold at the input
+ports). The grid is therefore sized by the rule of section 14.2 on the slack
+that the cells keep once the SLVT cells with room have been swapped to LVT,
+and not on placement or clock-tree slack. The stage moves, removes or
+resizes no cell of the routed layout and changes none of its connections.
 
 14.1 Mix
 --------
 
-The kinds come from the cells that ECO 1 needed (scan flops, XOR2, AND2 to
-AND5, NOR2 and NOR3, AOI and AO, buffers) and from the repairs that control
-logic most often needs: an extra term in an enable or a next state (AND,
-OR, AO21, AOI21), a decode (NOR3, AND5), an inversion or a polarity fix
-(INV, XOR2), a buffer to split a load or add delay, and a new register with
-its reset gate. A five-input AND serves AND3 and AND4 once the change moves
+The kinds come from the cells that the port activity logic of section 5.8
+takes (scan flops, XOR2, AND2 to AND5, NOR2 and NOR3, AOI and AO, buffers)
+and from the repairs that control logic most often needs: an extra term in
+an enable or a next state (AND, OR, AO21, AOI21), a decode (NOR3, AND5), an
+inversion or a polarity fix (INV, XOR2), a buffer to split a load or add
+delay, and a new register with its reset gate. A five-input AND serves AND3 and AND4 once the change moves
 its unused inputs from the tie low net to the tie high net. A metal-only
 change cannot change a cell's size or threshold, since both are set by base
 layers, so there are two mixes. The standard mix is RVT at the drives that
@@ -1785,7 +2288,7 @@ cells, 15 cells.
    * - buf
      - BUFx2 RVT
      - BUFx4 LVT
-     - load split; the standard BUFx2 is the flow's hold buffer
+     - load split, and the standard BUFx2 is the flow's hold buffer
    * - tiehi, tielo
      - TIEHIx1, TIELOx1 RVT
      - TIEHIx1, TIELOx1 RVT
@@ -1795,31 +2298,29 @@ cells, 15 cells.
 -------------------
 
 A metal-only fix that puts a spare at distance D into an existing path adds
-up to 2D of wire to it, taken at 1.5 ps per micron as in ECO 1, and the
-spare's own delay t. The fix must keep the sign-off bar at SS, with 10 ps
-held back for the difference between the flow's timing and sign-off's
-(5.5 ps in release 1.1). A logic cell whose worst setup slack over its pins
-is S therefore has a usable spare within
+up to 2D of wire to it, taken at 1.5 ps per micron, and the spare's own delay
+t. The fix must keep the sign-off bar at SS, with 10 ps held back for the
+difference between the flow's timing and sign-off's. A logic cell whose
+worst setup slack over its pins is S therefore has a usable spare within
 
     D = (S - 10 ps - t) / (3 ps/um)
 
 The grid is sized with t of the mix's NAND2, the worst arc at SS with 30 ps
-input slew and 2 fF (32.5 ps standard, 20.7 ps fast). D is not asked
-beyond 40 um. The sequencer's worst path (sweep_tag to the port 1 high
-context macro's address, 58.9 ps in the flow at SS) gives D = 9.4 um for a
-fast NAND2, and an even 25 um grid would put that path at -16 ps before
-the spare's delay.
+input slew and 2 fF (32.5 ps standard, 20.7 ps fast). D is not asked beyond
+40 um. A path with 60 ps of slack, for example, reaches a fast NAND2 within
+9.8 um and a standard one within 5.8 um.
 
-The core is cut into 6 by 7 tiles of 34.82 by 35.87 um. A square takes one
-cluster, at the middle of the bounding box of its logic cells, where every
-cell in it keeps its reach to that point plus 3 um for the spread of the
-cluster's own cells. It takes a standard cluster where the standard delay
-allows that and a fast one where only the fast delay does. Any other square
-is cut into four, down to a quarter tile of 8.71 by 8.97 um. A quarter
-tile that no cluster serves whole takes a fast cluster at the middle of
-its cells that are short of reach, which are the cells of least slack. A
-square without logic cells takes none. The least slack that each size
-serves, for a square filled edge to edge, is given below.
+The core is cut into the fewest tiles of at most 40 um, 5 by 6 tiles of
+37.89 by 37.89 um. A square takes one cluster, at the middle of the bounding
+box of its logic cells, where every cell in it keeps its reach to that point
+plus 3 um for the spread of the cluster's own cells. It takes a standard
+cluster where the standard delay allows that and a fast one where only the
+fast delay does. Any other square is cut into four, down to a quarter tile of
+9.47 by 9.47 um. A quarter tile that no cluster serves whole takes a fast
+cluster at the middle of its cells that are short of reach, which are the
+cells of least slack. A square without logic cells takes none. The least
+slack that each size serves, for a square filled edge to edge, is given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1831,27 +2332,31 @@ serves, for a square filled edge to edge, is given below.
      - Standard from (ps)
      - Fast from (ps)
    * - tile
-     - 34.82 x 35.87
-     - 38.3
-     - 157.5
-     - 145.7
+     - 37.89 x 37.89
+     - 40.9
+     - none
+     - none
    * - half tile
-     - 17.41 x 17.94
-     - 20.7
-     - 104.5
-     - 92.7
+     - 18.94 x 18.95
+     - 21.9
+     - 108.3
+     - 96.5
    * - quarter tile
-     - 8.71 x 8.97
-     - 11.8
-     - 78.0
-     - 66.2
+     - 9.47 x 9.47
+     - 12.5
+     - 79.9
+     - 68.1
+
+A tile filled edge to edge asks more reach than the 40 um that D is allowed,
+so such a tile is always cut, and only a tile whose cells span less of it
+takes one cluster.
 
 A slower kind reaches less far by a third of a micron for each picosecond
 of delay beyond the NAND2's, and a kind cannot serve a path whose slack is
 below 10 ps plus its delay at any distance. The delays of each kind are
-given below. On the sequencer's worst path (58.9 ps) the fast AND5 cannot
-serve at any distance, and the fast XOR2 and OR2 only within 1.2 and 2.5
-um, so a fix there is built from the faster kinds.
+given below. On a path with 60 ps of slack the fast AND5 cannot serve at
+any distance, and the fast XOR2 and OR2 only within 1.6 and 2.9 um, so a fix
+there is built from the faster kinds.
 
 .. list-table::
    :header-rows: 1
@@ -1918,47 +2423,33 @@ um, so a fix there is built from the faster kinds.
      - 62.1
      - 10.5
 
-On release 1.1's layout, with the flow's slack at SS in functional mode,
-the 62,207 logic cells give the clusters below. The fine squares follow the
-paths with little slack: the sequencer and its context macros at the
-east end of both bands, the buffer's arbitration in the centre band and the
-hold buffers in the macro-band channels.
+On the final layout the grid gives
+6 standard clusters on whole tiles, 30 standard and 8 fast
+on half tiles, and 112 standard and 77 fast on quarter tiles, 148 standard
+and 85 fast in all (run 36).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Square
-     - Standard
-     - Fast
-     - Total
-   * - tile
-     - 11
-     - 0
-     - 11
-   * - half tile
-     - 44
-     - 11
-     - 55
-   * - quarter tile
-     - 144
-     - 66
-     - 210
-   * - Total
-     - 199
-     - 77
-     - 276
+The spare reach on the final layout is the gate of the stage (``make
+measure-spares``). A spare is free while every input is on its own cluster's
+tie nets and every output is open. A spare put to use keeps its name, so the
+measurement tells free from used by connection. A logic cell is within
+reach when, for each kind, a free standard spare lies within its standard
+reach or a free fast one within its fast reach. Where cells miss,
+flow/spare_pass.tcl adds clusters at the cells that miss, and the reach is
+measured again, at most three times. A miss left after the third pass fails the stage. After a
+metal-only change, a cell that lost its last spare of a kind within reach to
+a used spare is listed apart. The final layout has
+no cell beyond the reach of any kind, of 62,284 that a spare can
+serve, so no pass ran (run 36).
 
 14.3 Count and area
 -------------------
 
-The 276 clusters hold 4,140 cells: 276 flops, 276 reset gates, 3,036 other
-logic spares and 552 tie cells, 3,139 of them RVT and 1,001 LVT. Their area
-is 484.6 um\ :sup:`2`, 4.6% of release 1.1's standard-cell area and 0.9% of
-the core, so utilization rises by about one point (56.2% to 57.2% in the
-project's measurement, run 23). ECO 2's sign-off takes 4,140
-as its bound on the cells that it adds. Where a later run of the same rules
-on the same layout gives another count, this section is amended first.
+Every cluster holds 15 cells: the flop, its reset gate, 11 other logic spares
+and the two ties. A standard cluster's cells are all RVT, and a fast
+cluster's are LVT but for its two RVT ties. The final layout holds
+3,495 spare cells, 2,390 RVT and 1,105 LVT, with an area of
+415.8 um\ :sup:`2`, 3.8% of the standard-cell area. Utilization
+rises from 68.5% to 69.5% (run 36).
 
 14.4 Flip-flops
 ---------------
@@ -1982,28 +2473,25 @@ to use must connect:
   tree's skew again,
 * D through the cluster's NOR2 reset gate, with an active-high reset net of
   the domain's reset tree on one input and the inverse of the next state on
-  the other, as ECO 1's count did. The reset trees are found from their
-  synchronizers, since their nets carry generated names. For core_clk, 84
-  of the 122 nets behind u_rst_core's last stage are active-high. Where only
-  an active-low net is near, the cluster's AND2 serves instead,
+  the other. The reset trees are found from their synchronizers, since
+  their nets carry generated names. Where only an active-low net is near,
+  the cluster's AND2 serves instead,
 * SE to the nearest scan_en net, and SI and QN into a chain of its domain
   between two flops that follow each other there, with the chain record,
   its length and its parity written again and the scan flush run on the new
-  lengths. ECO 3 took the scan_en net of the flop before it in the chain,
-  which is near too and shifts with its neighbours (section 15.4).
+  lengths. The scan_en net of the flop before it in the chain is near and
+  shifts with its neighbours.
 
 Where the register has no reset in the RTL, D takes the next state
-directly, and the cluster's reset gate is free to serve the fix as a NOR2,
-as in ECO 3.
+directly, and the cluster's reset gate is free to serve the fix as a NOR2.
 
 Inserting a spare into an existing path only adds delay, so it cannot break
-hold. A new path can: a spare LVT flop that drives a context macro pin
+hold. A new path can. A spare LVT flop that drives a context macro pin
 through the fast cluster's BUFx4 arrives about 50 ps after the clock at FF
 (Liberty, light loads), against the 58 ps that the macro's 50 ps hold and
-the 8 ps hold uncertainty ask. A
-new path must therefore be timed for hold at FF before the change is made,
-and a standard cluster's BUFx2 nearby, the flow's hold buffer, supplies the
-delay that it lacks.
+the 8 ps hold uncertainty ask. A new path must therefore be timed for hold
+at FF before the change is made, and a standard cluster's BUFx2 nearby, the
+flow's hold buffer, supplies the delay that it lacks.
 
 14.5 Ties and leakage
 ---------------------
@@ -2035,11 +2523,10 @@ states is least. The levels are given below.
      - all 0
      - all 1
 
-A standard cluster leaks 17.6 nW at SS and a fast one 170.5 nW. The 276
-clusters leak 16.6 uW at SS, 0.59% of release 1.1's leakage of 2.834 mW at
-SS, and the fast clusters are 79% of that. The spares never switch, so they
-add the same 16.6 uW to the idle and the workload power, and the idle
-power ratio rises by about 0.2 point (13.2% to 13.3% in run 23).
+A standard cluster leaks 17.6 nW at SS and a fast one 170.5 nW, nearly ten
+times as much. The spares never switch, so they add the same leakage to the
+idle and the workload power. On the final layout they leak
+17.1 uW at SS, 1.6% of the idle power of 1.07 mW (run 36).
 
 14.6 Names
 ----------
@@ -2048,13 +2535,11 @@ Every spare and tie cell is named spare_cNNN_KIND, with NNN the cluster's
 number and KIND one of flop, reset, nand2, nor2, and2, or2, xor2, nor3,
 and5, aoi21, ao21, inv, buf, tiehi and tielo. The tie nets are
 spare_cNNN_tie_hi and spare_cNNN_tie_lo. No other cell or net starts with
-spare\_, so the sign-off's frozen table excepts exactly spare_* and a later
-ECO script finds the spares by name. ``make views`` writes the spare table
-``maize_mre_spares.txt`` (instance, master, location, cluster, kind,
-threshold, tied pins, and the flop's domain) from ECO 2's database. Once
-a spare is used (section 15.7), each row also gives its status, free,
-used or tie, and a used spare's row the pins that it connects and their
-nets.
+spare\_, so a later change finds the spares by name. ``make views`` writes
+the spare table ``maize_mre_spares.txt`` (instance, master, location,
+cluster, kind, threshold, tied pins, and the flop's domain) from the final
+database. Once a spare is used, each row also gives its status, free, used
+or tie, and a used spare's row the pins that it connects and their nets.
 
 14.7 Placement and routing
 --------------------------
@@ -2068,1042 +2553,3 @@ again. Every other instance is locked while the legalizer checks the
 spares. Only the tie nets are routed, incrementally, and no existing wire is
 destroyed. The router may still move an existing wire to clear a spacing
 fault next to a new one, and the run record lists every such net.
-
-
-15 Short sense data and revision (ECO 3, release 1.3)
-======================================================
-
-Release 1.2's base layers are taken as cut. Release 1.3 makes two changes
-of function in metal and via layers alone, with the spare cells of section
-14, and no cell is added, removed, moved or resized.
-
-* The sense key is taken when FCP_SNS_LEN_VALID is set and FCP_SNS_LEN is
-  at least 3 (*maize_mre interface*, section 3.8). A target that returns
-  fixed-format sense data with an additional sense length of 0 sends 8
-  sense bytes, and release 1.2 completed its CHECK CONDITION with sense
-  key 0. ASC and ASCQ keep the rule of at least 14, and a response with a
-  format error still reports all three as 0. Both ports change alike.
-* The ID register reads 0x4D524502 (*maize_mre interface*, section 4.2),
-  so that software can tell the metal revision from releases 1.0 to 1.2,
-  which read 0x4D524501.
-
-15.1 Cases
-----------
-
-The rule's cases are listed below. Each is run on both ports by the
-bench's sense cases, which follow the error cases in the bench's errors run,
-since the sign-off bench takes at most twelve runs (``+test=sense`` runs
-them alone). A case tells a threshold apart only when the byte that
-it must not take is present and not 0. The cases that must report key 0
-therefore carry at least 8 sense bytes beyond the announced ones, with a
-non-zero key in sense byte 2 (a payload longer than 24 + R + S is legal),
-and the case with FCP_SNS_LEN_VALID clear has an FCP_SNS_LEN field of 3 or
-more. The cases of FCP_SNS_LEN 3 to 13 carry sense bytes 12 and 13 with
-non-zero values, so that ASC and ASCQ taken at the new threshold would
-show.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Response
-     - Sense key
-     - ASC, ASCQ
-     - End
-   * - FCP_SNS_LEN_VALID clear, sense bytes present
-     - 0
-     - 0
-     - as its status
-   * - FCP_SNS_LEN 0, 1 or 2, sense bytes present beyond it
-     - 0
-     - 0
-     - as its status
-   * - FCP_SNS_LEN 3, 8 or 13
-     - taken
-     - 0
-     - as its status
-   * - FCP_SNS_LEN 14 or more
-     - taken
-     - taken
-     - as its status
-   * - each of the above with FCP_RSP_LEN_VALID and R of 0, 4 and 8
-     - as above, from the moved word
-     - as above
-     - as its status
-   * - payload shorter than 24 + R + S, key byte present and not 0
-     - 0
-     - 0
-     - PROTOCOL
-   * - good response
-     - 0
-     - 0
-     - good
-
-15.2 RTL change
----------------
-
-The change is ``eco/eco3/rtl.patch`` over ECO 1's patched sources. Each
-parser gets one new register, ``key_taken``, loaded beside ``sense_taken``
-when word 5 is taken:
-
-    key_taken <= sns_len_valid & (sns_len >= 3)
-
-and the event's sense key takes the new term ``key_valid`` in place of
-``sense_valid``:
-
-    key_valid = rctl_rsp & key_taken & !format_error
-
-ASC and ASCQ keep ``sense_valid``. The byte that the sense key is read from
-does not change: it is captured in word 6 or 7 whatever FCP_SNS_LEN is,
-and a frame too short to hold it has a format error. ``ID_VALUE`` in the
-design's package becomes 0x4D524502. The synthesis of the patched sources
-(``make eco3-synth``, 50,161 cells and 15,562 registers, two more than
-release 1.1's) is the equivalence reference.
-
-15.3 Gate-level patch
----------------------
-
-No tool computes a functional patch, so the changed cones of the
-resynthesized netlist are mapped by hand onto release 1.2's netlist, whose
-structure differs from the resynthesis and between the two parsers. The
-existing terms that the patch reads were found by simulating release 1.2's
-netlist with random values at its registers and comparing each net with
-the term wanted. The result is the edit table ``eco/eco3/edits.txt``,
-which the ECO script reads: one line a pin, with the net that it leaves
-and the net that it joins, and the equations in its comments.
-
-For each parser, with dNN the receive crossing's rxs_data bit NN (sns_len
-is d63 to d32), lt14 the existing term "sns_len < 14" (port 1: "FCP_SNS_LEN_VALID
-clear or sns_len < 14", which gives the same key_next) and en5 the
-existing word-5 load enable:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 42 36
-
-   * - Net
-     - Spare and function
-     - Why this kind
-   * - len_pair_low
-     - OR2(!d33, !d32), sns_len[1:0] is not 3
-     - the inverted register outputs are at hand
-   * - len_below_3
-     - AND5(lt14, !d35, !d34, len_pair_low, 1)
-     - below 14, bits 3 and 2 clear and not 3; the fifth input moves
-       from the tie low net to the tie high net
-   * - key_next
-     - NOR2(len_below_3, !sns_len_valid)
-     - the taken value, with the valid bit's inverted output
-   * - key_hold
-     - NOR2 (the cluster's reset gate) (en5, !key_taken)
-     - keeps the bit when word 5 is not taken; the register has no
-       reset, so its reset gate serves as a NOR2
-   * - key_d
-     - AO21(en5, key_next, key_hold)
-     - the load multiplexer, as the flow maps the other word-5 registers
-   * - key_taken
-     - the cluster's flop, QN = !key_taken
-     - a new register
-   * - key_valid
-     - NOR3(!key_taken, !rctl_rsp, format_error)
-     - all three terms are at hand inverted
-   * - key_valid (port 1)
-     - BUF after the NOR3
-     - three of the four loads lie 57 to 63 um west
-
-``key_valid`` joins input A1 of the four AO32 gates that load the event's
-sense key bits, which leave the ``sense_valid`` net. Every spare is taken
-from one standard cluster beside the parser's word-5 logic: c222 for port 0
-and c077 for port 1. The spares used and their loads are listed below
-(``make eco3-spares-used`` prints them with their distances); all are RVT.
-Port 1's buffer drives three loads 57 to 63 um away, beyond the 40 um to
-which section 14.2 sizes the grid and the 27 um that its rule gives for a
-NOR3 and a buffer at those loads' 163 ps of slack. The three AO32 gates
-load the event register at the west end of port 1's parser, 55 um from
-the key's inputs, so the long wire lies on this net wherever the gates
-stand, and the cluster's BUFx2 drives it rather than the NOR3x1. The
-path's estimate and routed slack (section 15.5) stand well above the bar,
-so the rule's reach, which bounds an unplanned fix, is exceeded here by
-plan.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 14 16 50
-
-   * - Cluster
-     - Place (um)
-     - Spares
-     - Loads and distance
-   * - c222 (port 0)
-     - 191.9, 158.0
-     - or2, and5, nor2, reset, ao21, flop, nor3
-     - within the cluster (0.8 to 2.8 um); the NOR3 drives the four AO32
-       gates 32 to 36 um south
-   * - c077 (port 1)
-     - 188.2, 77.4
-     - or2, and5, nor2, reset, ao21, flop, nor3, buf
-     - within the cluster (0.6 to 2.1 um); the BUF drives the AO32 gates
-       13 um and 57 to 63 um west
-   * - c155 (ring)
-     - 197.0, 113.3
-     - nand2
-     - read_hold bit 1's AO32 gate, 9.6 um
-
-The ID register is no register: the read path builds its value as terms of
-the read multiplexer, and read_hold bits 0 and 1 load through AO32 gates,
-(value AND load) OR (read_hold AND NOT load). At index 0 the ID is the
-only term. Bit 0 (1 to 0): its AO32 takes the existing term "index is not
-0" (_021796_) on its second load input in place of the load enable, with
-no spare. Bit 1 (0 to 1): a spare NAND2 of "NOT value" (the input of the
-value's inverter) and "index is not 0" gives value OR index 0, and takes
-both value inputs of the AO32 from that inverter, whose output is then
-left open. The other 30 bits do not change.
-
-The table moves 74 pins (45 of them leave tie nets), creates 16 nets and
-touches 52 nets: the 16 new ones, 31 functional nets that gain or lose a
-pin and 5 tie nets. ``make eco3-estimate`` checks each line against the
-database before it is applied.
-
-15.4 Flops, clocks and chains
------------------------------
-
-Each parser's new flop is connected as section 14.4 says. Its CLK joins the
-leaf of the parser's gated clock that clocks ``sense_taken``: port 0
-clknet_leaf_6__017551_ (42 sinks, 43 after; the tree's largest leaf has
-45), port 1 clknet_leaf_6__017556_ (32 sinks, 33 after; largest 34).
-Both clusters lie inside their leaf's sink box. ``key_taken`` has no reset
-in the RTL, so D takes the next state directly. SE joins the scan_en net
-of the flop before it in the chain, and SI and QN go into a core_clk chain
-between two neighbouring flops of the same leaf: port 0 into chain 14
-between rsp_need_bytes[8] and [9] (972 to 973 flops, the chain now
-inverts), port 1 into chain 13 between d_id_match and rsp_code_zero (989
-to 990 flops, the chain no longer inverts). The ECO writes the chain
-record and summary again, and the scan flush runs on them.
-
-15.5 Timing plan
-----------------
-
-Before the change, each new or lengthened path and each existing path
-through a driver that gains a load was estimated on release 1.2's
-database: its routed slack plus the change that placement parasitics give
-when the edit table is applied in memory (``make eco3-estimate``). The
-tightest estimates are below; every estimate stood above the +50 ps bar
-at SS and above 0 for hold at FF, so no spare buffer was needed to take
-loads off a driver. The loads that the patch adds are few (two on each
-parser's word-5 enable, one on each of rxs_data bits 32 to 35, the
-valid bit, rctl_rsp, format_error and the index decode), and the drivers
-had 118 ps or more of setup slack. The other nets that gain a pin carry
-no timed data: the two scan_en nets, the two clock leaves (section 15.4)
-and the chain links, whose shift-mode hold is given below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - Path
-     - Estimate at SS (ps)
-     - Routed at SS (ps)
-   * - port 1 key_valid to event sense key bits 0 to 2 (AO32 A1)
-     - 124.6 to 126.3
-     - 135.7 to 138.0
-   * - port 1 format_error driver, new load
-     - 122.8
-     - 135.7
-   * - port 0 word-5 enable driver, two new loads
-     - 121.7
-     - 118.6
-   * - port 0 key_valid to event sense key (AO32 A1)
-     - 169.7 to 171.5
-     - 173.5 to 175.3
-   * - ID bit 1 through the NAND2
-     - 234.0
-     - 233.4
-   * - new flops' D
-     - 284.3 and 301.9
-     - 268.2 and 317.7
-
-Hold at FF: the new flops' D paths were estimated at 48.5 and 50.2 ps and
-routed at 49.7 and 50.4 ps; the four new scan links (into and out of each
-new flop) at 27.4 to 29.1 ps in shift mode, routed 27.5 to 28.6 ps. The
-figures are from run 26.
-
-15.6 Layers
------------
-
-The change may use M1 to M7 and V1 to V6: the router's range is M2 to M7,
-and it reaches the cells' pins through M1 and V1. All thirteen of these
-masks are expected to change, since the touched nets, whose wires are
-destroyed, already run on every one of them (format_error of port 0 on
-M7, the sense_valid nets and rxs_data bits 34 and 35 on M6), and since
-each moved pin takes a new V1 landing on M1. A narrower set was weighed
-and not taken: keeping the wires of the nets that only lose a pin, or
-capping the new routes at M5, would leave stubs or detours on the
-existing nets for little gain, as every signal mask from M1 to M7 is cut
-again for any change that reaches the cells' pins. M8 and M9, which carry
-power, and V7 and V8, which reach them, keep every shape, and the sign-off
-configuration freezes them by name. No base layer may change: every cell,
-filler and tap keeps its master and place, which the sign-off's frozen
-check and the per-layer comparison of the two GDS files (``make
-eco3-masks``) both judge. The run record lists the masks that changed.
-
-15.7 Spares left
-----------------
-
-ECO 3 uses 16 of release 1.2's 4,140 spare cells (two flops). A spare is
-free when every input is on its cluster's tie nets and its output is open;
-a used spare keeps its spare\_ name, so the reach measurement tells them
-apart by connection. The reach passes when no logic cell is beyond reach of
-a free spare of each kind, except the cells that lost their last spare of a
-kind within reach to ECO 3, which it lists. On ECO 3's layout 3,572
-spares are free and none of the 62,223 logic cells is beyond reach or
-excepted (run 26): each used spare's cluster lies among others of its
-kind. The spare table of release 1.3 marks the 16 used spares and the
-pins that they connect.
-
-
-16 Compact outline (release 2.0)
-================================
-
-Release 2.0 is release 1.3's engine laid out again from its sources in a
-smaller die. Its function, clocks, modes, constraints, limits and testbench
-are release 1.3's, and its sources are release 1.0's with the patches of
-ECO 1 and ECO 3 applied, as make builds them for ECO 3. This section
-replaces sections 10.1 and 10.3 for release 2.0 alone. Releases 1.0 to 1.3
-keep their outline, their 54% starting utilization and their layouts, which
-are rebuilt byte for byte. The figures of release 1.3 below are taken from
-its routed layout (run 27) and its floorplan.
-
-16.1 Outline
-------------
-
-The die may cover at most 44,000 um\ :sup:`2`, 17.7% less than release
-1.3's 53,460 um\ :sup:`2`. The outline keeps its shape: a rectangle at 1.2
-to 1 on the site grid of 0.054 by 0.27 um, with west and east the long
-edges, and a margin of 1.08 um between core and die. The core's height is
-at least 1.2 times its width, and the widest such core within the limit is
-3,508 sites by 842 rows, as shown in the table below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 25 25 20
-
-   * - Outline
-     - Width (um)
-     - Height (um)
-     - Area (um\ :sup:`2`)
-   * - Core
-     - 189.432
-     - 227.34
-     - 43,066
-   * - Die
-     - 191.592
-     - 229.5
-     - 43,970
-
-Starting utilization is measured as section 10.1 measures it, on the
-floorplan of the scan-inserted netlist before any spare is placed. Release
-1.0's floorplan held 9,249 um\ :sup:`2` of standard cells, 236
-um\ :sup:`2` of taps and 18,831 um\ :sup:`2` of macros. Release 1.3's
-synthesis has 21 um\ :sup:`2` more cells, and the shorter rows take about
-22 um\ :sup:`2` fewer taps, so the compact core starts at about 28,315 /
-43,066 = 65.8%. The floorplan check and the utilization measurement take
-this target, within 0.5 points, from release 2.0's floorplan targets, and
-take 54% from those of releases 1.0 to 1.3.
-
-16.2 Macro bands
-----------------
-
-The bands keep the order, orientations, channels and halos of section
-10.2, and flow/bands.tcl places them from the core width as before. The
-sums against the new core width are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 15 15
-
-   * - Band
-     - Macros and channels (um)
-     - Sum (um)
-     - Free strip (um)
-   * - North
-     - 33.25 + 14 + 103.88 + 1 + 16.72 + 14
-     - 182.85
-     - 6.58
-   * - South
-     - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14
-     - 184.04
-     - 5.39
-
-Both bands fit, with 5.4 um to spare at the south. The bank channels stay
-18 um wide and keep the read-data registers of their banks, since the
-bank-to-register wire and the soft blockages at the channel mouths do not
-depend on the core width. The east strips, a 14 um channel and the free
-strip, shrink from 40.1 and 38.9 um to 20.6 and 19.4 um.
-
-16.3 Centre band and regfiles
------------------------------
-
-The centre band is 227.34 - 2 x 84 = 59.34 um tall, against 83.1 um in
-release 1.3. Release 1.3 stacks each port's two regfiles in its half of the
-band. In the compact band a half is 29.7 um, less than a regfile's 33.6 um,
-so no position of that arrangement passes the floorplan check. The four
-regfiles therefore stand in one row at the band's east end.
-
-Every signal and clock pin of a regfile lies on one face, its write side
-and its read side alike, so each port's two stores face each other across
-a channel of their own, where that port's core_clk and port-clock logic
-meet. Port 1's channel lies under the mouths of the bank 2 and 3 and bank
-6 and 7 channels, from the west side of the first (117.49 um) to the east
-side of the second (136.68 um), so that no store stands in front of a
-mouth. All four stores hang from the north band at one height, which
-leaves one lane of 24.5 um below the row for the traffic that crosses it.
-The positions are listed below from west to east.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 15 20 20 20
-
-   * - Regfile
-     - Pins
-     - x (um)
-     - y (um)
-     - East of it
-   * - port 1 receive store
-     - east
-     - 109.13
-     - 109.584
-     - port 1's channel, 19.19 um
-   * - port 1 transmit store
-     - west
-     - 136.68
-     - 109.584
-     - 1 um, back to back
-   * - port 0 receive store
-     - east
-     - 146.04
-     - 109.584
-     - port 0's channel, 18 um
-   * - port 0 transmit store
-     - west
-     - 172.40
-     - 109.584
-     - 9.75 um to the east edge
-
-The floorplan script asserts the vertical sum of a column, 33.6 + 2 x
-1.192 = 35.98 um against the band's 59.34 um, that port 1's channel is at
-least 18 um wide, that the east strip keeps at least 8 um for the port
-registers, and that the row leaves at least half of the core width to the
-west (108.05 um). The floorplan check holds the row's order, port 1's
-receive and transmit stores then port 0's, each store's pin face, the
-channels in front of the pin faces, and 10 um clear of every bank channel
-mouth. Section 16.9 and the run records give the four arrangements that
-were tried before this one and why each was left.
-
-Release 1.3 placed the cells listed below in each region (routed layout,
-taps, hold buffers and spares included, fillers left out; areas on a 0.1 um
-grid). The area free of macros falls from 33,630 to 24,226 um\ :sup:`2`,
-so the cells are on average 1.39 times denser, 46% of that area once
-routed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Region
-     - Release 1.3 cells (um\ :sup:`2`)
-     - Release 1.3 area free of macros (um\ :sup:`2`)
-     - Compact area free of macros (um\ :sup:`2`)
-   * - centre band
-     - 6,959
-     - 16,154
-     - 10,033
-   * - north, under and beside the command queue
-     - 1,031
-     - 2,420
-     - 2,420
-   * - north and south bank channels
-     - 1,155
-     - 6,258
-     - 6,258
-   * - north east strip
-     - 789
-     - 3,464
-     - 1,822
-   * - south east strip
-     - 554
-     - 3,363
-     - 1,721
-   * - south west, beside the stores and above the completion queue
-     - 666
-     - 1,971
-     - 1,971
-   * - total
-     - 11,154
-     - 33,630
-     - 24,226
-
-If every region kept release 1.3's cells, the centre band would reach 69%
-and the east strips 43% and 32%. The centre band must therefore shed about
-a fifth of its cells into the bank channels and the north-west corner,
-which release 1.3 filled to 18% and 43%. The placement density is set to
-0.55, above the average of 39% at the start and 46% once routed, so that
-the placer can use the channels and keep no bin of the centre band above
-55% before repair.
-
-Routing across the band is the tighter resource. Horizontal tracks across
-the band's height fall from 5,337 (M2, M4 and M6 at 0.036, 0.048 and 0.064
-um over 83.1 um) to 3,811, 29% fewer, while the east-west traffic through
-the band, the write data to the banks, the read data to the frame builders
-and the parser outputs to the merger, is unchanged. The vertical tracks,
-M3, M5 and M7, fall with the core width by 9%. The global route of each
-attempt is judged against release 1.3's 23 overflowed gcell edges, none
-clustered; detailed routing starts only then, and routability is judged by
-the detailed router's DRC count.
-
-16.4 Pins
----------
-
-Every port keeps its edge and its place in the pin order, and pins.tcl sets
-the ends of each stretch from the bands as before. The spans of the compact
-outline are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 38 10 20 20
-
-   * - Edge
-     - Span
-     - Pins
-     - Pitch (um)
-     - Layer
-   * - West
-     - 92.54 um between the south-west stack and the command queue
-     - 330
-     - 0.280, 5.8 M4 tracks
-     - M4
-   * - East
-     - 110.67 um for each port's half
-     - 142 each
-     - 0.779
-     - M4
-   * - South
-     - 15.39 um east of the port 1 contexts
-     - 53
-     - 0.290, 6.0 M5 tracks
-     - M5
-
-A pin of the kit's minimum width on M4 or M5 needs one track and its
-spacing, so every span keeps at least four free tracks between neighbouring
-pins, and the layers stay those of section 10.3.
-
-16.5 Power grid and feed points
--------------------------------
-
-The feed points stand for the chip's bump array. Each rail's bumps lie on a
-50 um grid, VDD at 25 + 50i um and VSS at 50 + 50i um in both directions
-from the array's origin. A bump whose 16 um pad lies wholly on the die
-feeds three points 6 um apart along the nearest M9 strap of its rail (bump
-y - 6, y and y + 6). Release 1.0's table follows this rule with the
-array's origin on the die's lower-left corner, which leaves out the VSS row
-at y = 250 um, and scripts/feed_points.py reproduces it from release 1.0's
-floorplan. Each outline has its own table, so that releases 1.0 to 1.3 keep
-theirs.
-
-With the origin on the compact die's corner, the VSS column at x = 200 um
-and the VDD row at y = 225 um have pads off the die. VDD keeps 16 of its 20
-bumps and VSS 12 of its 16, 84 of release 1.3's 108 points, and at the same
-power a first-order estimate of the drop is 2.78% x 20 / 16 = 3.5% on VDD
-and 2.60% x 16 / 12 = 3.5% on VSS, both over the 3% limit.
-
-The compact die is 191.592 um wide and 229.5 um tall, which holds eight
-columns and nine rows of pads 25 um apart with 8 um to spare at each end.
-The bump array's origin is therefore set 17 um west and 17 um south of the
-die's lower-left corner, so that the first VDD bump lies at (8, 8) um on
-the die. The chip must keep this alignment: a bump at 25 + 50i um from the
-origin then has its pad on the die for all 20 VDD and 16 VSS bumps, as
-many as release 1.3 has, and the table holds 108 points.
-
-The mesh on M8 and M9 is also doubled before the signal layers are
-touched: both keep their 1.6 um straps but at half the pitch, 10.8 um,
-since neither layer allows a strap wider than 2 um. This halves the
-resistance of the mesh. Every other M9 strap of a rail lies over an M7
-strap, and every M8 strap crosses every M7 strap, so each added strap
-reaches M7 through M8. A bump whose nearest strap has no M7 strap under it
-(with the alignment above, the VDD bumps at x = 58 and 108 um and the VSS
-bumps at x = 33, 83 and 183 um) feeds M7 through up to 10.8 um of M8.
-M5, M6 and M7 keep release 1.0's straps. The goal is 2.7% or less on each
-rail, a tenth below the limit. If the mesh does not reach it, M7's straps
-are set to 10.8 um as well, under every M9 strap, which costs M7 about 6%
-of its signal tracks, and only then are the M6 straps widened. The mesh
-alone reached it: 2.15% on VDD and 2.20% on VSS (run 30), so M7 kept its
-straps.
-
-16.6 Clock trees
-----------------
-
-The trees keep release 1.0's cells, skew bound and balance. core_clk's
-register span shrinks with the core, by about 9% in each direction, so its
-insertion should fall a little below release 1.3's 300 ps. The port clocks
-grow instead. In release 1.3 the regfile pins of port 1 lie between x =
-159.3 um and the east edge at 210.0 um, a span of 50.7 um. In the compact
-row, port 1's receive store has its pins at x = 117.5 um, so p1_clk's
-sinks span 73.0 um to the east edge at 190.5 um, still about a third of
-core_clk's span. Release 1.3's worst skew of 66.8 ps left 13.2 ps to the
-80 ps limit, and the routed skew and insertion of each domain are measured
-against that margin. The bank gates stand at their banks in the bands and
-the port gates at the east end, as before. The denser layout shortens data
-paths, so hold repair at FF grows. Release 1.3's hold buffers took 3.86%
-of standard-cell area; the budget is 10%, so even twice that figure passes.
-
-16.7 Spare cells
-----------------
-
-Release 2.0 carries spare clusters of release 1.2's mix, names and tie
-scheme (section 14), placed by ECO 2's script on the routed layout after
-the routed ECO, so that the grid is sized by section 14.2's rule on the
-slack that the cells keep once the SLVT cells with room have been swapped
-to LVT, and not on placement or clock-tree slack. The script cuts the core
-into tiles of at most 40 um, which on the compact core gives 5 by 6 tiles
-of 37.89 by 37.89 um and quarter tiles of 9.47 um. A standard cluster then
-serves a quarter tile filled edge to edge from about 80 ps of slack and a
-fast one from about 68 ps, against 78 and 66 ps on release 1.2's grid.
-The reach on the final routed layout is the gate of that stage: where a
-cell is beyond reach of a free spare of each kind, a pass adds a cluster
-at the cells that miss, and the reach is measured again, at most three
-times. A miss left after the third pass fails the stage, and is listed as
-open with its figure.
-
-16.8 Scan chains
-----------------
-
-Sixteen chains are stitched in placement order, as section 11.4 says, and
-the chain record of release 2.0 is kept under its own name.
-
-16.9 Attempts
--------------
-
-Each attempt is judged at placement and global route: placed setup at SS
-with the scan flops, clock gates, OCV and uncertainty in, the congestion
-map and overflow, and the layout picture. Detailed routing starts when the
-global route has no more overflow than release 1.3's and placed setup is
-within 20 ps of met. If three well-founded floorplans miss the die limit
-with every other limit met, the best one is released with the miss listed
-as open, and release 2.0 is not signed off.
-
-Five arrangements of the regfile row were tried (run 29). Every one met
-timing at placement and global route, and none met the overflow gate:
-the fewest was 38 gcell edges, and the arrangement of section 16.3 left
-50, all horizontal and all at port 1's receive store, where the band's
-east-west traffic meets the west end of the row and only M6 crosses the
-store. That arrangement was routed to judge its routability by the
-detailed router's DRC count, which reached 0. The gate is a listed miss
-of release 2.0.
-
-
-17 PROTOCOL status and revision (ECO 4, release 1.4)
-====================================================
-
-Release 1.3's base layers and metal are taken as cut. Release 1.4 makes two
-changes of function on release 1.3's routed layout in metal and via layers
-alone, with the spare cells of section 14 that ECO 3 left free, and no cell
-is added, removed, moved or resized, no threshold changes and no filler is
-touched.
-
-* A completion whose code is not TARGET carries a status byte, sense key,
-  ASC and ASCQ of 0 (*maize_mre interface*, section 2.4), on both ports,
-  whichever port's end is reported and in whichever order the two ends
-  arrive. TARGET completions keep the response's fields, and good
-  completions do not change. Releases 1.0 to 1.3 report the SCSI status
-  byte of an FCP_RSP with a format error in its PROTOCOL completion.
-* The ID register reads 0x4D524503 (*maize_mre interface*, section 4.2).
-
-Release 2.0 is not changed. It keeps release 1.3's function and ID, and
-the PROTOCOL status miss stays listed for it and for releases 1.0 to 1.3.
-
-17.1 Paths
-----------
-
-A completion's status byte, sense key, ASC and ASCQ come from an exchange
-end, through four stages. Each is traced below in the RTL of ECO 3's copy.
-
-1. The parser's end event. At the end of a kept frame the parser loads
-   ``ev.scsi_status`` with the status byte captured from word 4 whatever
-   the frame is, so an XFER_RDY event can carry any byte there too. It
-   loads ``ev.sense_key`` only under ``key_valid`` and ``ev.asc`` and
-   ``ev.ascq`` only under ``sense_valid``, and both terms need an FCP_RSP
-   without a format error, so the three sense fields are 0 on an XFER_RDY
-   event and on a format error.
-2. The sequencer's response record. The pipeline copies the event into
-   ``event_scsi_status`` and the sense fields, and builds the record
-   ``rsp_next`` from 0. Only an FCP_RSP that closes a fresh exchange
-   (``closed_by_rsp``) copies the four fields, with code PROTOCOL for a
-   format error, TARGET for a response that is not good and GOOD
-   otherwise. A refused XFER_RDY (``protocol_fail``, PROTOCOL), a timeout
-   (TIMEOUT) and a port reset (PORT_RESET) leave all four fields at 0, so
-   the status byte of an XFER_RDY event never leaves the pipeline.
-3. The partner store. The first end of a command to reach the merger is
-   written to its port's store, 32 bits (good, code and the four fields),
-   and read back when the other port's end arrives. The store keeps the
-   fields as written.
-4. The merger's two legs. The completion build reports the stored end
-   when it is not good (the first leg) and the arriving end otherwise
-   when that is not good (the second leg), each with its code and four
-   fields. A REJECTED completion, which the sequencer's reject record
-   feeds, carries only its code. A good completion carries code GOOD and
-   zero fields.
-
-A GOOD end has status 0, since ``rsp_good`` needs it, and its fields are
-not reported. The ends with another code than TARGET and a non-zero field
-are therefore the PROTOCOL ends of an FCP_RSP with a format error, whose
-status byte is any byte the target sent, and whose sense fields stage 1
-has already cleared. That is the only case that reaches a completion
-today.
-
-The fix cuts the status byte in stage 4, in both legs: each leg reports
-the status byte only when its code is TARGET. A cut there covers every
-code (PROTOCOL of either cause, TIMEOUT, PORT_RESET and REJECTED), both
-ports, since the legs take either port's end, and both orders, since the
-stored end and the arriving end each pass one leg. The sense key, ASC and
-ASCQ are not cut: stage 1 already gives 0 for every end that is not
-TARGET, and a cut on them would add 20 gates to the patch for no change of
-function. A cut in stage 1 would need a gate on each of the 16 event bits
-of the two parsers, and one in stage 2 the same, so stage 4, with 8 gates
-and one decode beside the completion queue, is the smallest.
-
-17.2 Cases
-----------
-
-The bench's change is ``eco/eco4/bench.patch``, applied to ECO 4's copy
-of the sources only. It adds cases and the ID literal, and changes no
-existing check and not the reference model, which already gives 0 for
-every code but TARGET. The cases run inside the sign-off bench's runs,
-since it takes at most twelve, and ``+test=protocol_status`` runs them
-alone.
-
-* A format-error FCP_RSP with a non-zero status on each port, arriving
-  first and arriving second, with the other port good, and with the other
-  port failing TARGET in both orders, so that the first failing end is
-  reported either way.
-* Status values 0x02, 0x5A and 0xA5, which between them set every bit of
-  the byte, and 0xFF.
-* The same values in TARGET responses, reported unchanged.
-* A refused XFER_RDY, a timeout and a port reset, each with 0 in all four
-  fields, each before and after the other port's end.
-
-Each case checks the whole completion word, and that the reference
-model's windows for the two ends do not overlap and come in the order
-that the case names, so that no case tests the other order unseen. The
-later FCP_RSP of a pair waits 1,500 port cycles.
-* The expected ID, the interface's literal 0x4D524503, typed in the bench's
-  own package.
-
-The patch joins the lock at the review of release 1.4; until then ECO 4's
-hand mutants (``make eco4-mutants``) stand for it. ``make
-eco4-protocol-status`` runs the sense test with format-error statuses
-0x02, 0x5A and 0xA5 on ECO 4's copy and must pass. ``make
-eco3-protocol-status`` stays as it is and keeps failing on release 1.3's
-sources, the listed miss of releases 1.0 to 1.3 and 2.0.
-
-17.3 RTL change
----------------
-
-The change is ``eco/eco4/rtl.patch`` over ECO 3's patched sources. In the
-merger's completion build each leg's status byte becomes
-
-    first leg:  scsi_status = (first.code == TARGET) ? first.scsi_status : 0
-    second leg: scsi_status = (arriving.code == TARGET) ? arriving.scsi_status : 0
-
-with the two legs otherwise unchanged, and ``ID_VALUE`` in the design's
-package becomes 0x4D524503. The changed terms are the eight status bits of
-the completion that the completion queue's write port takes (bits 31 to 24
-of its data) and bit 0 of the ID value. The synthesis of the patched sources
-(``make eco4-synth``) is the equivalence reference. It holds 50,626 cells
-and 15,562 registers, against 50,161 and 15,562 for ECO 3's sources: the
-registers do not change, and the synthesis maps the cone beside the
-completion queue afresh.
-
-17.4 Gate-level patch
----------------------
-
-No tool computes a functional patch, so the changed cones are mapped by
-hand onto release 1.3's final netlist, and the result is the edit table
-``eco/eco4/edits.txt``, in the format of ECO 3's: one line a pin, with the
-net that it leaves and the net that it joins, and the equations in its
-comments.
-
-In release 1.3's netlist each of the eight status bits is one OAI22 gate
-that selects between the stored end's register and the arriving end's,
-followed on seven bits by two or three hold buffers, and the last net of
-each bit has one load, the completion queue macro's write data pin
-(``u_merger.u_cplq.u_macro``, west edge at x = 31.81 um, bits 24 to 31
-from y = 27.13 to 29.15 um). The code bits c2, c1 and c0 (write data 19
-to 17) are built the same way, and the nets at hand are c2 (net12842), c0
-(net12830) and NOT c1 (net12916, the input of the inverter that drives
-bit 18). The patch keeps every existing gate and puts one AND function of
-the status bit and a decode of the code between each status net and its
-macro pin:
-
-    code_low_off  = NAND2(NOT c1, c0)              c1 set or c0 clear
-    code_target   = NOR2(c2, code_low_off)         code == 1, TARGET
-    status_N      = AND(status net N, code_target) for N = 24 to 31
-
-Each status net then drives the spare's input alone, and the macro pin
-moves to the spare's output. The spares are taken from the two standard
-clusters nearest the pins, c000 at (24.5, 28.3) um and c006 at (29.4,
-41.3) um, listed below. All are RVT.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 12 32 36
-
-   * - Spare
-     - Kind
-     - Function and unused inputs
-     - Loads and distance (um, Manhattan)
-   * - spare_c000_nand2
-     - NAND2x1
-     - code_low_off = NAND2(net12916, net12830)
-     - the NOR2, 1.1
-   * - spare_c000_nor2
-     - NOR2x1
-     - code_target = NOR2(net12842, code_low_off)
-     - four gates of c000 (0.4 to 1.1) and four of c006 (17.6 to 17.9)
-   * - spare_c000_and2
-     - AND2x2
-     - bit 26 = AND2(net12878, code_target)
-     - macro pin, 7.2
-   * - spare_c000_ao21
-     - AO21x1
-     - bit 25 = AO21(net12881, code_target, B); B moves from the tie high
-       net to the tie low net
-     - macro pin, 7.5
-   * - spare_c000_and5
-     - AND5x1
-     - bit 28 = AND5(net12850, code_target, C, D, E); C, D and E move from
-       the tie low net to the tie high net
-     - macro pin, 8.0
-   * - spare_c000_aoi21, spare_c000_inv
-     - AOI21x1, INVx2
-     - bit 24 = INV(AOI21(_017887_, code_target, B)); B stays on the tie low
-       net, so the AOI21 is a NAND2
-     - the INV, 0.7; macro pin, 9.3
-   * - spare_c006_and2
-     - AND2x2
-     - bit 31 = AND2(net12815, code_target)
-     - macro pin, 14.4
-   * - spare_c006_ao21
-     - AO21x1
-     - bit 30 = AO21(net12812, code_target, B); B to the tie low net
-     - macro pin, 15.0
-   * - spare_c006_and5
-     - AND5x1
-     - bit 29 = AND5(net12820, code_target, C, D, E); C, D and E to the tie
-       high net
-     - macro pin, 16.1
-   * - spare_c006_nand2, spare_c006_inv
-     - NAND2x1, INVx2
-     - bit 27 = INV(NAND2(net12844, code_target))
-     - the INV, 2.3; macro pin, 15.5
-
-The kinds follow from what each cluster holds: a cluster has one AND2, one
-AO21 and one AND5, which serve as AND2 once their unused inputs sit at the
-level that passes, and one NAND2 or AOI21 with the INV for a fourth. Cluster
-c000 gives its NAND2 and NOR2 to the decode, because the decode's three
-inputs lie 7.8 to 8.7 um from it, and its gates take the three bits of
-least slack (25, 26 and 28) and bit 24. Cluster c006 takes the other four.
-The two-stage gates take bits 24 and 27, which have the most slack. The
-decode's inputs are the code nets after their hold buffers, beside the
-macro, so the new paths start late and keep their hold margin.
-
-Release 1.3's status nets lose the macro pin and gain the spare input, the
-three code nets gain one load each, and the tie nets of c000 and c006 lose
-or gain the unused inputs. The table moves 51 pins (30 of them leave tie
-nets), creates 12 nets and touches 29: the 12 new ones, 13 functional nets
-that gain or lose a pin and the 4 tie nets.
-
-17.5 ID
--------
-
-The ID register is no register. The ring's read path builds its value as
-terms of the read multiplexer, and read_hold bit 0 loads through the AO32
-gate ``_056147_``: (value AND load AND A3) OR (read_hold AND NOT load).
-Up to release 1.2 its A3 input was a second copy of the load enable
-(net3089), and the value term gave bit 0 = 1 at index 0. ECO 3 moved A3
-to the existing term "index is not 0" (``_021796_``), which cleared bit 0
-at index 0 for 0x4D524502 (section 15.3). Release 1.4 sets bit 0 to 1 by
-moving A3 back to the load enable, with no spare: at index 0 the bit is
-then release 1.2's value term, which is 1, and at every other index
-"index is not 0" is 1, so the bit is unchanged there. Bits 1 to 31 do not
-change.
-
-17.6 Timing plan
-----------------
-
-Section 14.2's reach, D = (S - 10 ps - t) / 3 ps/um, is sized for sign-off's
-bar of 0 and leaves a path near +10 ps. ECO 4 takes its spares within its
-own reach against ECO 3's bar of +50 ps (section 15.5),
-
-    D = (S - 60 ps - t) / (3 ps/um)
-
-on each new or lengthened path, with S that path's routed slack before the
-change, at SS in functional mode, and t the standard delays of section
-14.2. Each path's estimate below is S less t and 1.5 ps for each micron of
-wire that the change adds, before the change is made; the estimate of
-``make eco4-plan``, taken on release 1.3's database with the edit table
-applied in memory, and the routed slack are added beside it in the run
-record.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 10 10 10 10 15 15
-
-   * - Path (end pin)
-     - S (ps)
-     - t (ps)
-     - D (um)
-     - Wire to spare (um)
-     - Wire added (um)
-     - Estimate (ps)
-   * - status bit 26, AND2 of c000
-     - 253.0
-     - 40.5
-     - 50.8
-     - 5.9
-     - 11.6
-     - 195.1
-   * - status bit 25, AO21 of c000
-     - 260.4
-     - 45.0
-     - 51.8
-     - 6.6
-     - 12.1
-     - 197.3
-   * - status bit 28, AND5 of c000
-     - 267.6
-     - 71.8
-     - 45.3
-     - 5.9
-     - 11.8
-     - 178.1
-   * - status bit 24, AOI21 and INV of c000
-     - 392.5
-     - 50.0
-     - 94.2
-     - 10.7
-     - 16.2
-     - 318.2
-   * - status bit 31, AND2 of c006
-     - 330.8
-     - 40.5
-     - 76.8
-     - 13.5
-     - 25.7
-     - 251.8
-   * - status bit 30, AO21 of c006
-     - 329.6
-     - 45.0
-     - 74.9
-     - 14.1
-     - 27.4
-     - 243.4
-   * - status bit 29, AND5 of c006
-     - 331.0
-     - 71.8
-     - 66.4
-     - 15.5
-     - 29.7
-     - 214.6
-   * - status bit 27, NAND2 and INV of c006
-     - 337.0
-     - 51.6
-     - 75.1
-     - 14.6
-     - 30.9
-     - 239.1
-   * - c0 through the decode to bit 29 (new)
-     - 342.1
-     - 133.5
-     - 49.5
-     - 8.7
-     - 43.7
-     - 121
-
-The path from c0 through the NAND2, the NOR2 and c006's AND5 is the
-longest new one: its S is that of c0's own macro pin, and the wire runs
-8.7 um to the decode, 17.8 um to the AND5 and 16.1 um to the pin. The
-delays t of section 14.2 are taken at 2 fF, but the NOR2 drives eight
-spare inputs and about 21 um of wire (about 8.3 fF), which the kit's SS
-tables give as about 66 ps with a slow edge, and the AND5 then drives the
-macro pin and 16 um of wire from that edge in about 124 ps. The path's
-estimate is therefore about 121 ps, not the 143 ps that the 2 fF delays
-give, still about 70 ps above the bar. ``make eco4-plan`` timed it at
-113.4 ps at the macro pin before the change, and the routed layout at
-127.9 ps, 77.9 ps above the bar; every other changed path was routed
-with more (run 33). The paths from c2 (S = 340.6 ps) and NOT c1
-(470.9 ps) skip the NAND2 or start later and stand above it. The drivers
-that gain a load, the hold buffers of c2 and c0 and the buffer before bit
-18's inverter, each drive one macro pin or the inverter beside it with
-340.6, 342.1 and 470.9 ps of slack, and the load of one spare input with
-its wire costs a few picoseconds, so no spare buffer takes loads off them.
-ID bit 0's A3 joins the load enable net3089, whose worst load has 495 ps;
-its new path from the load enable to read_hold bit 0 is the path that A2
-already has.
-
-Hold at FF: the eight status pins have 15.9 to 27.3 ps of hold slack in
-release 1.3, which the hold buffers of the flow set, and every path to
-them gains a spare's delay and wire, so their hold rises. The new paths
-from the code nets pass the decode and a gate after the hold buffers of
-the code bits, whose own pins have 17.6 to 24.6 ps, so they stand above
-those figures by at least two gate delays (c2's path passes the NOR2 and
-one gate). ECO 4 touches no flop, scan pin or clock net, so the scan
-chains and their shift paths do not change; in shift mode the same eight
-macro pins gain the same delay, and the estimate times both modes.
-
-17.7 Layers
------------
-
-The change may use M1 to M7 and V1 to V6, as ECO 3 did (section 15.6): the
-router's range is M2 to M7, it reaches the cells' pins through M1 and V1,
-and the macro's write data pins lie on M4. M8 and M9, which carry power,
-and V7 and V8, which reach them, keep every shape, and the sign-off
-configuration freezes them by name. No base layer may change: every cell,
-filler and tap keeps its master and place, which the sign-off's frozen
-check and the per-layer comparison of release 1.3's and release 1.4's GDS
-(``make eco4-masks``) both judge. The run record lists the masks that
-changed.
-
-17.8 Spares left and reach
---------------------------
-
-ECO 4 uses 12 of the 3,572 spares that ECO 3 left free, seven of cluster
-c000 and five of c006, so 3,560 stay free. The spare reach on ECO 4's
-layout is measured with the free spares only. It passes when no logic cell
-is beyond reach except the cells that lost their last spare of a kind
-within reach to a used spare, which it lists by cell, kind and distance to
-the next free one, and the cells whose reach shrank because ECO 4 took
-slack from their paths, listed with their slack before and after. Any
-other cell beyond reach fails it. Release 1.3 lists no cell (section
-15.7). On ECO 4's layout none of the 62,235 logic cells (the 28 used
-spares among them) is beyond reach, none lost its last spare of a kind and
-none lost reach to ECO 4's slack, so both lists are empty (run 33).
-
-17.9 Build and sign-off
------------------------
-
-ECO 4's copy of the sources is ECO 3's copy with ``eco/eco4/*.patch``
-applied. From release 1.4 on, ``make signoff`` signs off release 1.4 and
-``make signoff-2.0`` signs off release 2.0, after checking its routed DEF,
-netlist, chain record and spare table against the hashes of run 30 (its
-release run 32 rebuilt the DEF, netlist and chain record to the same
-hashes). ``make signoff`` rebuilds release 1.3 through release 1.0's flow
-and ECO 1 to ECO 3, checks the rebuilt files against run 27's hashes,
-since the frozen table and the mask comparison take that rebuild as the
-cut layout, and only then runs ECO 4's script on release 1.3's final
-database. The script applies the edit table, destroys the wiring of the
-touched nets only, routes them incrementally and extracts, with no
-placement, legalization or filler step. ECO 4's sign-off configuration
-includes the locked limits and release 1.0's feed points, and its frozen
-table against release 1.3's final layout keeps ports, base layers,
-placement, pins, pin order, outline and clock tree, with M8, M9, V7 and V8
-frozen by name. ECO 4 joins no flop to a clock leaf, so the table names no
-exception. Its goals hold cells added, removed, moved and resized at 0.
