@@ -49,6 +49,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 33     c09b2d0  1.4, full sign-off  +64.2     0         +6.2   --        0      10,917       57.2%
 34     c09b2d0  1.4 release, clean  +64.2     0         +6.2   --        0      10,917       57.2%
 35     --       sign-off, 2.0-1.0   +64.1     0         +6.0   --        0      10,836       69.4%
+36     3219c4c  3.0, full sign-off  +64.3     0         +4.1   33 edges  0      10,892       69.5%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -99,6 +100,10 @@ fcf5e9d, from a fresh clone (``34_release.rst``). Run 35 signs off
 releases 2.0 and 1.3 to 1.0 again after release 1.4's changes, with their
 hash checks (``35_earlier_releases.rst``); its row gives release 2.0's
 figures.
+Run 36 lays out release 3.0, the RTL of ``rtl/`` with the function of
+ECO 1, ECO 3 and ECO 4 and the intake's reset gate, in the compact
+outline with release 2.0's flow, and signs it off with ``--record``
+(``36_layout.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
