@@ -606,7 +606,7 @@ not a multiple of 2,048. Frame j of the burst carries command bytes from
 offset DATA_RO + 2,048j, and its PARAMETER holds that offset.
 
 The FCP_CMND request of a command reaches the frame builder of each port at
-most 4 core cycles after the command's second descriptor beat is taken,
+most 3 core cycles after the command's second descriptor beat is taken,
 when CTRL.ENABLE is set and nothing is ahead of it: the command queue holds
 no other command, and no other operation waits in either port's sequencer
 pipeline. From then on, the frame that the port is building is the only
@@ -978,11 +978,11 @@ count one per event.
      - 31:0, accepted commands whose tlast was misplaced
 
 Clearing CTRL.ENABLE stops commands from leaving the command queue, so no
-exchange opens apart from those of a command already taken from it, and
-makes both parsers drop every received frame. Exchanges that are open then end by timeout. The
-host changes S_ID, P0_D_ID and P1_D_ID only while neither port is active
-(section 4.3), because each frame header takes the addresses as the frame is
-built, and a frame built while they change may carry either value.
+exchange opens apart from those of a command already taken from it, and makes
+both parsers drop every received frame. Exchanges that are open then end by
+timeout. The host changes S_ID, P0_D_ID and P1_D_ID only while neither port is
+active (section 4.3), because each frame header takes the addresses as the
+frame is built, and a frame built while they change may carry either value.
 
 4.3 Port activity
 -----------------

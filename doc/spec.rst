@@ -420,13 +420,15 @@ offers the beat.
   and one cycle is added for a synchronizer that resolves late. Each
   operation that goes ahead of the event in the port's pipeline (section
   5.2) takes its issue and write-back cycles, 2 in all.
-* FCP_CMND request (7 core cycles from the allocation). The allocation
+* FCP_CMND request (6 core cycles from the allocation). The allocation
   writes the command queue, which is read in the next cycle and lands in
-  the head register 2 cycles later. The sequencer pops it into its entry
-  register, issues the open into both port pipelines in the next cycle, and
-  the third stage registers the FCP_CMND request to both frame builders.
-  The host side takes the second beat 3 or 4 core cycles after the
-  allocation, so the request follows it by at most 4 core cycles.
+  the head register one cycle later. The sequencer pops it into its entry
+  register at the next edge, issues the open into both port pipelines in
+  the cycle after, and stage 2 registers the FCP_CMND request to both frame
+  builders 3 cycles after that edge. The host side takes the second beat 3
+  or 4 core cycles after the allocation, depending on where the allocation
+  falls between two hif_clk edges, so the request follows it by 2 or 3 core
+  cycles.
 * Ring response (at most 6 ring_clk cycles from the request's last byte).
   The ring side raises its request one ring_clk cycle after the last byte.
   The core side sees it through a two-flop synchronizer within 3 core
@@ -2183,16 +2185,15 @@ while test=port_reset passes with any window. The model takes the core
 period as 941.176 ps and not from the bench's period setting.
 
 Among the hand mutants, the waiting command entry dropped from the activity
-terms passes every bench run. An
-entry waits visibly only when the sequencer takes a descriptor from the
-command queue in the cycle or two before a port hold begins, or in the cycle
-before the open issues, and the ports show neither when a descriptor is
-taken nor when the hold begins to the cycle. No bench run can therefore be
-sure that a STATUS read fell in that window. The port activity check catches
-it in all four of its runs, each of which finds port cycles in which the
-entry term alone was true and the bit read 0. The check holds the bit to the
-OR of the terms. How each term is derived (the open count, for example) is
-left to the bench, which catches every mutant of it.
+terms passes every bench run. An entry waits visibly only when the sequencer
+takes a descriptor from the command queue in the cycle or two before a port
+hold begins, or in the cycle before the open issues, and the ports show
+neither when a descriptor is taken nor when the hold begins to the cycle. No
+bench run can therefore be sure that a STATUS read fell in that window. The
+port activity check catches it in all four of its runs, each of which finds
+port cycles in which the entry term alone was true and the bit read 0. The
+check holds the bit to the OR of the terms. How each term is derived (the open
+count, for example) is left to the bench, which catches every mutant of it.
 
 The last two bench patches, the status cases and the descriptor hold, are
 not among the locked copies of the bench. The hand mutants of the status cut,

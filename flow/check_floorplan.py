@@ -12,7 +12,7 @@ from pathlib import Path
 
 # ---------------------------------------------------------------- targets
 # The starting utilization, its tolerance and the regfile arrangement come
-# from each release's floorplan targets (--targets).
+# from the outline's floorplan targets (--targets).
 TARGETS          = ["UTILIZATION_PCT", "UTILIZATION_TOL", "REGFILE_PLACEMENT"]
 OUTLINE_RATIO    = 1.2
 # The core is cut to whole rows (0.27 um) and sites (0.054 um).
@@ -744,7 +744,7 @@ def main():
     parser.add_argument("--design-config", type=Path, default=Path("flow/config.mk"),
                         help="DESIGN_CONFIG under which the settings are read")
     parser.add_argument("--targets", type=Path, required=True,
-                        help="the release's floorplan targets, a make file")
+                        help="the outline's floorplan targets, a make file")
     parser.add_argument("--floorplan-def", type=Path, required=True, help="DEF of the floorplan, for utilization")
     parser.add_argument("--placed-def", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", required=True, help="cell and macro views")

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_targets_compact.mk : floorplan targets of release 2.0
+# floorplan_targets_compact.mk : floorplan targets of the compact outline
 # ============================================================================
 
 # Starting utilization of the scan-inserted netlist's floorplan in the

@@ -256,8 +256,8 @@ dict for {inst place} $spares {
 set rows [lsort -integer -index 0 [lsort -integer -index 1 $rows]]
 
 # Once a spare is used, each row gains its status, and a used spare the
-# nets that it connects; a layout with every spare free keeps release
-# 1.2's columns.
+# nets that it connects; a layout with every spare free has no such
+# columns.
 set used [llength [lsearch -all [dict values $status] used]]
 set clock_width [tcl::mathfunc::max 5 {*}[lmap clock [dict values $clocks] {string length $clock}]]
 if {$used} {

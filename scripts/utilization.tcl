@@ -3,7 +3,7 @@
 # ============================================================================
 
 # MEASURE_STAGE is start, for the floorplan of the scan-inserted netlist,
-# which must come to the release's planned figure (MEASURE_UTILIZATION_PCT
+# which must come to the planned figure (MEASURE_UTILIZATION_PCT
 # within MEASURE_UTILIZATION_TOL), or final, for the routed layout, whose
 # figure is reported.
 set measure_name   utilization
