@@ -86,19 +86,11 @@ SRC_IDLE  := $(SRC)/tb/mre_gate_monitor.sv $(SRC)/tb/mre_idle_gates_tb.sv
 $(SRC_BENCH) $(SRC_IDLE): $(SRC)/design.json ;
 
 # ---------------------------------------------------------------- layout
-# The layout is built in the compact outline (flow/compact.mk), one saved
-# database a stage; the stage names below are short forms of its targets.
-include flow/compact.mk
+# one saved database a stage, from floorplan to GDS
+include flow/layout.mk
 
-RESULTS := $(COMPACT_RESULTS)
-REPORTS := $(COMPACT_REPORTS)
-
-floorplan: compact-floorplan
-place: compact-place
-cts: compact-cts
-grt: compact-grt
-route: compact-route
-final: compact-final
+RESULTS := $(LAYOUT_RESULTS)
+REPORTS := $(LAYOUT_REPORTS)
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, abstract LEF, one Liberty view per corner each from a session of its
@@ -108,8 +100,8 @@ final: compact-final
 # first. They are redone when the content of the layout or of their own
 # inputs changes.
 VIEWS        := $(BUILD)/views
-VIEW_RESULTS := $(COMPACT_RESULTS)
-VIEW_DEF     := $(COMPACT_DEF)
+VIEW_RESULTS := $(LAYOUT_RESULTS)
+VIEW_DEF     := $(LAYOUT_DEF)
 VIEW_LAYOUT  := $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v \
                 $(VIEW_RESULTS)/6_final.spef $(VIEW_DEF)
 VIEW_INPUTS  := flow/views.tcl flow/pin_table.py flow/check_floorplan.py flow/pin_order.txt \
@@ -122,7 +114,7 @@ VIEW_FILES   := $(VIEWS)/maize_mre.gds $(VIEWS)/maize_mre.lef $(VIEW_LIBS) $(VIE
 # The layout sessions keep their logs and work files under the views
 # folder and read the results folder in place.
 VIEW_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(CURDIR)/$(COMPACT_CONFIG) WORK_HOME=$(CURDIR)/$(VIEWS)/work \
+             DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) WORK_HOME=$(CURDIR)/$(VIEWS)/work \
              RESULTS_DIR=$(CURDIR)/$(VIEW_RESULTS) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=4
 
 # $(call view_session,NAME,SETTINGS): one session of views.tcl
@@ -219,9 +211,9 @@ PYTHON_EXE ?= python3
 
 overview: doc/maize_mre_layout.png
 
-doc/maize_mre_layout.png: $(COMPACT_GDS) flow/overview.py
+doc/maize_mre_layout.png: $(LAYOUT_GDS) flow/overview.py
 	mkdir -p $(OVERVIEW)
-	STAGE_DEF=$(COMPACT_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
+	STAGE_DEF=$(LAYOUT_DEF) STAGE_PNG=$(OVERVIEW)/maize_mre_layout.png \
 	  $(PINNED) $(PYTHON_EXE) flow/overview.py > $(OVERVIEW)/overview.log 2>&1 || { tail -n 5 $(OVERVIEW)/overview.log; exit 1; }
 	cp $(OVERVIEW)/maize_mre_layout.png $@
 
@@ -306,11 +298,11 @@ HASH_CASE_DIR := $(BUILD)/ci/cases/hashes
 
 check-hashes-case:
 	@mkdir -p $(HASH_CASE_DIR)
-	@test -f $(COMPACT_CHAINS) || { echo "check-hashes-case: $(COMPACT_CHAINS) is missing"; exit 1; }
-	@sed '3{h;d};4{G}' $(COMPACT_CHAINS) > $(HASH_CASE_DIR)/scan_chains.txt
-	@! cmp -s $(COMPACT_CHAINS) $(HASH_CASE_DIR)/scan_chains.txt || { echo "check-hashes-case: the edit changed nothing"; exit 1; }
-	@awk '$$2 == "$(COMPACT_CHAINS)" { print $$1 "  $(HASH_CASE_DIR)/scan_chains.txt" }' $(HASH_FILE) > $(HASH_CASE_DIR)/hashes.txt
-	@test -s $(HASH_CASE_DIR)/hashes.txt || { echo "check-hashes-case: $(HASH_FILE) has no line for $(COMPACT_CHAINS)"; exit 1; }
+	@test -f $(LAYOUT_CHAINS) || { echo "check-hashes-case: $(LAYOUT_CHAINS) is missing"; exit 1; }
+	@sed '3{h;d};4{G}' $(LAYOUT_CHAINS) > $(HASH_CASE_DIR)/scan_chains.txt
+	@! cmp -s $(LAYOUT_CHAINS) $(HASH_CASE_DIR)/scan_chains.txt || { echo "check-hashes-case: the edit changed nothing"; exit 1; }
+	@awk '$$2 == "$(LAYOUT_CHAINS)" { print $$1 "  $(HASH_CASE_DIR)/scan_chains.txt" }' $(HASH_FILE) > $(HASH_CASE_DIR)/hashes.txt
+	@test -s $(HASH_CASE_DIR)/hashes.txt || { echo "check-hashes-case: $(HASH_FILE) has no line for $(LAYOUT_CHAINS)"; exit 1; }
 	@if $(MAKE) --no-print-directory check-hashes HASH_FILE=$(HASH_CASE_DIR)/hashes.txt; then \
 	  echo "check-hashes-case: the check passed a changed chain record"; exit 1; \
 	else \

@@ -12,11 +12,13 @@ LEF_DIR   := $(FLOW_HOME)/platforms/asap7/lef
 CI_LEFS   := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach memory,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(LEF_DIR)/$(memory).lef)
 
-FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*))
+# The compact outline's cases edit that outline's row of regfiles, which
+# this layout does not have.
+FLOORPLAN_CASES := $(sort $(filter-out tests/cases/floorplan_compact_%,$(wildcard tests/cases/floorplan_*)))
 
 FLOORPLAN_CHECK := python3 flow/check_floorplan.py $(addprefix --lef ,$(CI_LEFS)) \
-                   --settings $(COMPACT_CONFIG) --design-config $(COMPACT_CONFIG) --targets $(COMPACT_TARGETS) \
-                   --floorplan-def $(COMPACT_DEFS)/2_floorplan.def
+                   --settings $(LAYOUT_CONFIG) --design-config $(LAYOUT_CONFIG) --targets $(LAYOUT_TARGETS) \
+                   --floorplan-def $(LAYOUT_DEFS)/2_floorplan.def
 
 .PHONY: ci $(CI_STEPS) check-floorplan-cases
 
@@ -52,7 +54,7 @@ ci-flow: place
 	@mkdir -p $(CI_DIR)/integrity
 	@for mode in $(CI_MODES); do \
 	  echo "ci-flow: reports of the placed stage in mode $$mode"; \
-	  $(PINNED) $(COMPACT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_integrity.tcl RUN_LOG_NAME_STEM=integrity_$$mode \
+	  $(PINNED) $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_integrity.tcl RUN_LOG_NAME_STEM=integrity_$$mode \
 	    INTEGRITY_STAGE=3_place.odb INTEGRITY_MODE=$$mode INTEGRITY_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    INTEGRITY_DIR=$(CURDIR)/$(CI_DIR)/integrity > $(CI_DIR)/integrity/$$mode.log 2>&1 \
 	    || { tail -n 20 $(CI_DIR)/integrity/$$mode.log; exit 1; }; \
@@ -64,7 +66,7 @@ ci-flow: place
 # the netlist written from the placed database, scan flops included
 ci-equivalence: place
 	@mkdir -p $(CI_DIR)
-	STAGE_DB=$(COMPACT_RESULTS)/3_place.odb STAGE_NETLIST=$(CI_DIR)/3_place.v \
+	STAGE_DB=$(LAYOUT_RESULTS)/3_place.odb STAGE_NETLIST=$(CI_DIR)/3_place.v \
 	  $(PINNED) $(LAYOUT_EXE) -exit flow/write_netlist.tcl > $(CI_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(CI_DIR)/write_netlist.log; exit 1; }
 	$(PINNED) python3 tools/equivalence.py --netlist $(CI_DIR)/3_place.v --stages $(SYNTH_DIR)/stages \
@@ -73,11 +75,11 @@ ci-equivalence: place
 # ---------------------------------------------------------------- early sign-off
 # constraints and taps on the placed DEF; its best verdict is PARTIAL
 ci-early: place src
-	signoff run $(CI_CONFIG) --early $(COMPACT_DEFS)/3_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
+	signoff run $(CI_CONFIG) --early $(LAYOUT_DEFS)/3_place.def --out $(CI_DIR)/early -j $(CI_JOBS)
 
 # ---------------------------------------------------------------- floorplan and scan targets
 ci-floorplan: place
-	$(FLOORPLAN_CHECK) --placed-def $(COMPACT_DEFS)/3_place.def
+	$(FLOORPLAN_CHECK) --placed-def $(LAYOUT_DEFS)/3_place.def
 
 # Each case must make the floorplan check fail with the message it names:
 # a .sed case edits the placed DEF, a .mk case replaces the settings.
@@ -85,9 +87,9 @@ check-floorplan-cases: place
 	@mkdir -p $(CI_DIR)/cases; failed=0; \
 	for input in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$input); expect=$$(sed -n 's/^# expect: //p' $$input); \
-	  placed=$(COMPACT_DEFS)/3_place.def; settings=$(COMPACT_CONFIG); \
+	  placed=$(LAYOUT_DEFS)/3_place.def; settings=$(LAYOUT_CONFIG); \
 	  case $$input in \
-	    *.sed) placed=$(CI_DIR)/cases/$$name.def; sed -f $$input $(COMPACT_DEFS)/3_place.def > $$placed ;; \
+	    *.sed) placed=$(CI_DIR)/cases/$$name.def; sed -f $$input $(LAYOUT_DEFS)/3_place.def > $$placed ;; \
 	    *.mk)  settings=$$input ;; \
 	  esac; \
 	  if $(FLOORPLAN_CHECK) --placed-def $$placed --settings $$settings > $(CI_DIR)/cases/$$name.log 2>&1; then \

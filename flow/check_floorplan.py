@@ -11,9 +11,9 @@ import sys
 from pathlib import Path
 
 # ---------------------------------------------------------------- targets
-# The starting utilization, its tolerance and the regfile arrangement come
-# from the outline's floorplan targets (--targets).
-TARGETS          = ["UTILIZATION_PCT", "UTILIZATION_TOL", "REGFILE_PLACEMENT"]
+# The die fixed at RTL freeze, the starting utilization, its tolerance and
+# the regfile arrangement come from the floorplan targets (--targets).
+TARGETS          = ["OUTLINE_DIE", "UTILIZATION_PCT", "UTILIZATION_TOL", "REGFILE_PLACEMENT"]
 OUTLINE_RATIO    = 1.2
 # The core is cut to whole rows (0.27 um) and sites (0.054 um).
 OUTLINE_TOL      = 0.005
@@ -225,12 +225,17 @@ def overlap(a, b):
 
 
 # ---------------------------------------------------------------- checks
-def check_outline(verdict, settings, placed):
+def check_outline(verdict, settings, placed, targets):
     die = [float(value) for value in settings.get("DIE_AREA", "").split()]
     core = [float(value) for value in settings.get("CORE_AREA", "").split()]
     if len(die) != 4 or len(core) != 4:
         verdict.failed("outline", "DIE_AREA and CORE_AREA must each give four figures in the settings")
         return None
+    frozen = targets["OUTLINE_DIE"]
+    if any(abs(a - b) > EPS for a, b in zip(die, frozen)):
+        verdict.failed("outline", f"DIE_AREA {tuple(die)} differs from the outline fixed at RTL freeze {frozen}")
+    else:
+        verdict.passed("outline", f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, the outline fixed at RTL freeze")
     width = core[2] - core[0]
     height = core[3] - core[1]
     ratio = height / width
@@ -264,8 +269,11 @@ def read_targets(path):
     try:
         targets["UTILIZATION_PCT"] = float(targets["UTILIZATION_PCT"])
         targets["UTILIZATION_TOL"] = float(targets["UTILIZATION_TOL"])
+        targets["OUTLINE_DIE"] = tuple(float(value) for value in targets["OUTLINE_DIE"].split())
     except ValueError:
-        raise SystemExit(f"floorplan: {path}: the utilization target and tolerance must be numbers")
+        raise SystemExit(f"floorplan: {path}: the outline, utilization target and tolerance must be numbers")
+    if len(targets["OUTLINE_DIE"]) != 4:
+        raise SystemExit(f"floorplan: {path}: OUTLINE_DIE must give four figures")
     return targets
 
 
@@ -767,7 +775,7 @@ def main():
         print(f"floorplan: {verdict.failures} checks failed")
         return 1
 
-    core = check_outline(verdict, settings, placed)
+    core = check_outline(verdict, settings, placed, targets)
     if core is not None:
         check_utilization(verdict, masters, core, floorplan, placed, targets)
         macros = check_macros(verdict, masters, core, placed, targets)

@@ -105,7 +105,7 @@ def read_table(path):
 
 
 def write_table(points, die, origin, source, output):
-    lines = [f"# {output.stem}: supply feed points of the compact outline",
+    lines = [f"# {output.stem}: supply feed points of the block",
              f"# Written by scripts/feed_points.py from {source}; do not edit.",
              "",
              f"# The die is {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, and the bump array's origin lies",

@@ -10,12 +10,12 @@
 # The flow's files; each may be named on the command line to measure
 # another stage, such as MEASURE_FINAL_DEF=$(DEFS)/4_cts.def.
 MEASURE_DIR       ?= $(BUILD)/measure
-MEASURE_START_DEF ?= $(COMPACT_DEFS)/2_floorplan.def
-MEASURE_FINAL_DEF ?= $(COMPACT_DEF)
-MEASURE_NETLIST   ?= $(COMPACT_NETLIST)
+MEASURE_START_DEF ?= $(LAYOUT_DEFS)/2_floorplan.def
+MEASURE_FINAL_DEF ?= $(LAYOUT_DEF)
+MEASURE_NETLIST   ?= $(LAYOUT_NETLIST)
 MEASURE_SYNTH     ?= $(SYNTH_DIR)/maize_mre.v
-MEASURE_CHAINS    ?= $(COMPACT_CHAINS)
-MEASURE_SUMMARY   ?= $(COMPACT_SUMMARY)
+MEASURE_CHAINS    ?= $(LAYOUT_CHAINS)
+MEASURE_SUMMARY   ?= $(LAYOUT_SUMMARY)
 MEASURE_SDC       ?= $(FUNC_SDC)
 
 # ---------------------------------------------------------------- tools
@@ -110,7 +110,7 @@ measure-clocks:
 # ---------------------------------------------------------------- utilization
 # the floorplan of the scan-inserted netlist against the planned figure,
 # then the routed layout
-MEASURE_TARGETS ?= $(COMPACT_TARGETS)
+MEASURE_TARGETS ?= $(LAYOUT_TARGETS)
 measure_target   = $(shell sed -n 's/^$(1) *= *\([0-9.]*\).*/\1/p' $(MEASURE_TARGETS))
 
 measure-utilization:
@@ -271,7 +271,7 @@ measure-gates:
 # ---------------------------------------------------------------- flow beside sign-off
 # the flow's worst slack of each mode, corner and check, one mode and corner
 # a session, beside the last sign-off run's; a table, not a target
-SIDES_FLOW    ?= $(COMPACT_REPORTS)
+SIDES_FLOW    ?= $(LAYOUT_REPORTS)
 SIDES_SIGNOFF ?= $(BUILD)/signoff/maize_mre
 
 timing-sides:
@@ -283,7 +283,7 @@ timing-sides:
 # Every logic cell's distance to the nearest free spare of each kind against the reach that its setup slack allows. Spares
 # put to use count as logic cells. MEASURE_BASE_REACH, when given, is the
 # listing of the layout that a metal-only change started from.
-MEASURE_FINAL_SPEF ?= $(COMPACT_SPEF)
+MEASURE_FINAL_SPEF ?= $(LAYOUT_SPEF)
 MEASURE_BASE_REACH ?=
 
 measure-spares:
@@ -347,7 +347,7 @@ measure-case-wires:
 # the routed layout before the spare stage, which holds no spares
 measure-case-spares:
 	@$(MAKE) --no-print-directory measure-spares MEASURE_DIR=$(CASE_DIR) \
-	  MEASURE_FINAL_DEF=$(COMPACT_DEFS)/5_route.def MEASURE_FINAL_SPEF=$(COMPACT_RESULTS)/5_route.spef
+	  MEASURE_FINAL_DEF=$(LAYOUT_DEFS)/5_route.def MEASURE_FINAL_SPEF=$(LAYOUT_RESULTS)/5_route.spef
 
 measure-cases:
 	@mkdir -p $(CASE_DIR)
