@@ -615,8 +615,8 @@ positions and estimates against the scripts and the kit's views. Its
 faults are P1 to P8, and the plan was fixed for each before the first
 floorplan was built.
 
-Section numbers in the table below are those of the specification and
-interface as they stood at commit fe48c47, where these releases are built.
+Section numbers and make targets in the table below are those of the
+project as it stood at commit fe48c47, where these releases are built.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +634,8 @@ interface as they stood at commit fe48c47, where these releases are built.
      - high
      - The four regfiles stand in one row at the band's east end (section
        16.3); the floorplan script asserts the column's vertical sum.
-     - make compact-floorplan, make ci-compact-floorplan
+     - make compact-floorplan and make ci-compact-floorplan at commit
+       fe48c47
    * - C2
      - A spare grid sized on placement or clock-tree slack overstates the
        reach of cells whose SLVT cells are later swapped to LVT, which
@@ -643,7 +644,7 @@ interface as they stood at commit fe48c47, where these releases are built.
      - The spare stage runs ECO 2's script on the routed layout after the
        routed ECO, and gates on the reach measured on the final layout,
        with passes that add clusters (section 16.7).
-     - make compact-spares and its spare_reach gate
+     - make compact-spares and its spare_reach gate at commit fe48c47
    * - C3
      - The bench runs (design.json), the memory models and the hand
        mutants lay outside the lock, so an area push could change what the
@@ -670,8 +671,8 @@ interface as they stood at commit fe48c47, where these releases are built.
      - Each release's floorplan targets (flow/floorplan_targets.mk and
        flow/floorplan_targets_compact.mk) give the target and tolerance,
        which both read.
-     - make ci-floorplan, make ci-compact-floorplan, make
-       measure-utilization
+     - make ci-floorplan, make ci-compact-floorplan and make
+       measure-utilization at commit fe48c47
    * - C6
      - The plan gave no gate for detailed routing and no fallback when an
        attempt does not route.
@@ -689,7 +690,8 @@ interface as they stood at commit fe48c47, where these releases are built.
      - The feed points move into one table per outline; the compact one
        is derived by the same rule (P1, section 16.5), and the mesh is
        strengthened.
-     - sign-off's drop analysis of release 2.0 (run 30), make check-feed-points
+     - sign-off's drop analysis of release 2.0 (run 30), make
+       check-feed-points at commit fe48c47
    * - P1
      - The pad rule of release 1.0's table also drops the VDD row at y =
        225 um on the compact die, so VDD keeps 16 of 20 bumps and 24 of
@@ -719,7 +721,8 @@ interface as they stood at commit fe48c47, where these releases are built.
      - Both pairs stand in the middle of the band, 12.87 um clear of
        either band, and the floorplan check fails any centre-band macro
        within 10 um of a bank channel mouth.
-     - make ci-compact-floorplan, tests/cases/floorplan_compact_mouth_covered.sed
+     - make ci-compact-floorplan at commit fe48c47, with
+       tests/cases/floorplan_compact_mouth_covered.sed
    * - P4
      - The floorplan check's regfile rule failed the plan on six counts and
        its replacement accepted any position between the bands, a swapped
@@ -727,7 +730,8 @@ interface as they stood at commit fe48c47, where these releases are built.
      - medium
      - The row rule holds the order (port 1's receive and transmit stores,
        then port 0's), each pin face and the mouth clearance.
-     - make ci-compact-floorplan, tests/cases/floorplan_compact_row_swapped.sed
+     - make ci-compact-floorplan at commit fe48c47, with
+       tests/cases/floorplan_compact_row_swapped.sed
    * - P5
      - A regfile has all its pins, both clocks' sides, on one face, so port
        1's receive store facing west at x = 117.1 um widens p1_clk's span
@@ -743,14 +747,14 @@ interface as they stood at commit fe48c47, where these releases are built.
      - low
      - Section 16.7 gives the compact grid and its least slack, and a
        miss after the third pass fails the stage and is listed as open.
-     - make compact-spares
+     - make compact-spares at commit fe48c47
    * - P7
      - A core of 3,510 sites (ratio 1.1994) fits the die limit too, so
        3,508 sites is not the widest within the check's tolerance.
      - low
      - The outline's rule is stated as a height at least 1.2 times the
        width, of which 3,508 sites is the widest.
-     - section 16.1, make ci-compact-floorplan
+     - section 16.1, make ci-compact-floorplan at commit fe48c47
    * - P8
      - Four more CI steps, with a second early sign-off and ECO 3's
        synthesis, put CI near or past its 20 minutes.
@@ -779,8 +783,8 @@ mapping, counts, distances and estimates against release 1.3's netlist,
 spare table and routed slack. Its faults are Q1 onward, and the plan was
 fixed for each before the edit table was committed.
 
-Section numbers in the table below are those of the specification and
-interface as they stood at commit fe48c47, where these releases are built.
+Section numbers and make targets in the table below are those of the
+project as it stood at commit fe48c47, where these releases are built.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,9 @@ takes its power from a mesh on M8 and M9. The ports and registers are
 specified in *maize_mre interface*, and the design in *maize_mre
 specification*.
 
-The hand-off, release 3.0, is the set of views in section 7, all written
+The hand-off, release 3.1, is the set of views in section 7, all written
 from one routed layout. The figures of that layout come from its sign-off,
-run 36, and from the project's measurements and ``make handoff`` on the same
+run 38, and from the project's measurements and ``make handoff`` on the same
 database. Clock periods, port budgets, reset lengths and the pin order are
 design values. Figures that rest on the memories' typical-only views or on
 estimated power are marked as estimates, and section 9 lists what they rest
@@ -76,20 +76,20 @@ netlist, the flow's extraction and the functional SDC view
      - FF (ps)
    * - hif_clk to core_clk
      - setup
-     - 98.6
-     - 479.7
+     - 158.6
+     - 507.5
    * - hif_clk to core_clk
      - hold
-     - 65.3
-     - 13.4
+     - 35.2
+     - 15.6
    * - core_clk to hif_clk
      - setup
-     - 196.5
-     - 541.2
+     - 214.5
+     - 547.4
    * - core_clk to hif_clk
      - hold
-     - 126.4
-     - 54.7
+     - 140.1
+     - 63.7
 
 A late hif_clk edge reduces the hif_clk to core_clk setup slack and the
 core_clk to hif_clk hold slack, and an early one the other two. The rising
@@ -109,7 +109,9 @@ that same latency for the budgets of section 4 to hold. The table below
 gives each domain's mean arrival from sign-off, and the earliest and latest
 arrival over the whole domain from the clock tree measurement
 (``make measure-clocks``). Both leave the derates out, but they come from two
-extractions of the layout, so they may differ by a picosecond or two.
+extractions of the layout. Sign-off's mean lies 4.7 to 7.8 ps later than
+the measurement's own mean of the same domain at SS and FF, so the table's
+means are the later of the two.
 
 .. list-table::
    :header-rows: 1
@@ -123,40 +125,40 @@ extractions of the layout, so they may differ by a picosecond or two.
      - FF least (ps)
      - FF most (ps)
    * - core_clk
-     - 259.3
-     - 231.0
-     - 304.8
-     - 159.8
-     - 137.6
-     - 198.2
+     - 257.9
+     - 226.3
+     - 303.9
+     - 157.5
+     - 137.1
+     - 192.9
    * - hif_clk
-     - 278.8
-     - 261.6
-     - 284.2
-     - 168.5
-     - 155.3
-     - 169.2
-   * - p0_clk
-     - 269.1
-     - 245.6
-     - 288.0
-     - 162.2
-     - 148.1
-     - 170.8
-   * - p1_clk
-     - 255.2
-     - 239.0
-     - 288.1
-     - 153.9
-     - 142.6
-     - 177.3
-   * - ring_clk
-     - 285.8
-     - 268.5
-     - 288.0
-     - 175.7
+     - 268.4
+     - 250.9
+     - 273.7
+     - 163.1
+     - 149.2
      - 163.3
-     - 177.8
+   * - p0_clk
+     - 260.3
+     - 245.5
+     - 285.2
+     - 157.1
+     - 146.2
+     - 174.0
+   * - p1_clk
+     - 262.7
+     - 237.1
+     - 283.4
+     - 158.7
+     - 143.7
+     - 170.8
+   * - ring_clk
+     - 278.9
+     - 260.3
+     - 284.9
+     - 174.5
+     - 160.0
+     - 178.5
 
 The same measurement finds the register that the constraints pick in each
 domain. The registers and their offsets from the domain's mean, with the
@@ -172,36 +174,36 @@ derates taken off, are listed below.
      - TT (ps)
      - FF (ps)
    * - core_clk
-     - u_sequencer.entry[20]
+     - u_parser0.burst_len[13]
+     - -0.1
      - +0.1
-     - 0.0
      - +0.1
    * - hif_clk
-     - u_intake.data_mem_q[3][90]
+     - u_intake.data_mem_q[0][91]
+     - +0.1
      - 0.0
-     - 0.0
-     - 0.0
+     - -0.1
    * - p0_clk
-     - u_txc0.tx_data[55]
-     - +0.9
+     - u_txc0.tx_data[53]
+     - +0.1
+     - -0.1
      - -0.2
-     - -0.9
    * - p1_clk
-     - u_rxc1.word_data[57]
-     - -1.2
-     - -1.2
-     - -0.8
+     - u_txc1.tx_data[12]
+     - +0.8
+     - +0.1
+     - -0.4
    * - ring_clk
-     - u_ring.response_data[12]
-     - -1.5
-     - -0.2
+     - u_ring.ring_out_data[2]
+     - -1.7
+     - -0.3
      - +0.2
 
 The specification's limits are 350 ps of insertion delay and 80 ps of skew in
 every domain, and the clock tree measurement holds every domain to both. At
 SS the midpoints of core_clk and hif_clk lie
-5.0 ps apart, and at FF
-5.6 ps. The Liberty views carry
+2.8 ps apart, and at FF
+8.8 ps. The Liberty views carry
 each clock pin's insertion delay as a clock tree path, for a chip tool that
 balances to them.
 
@@ -284,13 +286,13 @@ pins.
      - Height (um)
      - Area (um\ :sup:`2`)
    * - Core
-     - 189.432
-     - 227.34
-     - 43,066
+     - 208.926
+     - 251.1
+     - 52,461
    * - Die
-     - 191.592
-     - 229.5
-     - 43,970
+     - 211.086
+     - 253.26
+     - 53,460
 
 The pin order is kept in one file, ``flow/pin_order.txt``. It names each
 stretch of an edge with its layer and direction, and the groups on it in
@@ -320,72 +322,72 @@ last pins, measured from the die's south-west corner.
    * - West, M4, north to south
      - host_cmd
      - host_cmd_valid, host_cmd_ready, host_cmd_data[0] to [127]
-     - y 179.484 to 143.292
+     - y 203.196 to 157.740
      - 130
    * -
      - host_root
      - core_clk, hif_clk, core_rst_n
-     - y 143.004 to 142.476
+     - y 157.404 to 156.684
      - 3
    * -
      - host_wr
      - host_wr_tvalid, host_wr_tready, host_wr_tlast, host_wr_tdata[0] to
        [127]
-     - y 142.188 to 105.708
+     - y 156.348 to 110.508
      - 131
    * -
      - host_cpl
      - host_cpl_valid, host_cpl_ready, host_cpl_data[0] to [63]
-     - y 105.468 to 87.228
+     - y 110.172 to 87.276
      - 66
    * - East upper half, M4, north to south
      - p0_tx
      - p0_tx_valid, p0_tx_ready, p0_tx_sof, p0_tx_eof, p0_tx_half,
        p0_tx_abort, p0_tx_data[0] to [63]
-     - y 226.044 to 172.236
+     - y 249.756 to 190.188
      - 70
    * -
      - p0_root
      - p0_clk, p0_rst_n
-     - y 171.468 to 170.700
+     - y 189.324 to 188.460
      - 2
    * -
      - p0_rx
      - p0_rx_valid, p0_rx_ready, p0_rx_sof, p0_rx_eof, p0_rx_half,
        p0_rx_error, p0_rx_data[0] to [63]
-     - y 169.932 to 116.124
+     - y 187.596 to 128.076
      - 70
    * - East lower half, M4, north to south
      - p1_tx
      - p1_tx_valid, p1_tx_ready, p1_tx_sof, p1_tx_eof, p1_tx_half,
        p1_tx_abort, p1_tx_data[0] to [63]
-     - y 113.340 to 59.580
+     - y 125.196 to 65.628
      - 70
    * -
      - p1_root
      - p1_clk, p1_rst_n
-     - y 58.812 to 58.044
+     - y 64.764 to 63.900
      - 2
    * -
      - p1_rx
      - p1_rx_valid, p1_rx_ready, p1_rx_sof, p1_rx_eof, p1_rx_half,
        p1_rx_error, p1_rx_data[0] to [63]
-     - y 57.228 to 3.468
+     - y 63.084 to 3.516
      - 70
    * - South, M5, west to east
      - scan
      - scan_en, scan_in[0] to [15], scan_out[0] to [15]
-     - x 173.244 to 182.556
+     - x 173.436 to 194.508
      - 33
    * -
      - ring
      - ring_clk, ring_rst_n, ring_in_valid, ring_in_data[0] to [7],
        ring_out_valid, ring_out_data[0] to [7]
-     - x 182.844 to 188.364
+     - x 195.180 to 207.660
      - 20
 
-The mean pitch is 0.280 um on the west edge, 0.78 um on the east edge and
-0.291 um on the south edge. Side pins lie on the die edge on M4 and bottom
+The mean pitch is 0.352 um on the west edge, 0.863 um on the east edge and
+0.658 um on the south edge. Side pins lie on the die edge on M4 and bottom
 pins on M5. The VDD and VSS pins are the M9 straps of section 5.
 
 
@@ -466,28 +468,28 @@ shortest output at FF.
      - Output min, FF (ps)
    * - host\_
      - hif_clk
-     - 175.4
-     - 131.2
-     - 518.8
-     - 225.9
+     - 304.4
+     - 130.4
+     - 528.0
+     - 220.5
    * - p0\_
      - p0_clk
-     - 327.9
-     - 121.6
-     - 524.0
-     - 212.4
+     - 272.3
+     - 122.5
+     - 463.2
+     - 210.4
    * - p1\_
      - p1_clk
-     - 301.4
-     - 126.4
-     - 477.4
-     - 204.5
+     - 279.9
+     - 124.3
+     - 463.0
+     - 207.6
    * - ring\_
      - ring_clk
-     - 202.7
-     - 123.4
-     - 446.6
-     - 231.2
+     - 420.3
+     - 101.7
+     - 486.3
+     - 236.1
 
 The hold needs are larger than a flop's because the block's tree delays its
 capturing clock. A chip register that is clocked at the latency of section 1.3
@@ -500,21 +502,22 @@ launches late enough to meet them.
 M8 and M9 carry power only and signals use M1 to M7, so chip signals are not
 routed over the block. The standard-cell rails are on M1 and M2 with straps on
 M5, M6 and M7, and the SRAM supply pins on M4 are strapped on M5. The mesh on
-M8 and M9 has straps 1.6 um wide at a pitch of 10.8 um. The chip connects its
-grid to the block's mesh on M9, whose straps are the block's VDD and VSS pins.
+M8 and M9 has straps 1.6 um wide, and each rail's straps repeat every
+21.6 um. The chip connects its grid to the block's mesh on M9, whose straps
+are the block's VDD and VSS pins (*maize_mre specification*, section 10.5).
 
 The static drop was analysed with ideal sources at 60 VDD and 48 VSS feed
 points on M9. They stand for the chip's bump array. Each rail's bumps lie on
 a 50 um grid, VSS offset from VDD by 25 um in both directions, and the
-array's origin lies 17 um west and 17 um south of the die's lower-left
-corner, so that the first VDD bump sits at (8, 8) um on the die. With that
-alignment all 20 VDD and 16 VSS pads lie wholly on the die. With the origin
-on the corner, four VDD and four VSS pads would fall off the die. Each bump
-is moved to the nearest M9 strap of its rail, where its 16 um pad covers
-three points 6 um apart. ``signoff/maize_mre_compact.feed_points.toml``
-lists the points, written by ``scripts/feed_points.py`` from the floorplan
-(*maize_mre specification*, section 10.5). The table below gives the block's
-own drop from those points at SS, 0.63 V, 100 C.
+array's origin lies on the die's lower-left corner, so that the first VDD
+bump sits at (25, 25) um on the die. A bump feeds the block when its 16 um
+pad lies wholly on the die, which holds for 20 VDD and 16 VSS bumps. The VSS
+row at y = 250 um has its pads off the die. Each bump is moved to the
+nearest M9 strap of its rail, where its pad covers three points 6 um apart.
+``signoff/maize_mre.feed_points.toml`` lists the points, written by
+``scripts/feed_points.py`` from the floorplan (*maize_mre specification*,
+section 10.5). The table below gives the block's own drop from those points
+at SS, 0.63 V, 100 C.
 
 .. list-table::
    :header-rows: 1
@@ -525,13 +528,13 @@ own drop from those points at SS, 0.63 V, 100 C.
      - Left to the chip
      - Worst point
    * - VDD
-     - 2.15% (13.6 mV)
-     - 0.85%
-     - u_txc1.u_store.u_macro, (140.86, 126.53) um
+     - 2.74% (17.3 mV)
+     - 0.26%
+     - u_txc0.u_store.u_macro, (163.466, 150.288) um
    * - VSS
-     - 2.20% (13.9 mV)
-     - 0.80%
-     - u_txc1.u_store.u_macro, (140.86, 126.14) um
+     - 2.58% (16.2 mV)
+     - 0.42%
+     - u_txc1.u_store.u_macro, (163.466, 102.864) um
 
 The drops of the levels add, so the chip's drop from its supply to the block's
 feed points must stay within what the block leaves of the 3% limit on each
@@ -570,7 +573,7 @@ The drop analysis takes the SRAM power figures below, estimated at full rate.
      -
      - 23.5
 
-In the sustained workload the block draws 44.6 mW at SS,
+In the sustained workload the block draws 44.7 mW at SS,
 of which 37.5 mW is in the macros. That share is an
 estimate, as the macros' views are typical only.
 
@@ -593,8 +596,8 @@ The chains hold 972 or 973 flops. Each scan flop passes its
 scan input on inverted, so a chain with an odd number of flops delivers the
 complement of what entered it. Chains 0, 2, 3, 5, 7, 8, 10, 11, 13 and 15
 do so. The flow writes the chain record, every chain's flops in order, to
-``build/flow/scan_chains_compact.txt`` and each chain's length, lock-up
-latches and parity to ``build/flow/scan_summary_compact.txt``. Test
+``build/flow/scan_chains.txt`` and each chain's length, lock-up latches and
+parity to ``build/flow/scan_summary.txt``. Test
 patterns must be generated on the hand-off netlist and that chain record.
 The scan flush (``make measure-scan``) shifts a pattern through every chain
 of the final netlist and is one of the sign-off measurements.
@@ -623,35 +626,35 @@ out.
      - Worst slew (ps)
    * - SS
      - scan flops
-     - 1,289.4
-     - 157.8
-     - 168.6
+     - 2,242.7
+     - 140.4
+     - 166.8
    * - SS
      - clock gates
-     - 1,209.7
-     - 259.9
-     - 141.1
+     - 1,730.7
+     - 301.2
+     - 134.3
    * - FF
      - scan flops
-     - 646.4
-     - 78.3
-     - 80.2
+     - 1,070.3
+     - 70.0
+     - 90.1
    * - FF
      - clock gates
-     - 590.5
-     - 133.3
-     - 77.0
+     - 820.2
+     - 168.0
+     - 79.2
 
 With the flop's setup time and the test clock's 300 ps uncertainty, scan_en
-needs 1,422.2 ps at SS (833.5 ps at FF)
-from a change at its pin to the next rising edge of the test clock at the
+needs 2,373.2 ps at SS (1,261.6 ps at
+FF) from a change at its pin to the next rising edge of the test clock at the
 block's pins. A change made at a rising edge itself leaves
--150.9 ps of hold at the scan flops at SS and
--113.9 ps at FF, a negative figure where the
-earliest branches of the scan_en tree are faster than the clock trees. The
-tester must therefore change scan_en at least
-0.2 ns after one rising edge of the test clock
-and at least 1.5 ns before the next. A change on
+-151.4 ps of hold at the scan flops at SS and
+-114.0 ps at FF, a negative figure where the earliest branches
+of the scan_en tree are faster than the clock trees. The tester must
+therefore change scan_en at least 0.2 ns after one
+rising edge of the test clock and at least
+2.4 ns before the next. A change on
 the falling edge of the test clock, 5 ns from each rising edge, meets both
 while each stays below 5 ns.
 
@@ -732,8 +735,9 @@ the slack that the final cells keep. The reach on the final layout is the
 gate of that stage. Where a logic cell has a kind of spare beyond its reach,
 a pass adds a cluster at the cells that miss and the reach is measured again,
 at most three times, and a miss left after the third pass fails the stage.
-The layout carries 233 clusters, 3,495 spare cells with their tie cells,
-and the reach needed no pass. Every spare is free. The spare table
+The layout carries 256 clusters, 3,840
+spare cells with their tie cells, and the reach needed
+no pass. Every spare is free. The spare table
 ``maize_mre_spares.txt`` of the views lists each spare with its master,
 place, cluster, kind, threshold, tied pins and, for a flop, the domain of the
 nearest functional flop.
@@ -792,7 +796,7 @@ record, its length and its parity must then be written again, and the scan
 flush run on the new lengths. The clock tree's skew is timed again, since
 the leaf gains a sink.
 
-The free spares never switch. They leak 17.1 uW at SS,
+The free spares never switch. They leak 16.4 uW at SS,
 which the workload power of section 5 includes.
 
 
@@ -816,7 +820,7 @@ below.
   so the Liberty views may be tighter than the block's sign-off.
 * The figures of sections 1.2, 4 and 6.2 come from the flow's extraction and
   OpenSTA, not from the sign-off's own extraction. The functional setup slack
-  read that way is 57.9 ps at SS against
-  sign-off's 64.3 ps.
+  read that way is 60.6 ps at SS against
+  sign-off's 64.6 ps.
 * The target turnaround of about 1,800 port cycles for full rate includes an
   estimated 20 port cycles of engine latency.

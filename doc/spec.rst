@@ -1367,11 +1367,18 @@ synthesis.
 ------------
 
 The outline is a rectangle at 1.2 to 1, with west and east as the long edges,
-on the site grid of 0.054 by 0.27 um. The die adds 1.08 um to the core on
-every side and may cover at most 44,000 um\ :sup:`2`, a goal of the sign-off
-configuration. The core's height is at
-least 1.2 times its width, and the widest such core within that area is 3,508
-sites by 842 rows, with the sizes in the table below.
+on the site grid of 0.054 by 0.27 um. Starting utilization is 54%, counted as
+the standard cells of the scan-inserted netlist, taps and macros over the core
+area, on the floorplan before any spare is placed. The plan's estimate of
+8,000 um\ :sup:`2` of cells gave a core of about 50,000 um\ :sup:`2`. The
+first floorplan of the scan-inserted netlist measured 9,249 um\ :sup:`2` of
+standard cells, 236 um\ :sup:`2` of taps and 18,831 um\ :sup:`2` of macros
+(run 1), so the core needs 28,316 / 0.54 = 52,437 um\ :sup:`2`.
+
+The outline is fixed at RTL freeze with the sizes in the table below. The
+core is rounded up to the site grid, 3,869 sites by 930 rows, and the die
+adds 1.08 um on every side. The die area is a goal of the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -1382,29 +1389,20 @@ sites by 842 rows, with the sizes in the table below.
      - Height (um)
      - Area (um\ :sup:`2`)
    * - Core
-     - 189.432
-     - 227.34
-     - 43,066
+     - 208.926
+     - 251.1
+     - 52,461
    * - Die
-     - 191.592
-     - 229.5
-     - 43,970
+     - 211.086
+     - 253.26
+     - 53,460
 
-Some figures below were measured on the block's first outline, a die of
-211.086 x 253.26 um (53,460 um\ :sup:`2`) at 54% starting utilization, and
-are marked with the run that measured them. They serve as the basis of
-derivations.
-
-Starting utilization is counted as the standard cells of the scan-inserted
-netlist, taps and macros over the core area, on the floorplan before any
-spare is placed. The first floorplan of the scan-inserted netlist (first
-outline, run 1) held 9,249 um\ :sup:`2` of standard cells, 236
-um\ :sup:`2` of taps and 18,831 um\ :sup:`2` of macros. The logic of
-sections 5.7, 5.8 and 7.4 adds about 21 um\ :sup:`2` of cells (estimate),
-and the shorter rows take about 22 um\ :sup:`2` fewer taps, so the core
-starts at about 28,315 / 43,066 = 65.8%. The floorplan check and the
-utilization measurement take this target within 0.5 points. The floorplan
-starts at 65.7% (run 36).
+The floorplan of the netlist as built holds 9,270.5
+um\ :sup:`2` of standard cells, 236.5 um\ :sup:`2` of taps
+and 18,831 um\ :sup:`2` of macros, 28,338 um\ :sup:`2` in all, so it starts
+at 28,338 / 52,461 = 54.0%. The floorplan check and the utilization
+measurement hold the start to 54% within 0.5 points, and the floorplan check
+fails a die other than the one in the table.
 
 RTL freeze is declared at commit c45a8b6, the last change for idle power.
 From then on an RTL change needs a reason from a report, a review finding or
@@ -1413,13 +1411,14 @@ a failing test, and the runs table names it.
 10.2 Macro bands
 ----------------
 
-Data flows from west to east, and the floorplan follows it. Every macro is
-flush with a core edge or back to back with another macro, with a 1 um gap,
-and keeps a 1 um halo. Every pin edge faces a channel of at least 14 um (18 um
-between two banks), and no row beside a macro is narrower than 14 um. Flipped
-(FN) macros have their pins on the east edge, unflipped ones on the west. The
-two macro bands are 84 um tall, and flow/bands.tcl places them from the core
-width. They hold the macros listed below from west to east.
+Data flows from west to east, and the floorplan follows it. Every macro of
+the bands is flush with a core edge or back to back with another macro, with
+a 1 um gap, and every macro keeps a 1 um halo. Every pin edge faces a channel
+of at least 14 um (18 um between two banks), and no row beside a macro is
+narrower than 14 um. Flipped (FN) macros have their pins on the east edge,
+unflipped ones on the west. The two macro bands are 84 um tall, and
+flow/bands.tcl places them from the core width. They hold the macros listed
+below from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -1434,42 +1433,45 @@ width. They hold the macros listed below from west to east.
        FN, channel 18, bank 3, port 0 contexts FN stacked, channel 14, free
        strip
      - 33.25 + 14 + 103.88 + 1 + 16.72 + 14 = 182.85
-     - 6.58
+     - 26.08
    * - South, flush with the south edge
      - response stores FN stacked, channel 14, completion queue, banks 4 FN
        to 7 as in the north, port 1 contexts FN stacked, channel 14, free
        strip
      - 16.72 + 14 + 16.72 + 1 + 103.88 + 1 + 16.72 + 14 = 184.04
-     - 5.39
+     - 24.89
 
 The four banks of a band take 4 x 16.72 + 2 x 18 + 1 = 103.88 um. Both bands
-fit while the core is at least 184.04 um wide, which leaves 5.39 um to spare
-at the south. The floorplan script asserts that each band sum fits the core
-width. The east strips, a 14 um channel and the free strip, are 20.6 um wide
-in the north band and 19.4 um in the south. Each bank channel holds the
-read-data registers of its pair of banks, and soft blockages cover the
-channel mouths.
+fit while the core is at least 184.04 um wide, which leaves 24.89 um to spare
+at the south against the core width of 208.926 um. The floorplan script
+asserts that each band sum fits the core width. The east strips, a 14 um
+channel and the free strip, are 40.08 um wide in the north band and 38.89 um
+in the south. Each bank channel holds the read-data registers of its pair of
+banks, and soft blockages 6 um deep cover the channel mouths.
+
+Each macro is moved off its edge by less than one M4 pitch (0.048 um), so
+that its pins lie on M4 tracks. Stacked memories keep 0.192 um apart, since
+a wire at the lowest pin of the upper one would break M4 spacing against the
+top of the lower one.
 
 10.3 Centre band and regfiles
 -----------------------------
 
-The centre band between the macro bands is 227.34 - 2 x 84 = 59.34 um tall.
+The centre band between the macro bands is 251.1 - 2 x 84 = 83.1 um tall.
 It holds the intake at the west, the arbitration, write-data distribution
 and read select in the middle, and the sequencer, frame builders and parsers
 at the east. The merger sits above the completion queue in the south band,
 and the ring interface in the south-east corner.
 
-A half of the band is 29.7 um, less than a regfile's 33.6 um, so a port's two
-regfiles cannot be stacked in its half of the band. The four regfiles
-therefore stand in one row at the band's east end. Every signal and clock
-pin of a regfile lies on one face, its write side and its read side alike,
-so each port's two stores face each other across a channel of their own,
-where that port's core_clk and port-clock logic meet. Port 1's channel lies
-under the mouths of the bank 2 and 3 and bank 6 and 7 channels, from the west
-side of the first (117.49 um) to the east side of the second (136.68 um), so
-that no store stands in front of a mouth. All four stores hang from the north
-band at one height, which leaves one lane of 24.5 um below the row for the
-traffic that crosses it. The positions are listed below from west to east.
+Each port's two regfiles stand at the east end of its own half of the band,
+port 0's in the upper half and port 1's in the lower, all with their pins on
+the west face. A half is 41.55 um tall. It holds a regfile's 33.6 um with
+1.192 um to the macro band, which leaves about 6.7 um to the middle of the
+band. In each pair the transmit store stands to the west and the receive
+store to the east, with the receive store's 14 um pin channel between them.
+The port-clock logic lies in that channel and in the 20 um between the
+receive store and the east edge of the core. The positions are listed below
+from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -1480,108 +1482,53 @@ traffic that crosses it. The positions are listed below from west to east.
      - x (um)
      - y (um)
      - East of it
-   * - port 1 receive store
-     - east
-     - 109.13
-     - 109.584
-     - port 1's channel, 19.19 um
-   * - port 1 transmit store
-     - west
-     - 136.68
-     - 109.584
-     - 1 um, back to back
-   * - port 0 receive store
-     - east
-     - 146.04
-     - 109.584
-     - port 0's channel, 18 um
    * - port 0 transmit store
      - west
-     - 172.40
-     - 109.584
-     - 9.75 um to the east edge
+     - 159.286
+     - 133.344
+     - pin channel, 14 um
+   * - port 0 receive store
+     - west
+     - 181.646
+     - 133.344
+     - 20 um to the east edge
+   * - port 1 transmit store
+     - west
+     - 159.286
+     - 86.304
+     - pin channel, 14 um
+   * - port 1 receive store
+     - west
+     - 181.646
+     - 86.304
+     - 20 um to the east edge
 
-The floorplan script asserts the vertical sum of a column, 33.6 + 2 x 1.192 =
-35.98 um against the band's 59.34 um, that port 1's channel is at least 18 um
-wide, that the east strip keeps at least 8 um for the port registers, and
-that the row leaves at least half of the core width to the west (108.05 um).
-The floorplan check holds the row's order, port 1's receive and transmit
-stores then port 0's, each store's pin face, the channels in front of the pin
-faces, and 10 um clear of every bank channel mouth. The arrangements of the
-row that were tried before this one, and the reason each was left, are kept
-in the record of run 29.
+The two pairs stand 13.44 um apart across the middle of the band. They lie
+east of every bank channel, whose mouths end at x = 136.68 um at the
+farthest, so no regfile stands in front of a mouth. The floorplan check
+holds each port's pair in its own half of the band with its pins west,
+every pin channel at 14 um or more, and every centre-band macro 10 um clear
+of each bank channel mouth.
 
-The first outline's routed layout (run 27) placed the cells listed below in
-each region, with taps, hold buffers and spares and without fillers, on a
-0.1 um grid of areas. The table sets them against the area free of macros in
-each outline.
+The area free of macros is 52,461 - 18,831 = 33,630 um\ :sup:`2`. The cells
+and taps of the floorplan fill 9,507 um\ :sup:`2` of it, 28%, and the
+placement density is 0.45.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Region
-     - First outline cells (um\ :sup:`2`)
-     - First outline area free of macros (um\ :sup:`2`)
-     - Area free of macros (um\ :sup:`2`)
-   * - centre band
-     - 6,959
-     - 16,154
-     - 10,033
-   * - north, under and beside the command queue
-     - 1,031
-     - 2,420
-     - 2,420
-   * - north and south bank channels
-     - 1,155
-     - 6,258
-     - 6,258
-   * - north east strip
-     - 789
-     - 3,464
-     - 1,822
-   * - south east strip
-     - 554
-     - 3,363
-     - 1,721
-   * - south west, beside the stores and above the completion queue
-     - 666
-     - 1,971
-     - 1,971
-   * - total
-     - 11,154
-     - 33,630
-     - 24,226
-
-The area free of macros is 24,226 um\ :sup:`2`, against 33,630 in the first
-outline, so the cells are on average 1.39 times denser, 46% of that area once
-routed. If every region kept the first outline's cells, the centre band would
-reach 69% and the east strips 43% and 32%. The centre band must therefore
-shed about a fifth of its cells into the bank channels and the north-west
-corner, which the first outline filled to 18% and 43%. The placement density
-is set to 0.55, above the average of 39% at the start and 46% once routed, so
-that the placer can use the channels and keep no bin of the centre band above
-55% before repair.
-
-Routing across the band is the tighter resource. The band's height holds
-3,811 horizontal tracks (M2, M4 and M6 at 0.036, 0.048 and 0.064 um pitch
-over 59.34 um), 29% fewer than the 5,337 over the first outline's 83.1 um,
-while the east-west traffic through the band is the same: the write data to
-the banks, the read data to the frame builders and the parser outputs to the
-merger. The vertical tracks, M3, M5 and M7, are 9% fewer, with the core
-width. No arrangement of the row tried in run 29 brought the global route's
-overflow down to the first outline's 23 gcell edges (run 27), so routability
-is judged by the detailed router's DRC count. The global route leaves 33
-gcell edges over their adjusted capacity in its first pass and 33 in its
+The band's height holds 5,337 horizontal tracks (M2, M4 and M6 at 0.036,
+0.048 and 0.064 um pitch over 83.1 um) for the east-west traffic through
+it: the write data to the banks, the read data to the frame builders and the
+parser outputs to the merger. The global route leaves
+5 gcell edges over their adjusted capacity in its first pass and 5 in its
 last, every one with free tracks, and detailed routing ends with no
-violation (run 36).
+violation.
 
 10.4 Pins
 ---------
 
 Every port has a fixed edge and a fixed place in the pin order, and
-flow/pins.tcl sets the ends of each stretch from the bands. The pins of each
-edge are listed below.
+flow/pins.tcl sets the ends of each stretch from the bands, 2 um clear of
+the core corners and of the macros behind its edge. The pins of each edge
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1594,23 +1541,23 @@ edge are listed below.
      - Pitch (um)
      - Layer
    * - West
-     - 92.54 um between the south-west stack and the command queue
+     - 116.30 um between the south-west stack and the command queue
      - host_cmd\_, host_wr\_, host_cpl\_, core_clk, hif_clk, core_rst_n
      - 330
-     - 0.280, 5.8 M4 tracks
+     - 0.352, 7.3 M4 tracks
      - M4
    * - East
-     - 110.67 um in each half, port 0 in the upper half, port 1 in the lower
+     - 122.55 um in each half, port 0 in the upper half, port 1 in the lower
      - p0_tx\_, p0_rx\_, p0_clk, p0_rst_n, p1_tx\_, p1_rx\_, p1_clk,
        p1_rst_n
      - 142 each
-     - 0.779
+     - 0.863, 18.0 M4 tracks
      - M4
    * - South
-     - 15.39 um east of the port 1 contexts
+     - 34.89 um east of the port 1 contexts
      - ring_in\_, ring_out\_, scan\_, ring_clk, ring_rst_n
      - 53
-     - 0.290, 6.0 M5 tracks
+     - 0.658, 13.7 M5 tracks
      - M5
    * - North
      - none
@@ -1625,59 +1572,114 @@ so every span keeps at least four free tracks between neighbouring pins.
 10.5 Power grid and feed points
 -------------------------------
 
-The feed points stand for the chip's bump array. Each rail's bumps lie on a
-50 um grid, VDD at 25 + 50i um and VSS at 50 + 50i um in both directions from
-the array's origin. A bump whose 16 um pad lies wholly on the die feeds three
-points 6 um apart along the nearest M9 strap of its rail (bump y - 6, y and
-y + 6).
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
+and M9, with the widths and pitches in the table below. The pitch is that of
+one rail's straps, and each VDD strap has a VSS strap beside it. The M9
+straps are the block's supply pins, and the M5 straps that cross a macro
+strap its M4 supply pins.
 
-With the origin on the die's lower-left corner, the VSS column at x = 200 um
-and the VDD row at y = 225 um would have their pads off the die. VDD would
-keep 16 of its 20 bumps and VSS 12 of its 16. From the drops of the first
-outline (2.78% on VDD and 2.60% on VSS, run 27), a first-order estimate at the
-same power is then 2.78% x 20 / 16 = 3.5% on VDD and 2.60% x 16 / 12 = 3.5% on
-VSS, both over the 3% limit.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
 
-The die is 191.592 um wide and 229.5 um tall, which holds eight columns and
-nine rows of pads 25 um apart with 8 um to spare at each end. The bump
-array's origin is therefore set 17 um west and 17 um south of the die's
-lower-left corner, so that the first VDD bump lies at (8, 8) um on the die.
-The chip must keep this alignment. A bump at 25 + 50i um from the origin then
-has its pad on the die for all 20 VDD and 16 VSS bumps, and the feed-point
-table holds 108 points. scripts/feed_points.py writes the table from the
-floorplan (``make feed-points-compact``), and ``make check-feed-points``
-compares it with the floorplan.
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - standard-cell rails on the row edges
+   * - M5
+     - 0.120
+     - 5.4
+     - straps
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - 0.544
+     - 21.6
+     - straps under the M9 straps, carrying the stacks from M6 to the mesh
+   * - M8
+     - 1.6
+     - 21.6
+     - mesh, horizontal
+   * - M9
+     - 1.6
+     - 21.6
+     - mesh, vertical, VDD at x = 6.28 + 21.6i um and VSS at x = 3.08 +
+       21.6i um
 
-The mesh on M8 and M9 has straps of 1.6 um at a pitch of 10.8 um, twice the
-straps of the first outline's grid, since neither layer allows a strap wider
-than 2 um. This halves the resistance of the mesh. Every other M9 strap of a
-rail lies over an M7 strap, and every M8 strap crosses every M7 strap, so
-each strap reaches M7 through M8. A bump whose nearest strap has no M7 strap
-under it (the VDD bumps at x = 58 and 108 um and the VSS bumps at x = 33, 83
-and 183 um) feeds M7 through up to 10.8 um of M8. M5, M6 and M7 keep the
-straps of the first outline's grid. The goal is 2.7% or less on each rail, a
-tenth below the limit, and the drop is 2.15% on VDD and 2.20% on VSS (run 36).
+A stack straight from M6 to M9 would leave M7 shapes as wide as the M9
+strap, over M7's width limit of 0.64 um, so the stacks pass through M7 straps
+of their own.
+
+The feed points stand for the chip's bump array, whose origin lies on the
+die's lower-left corner. Each rail's bumps lie on a 50 um grid, VDD at
+25 + 50i um and VSS at 50 + 50i um in both directions from the origin. A
+bump whose 16 um pad lies wholly on the die feeds three points 6 um apart
+along the nearest M9 strap of its rail (bump y - 6, y and y + 6).
+
+VDD has 20 bumps, at x = 25 to 175 um and y = 25 to 225 um, and feeds the
+straps at x = 27.88, 71.08, 114.28 and 179.08 um. VSS has 16 bumps, at x and
+y = 50 to 200 um, and feeds the straps at x = 46.28, 89.48, 154.28 and
+197.48 um. The VSS row at y = 250 um has its centres on the die, which is
+253.26 um tall, but its pads reach 258 um and feed no point. The table holds
+60 VDD and 48 VSS points, 108 in all. The chip must place its bump array
+with this origin, or repeat the block's drop analysis with its own feed
+points. scripts/feed_points.py writes the table,
+signoff/maize_mre.feed_points.toml, from the floorplan
+(``make feed-points``), and ``make check-feed-points`` compares it with the
+floorplan.
+
+On the same grid and feed points, the routed layout of an earlier netlist in
+this outline dropped 2.78% on VDD and 2.60% on VSS (run 27), against the 3%
+limit of section 11.3. This layout drops 2.74% on VDD and
+2.58% on VSS.
 
 10.6 Clock trees
 ----------------
 
-The trees are built as section 11.1 says. core_clk's register span is about
-9% smaller in each direction than in the first outline, where its insertion
-delay was 300 ps (run 27). The port clocks span more. In the first outline
-the regfile pins of port 1 lay between x = 159.3 um and the east edge at
-210.0 um, a span of 50.7 um. Here port 1's receive store has its pins at
-x = 117.5 um, so p1_clk's sinks span 73.0 um to the east edge at 190.5 um,
-still about a third of core_clk's span. The first outline's worst skew of
-66.8 ps (run 27) left 13.2 ps to the 80 ps limit. The routed skew and
-insertion delay of each domain are
-73.8 and 304.8 ps on core_clk, 22.6 and 284.2 ps on hif_clk, 42.4
-and 288.0 ps on p0_clk, 49.1 and 288.1 ps on p1_clk and 19.5 and 288.0 ps
-on ring_clk, at most, at SS (run 36). The bank gates stand
-at their banks in the bands and the port gates at the east end.
+The trees are built as section 11.1 says. core_clk reaches registers across
+the whole core, and its insertion delay was 300 ps in the routed layout of
+an earlier netlist in this outline (run 27). The port clocks have short
+spans at the east end. Each port's clock reaches its regfiles' pins at
+x = 159.3 and 181.6 um and its port registers out to the east edge of the
+core at 210.0 um, a span of 50.7 um, and the ring interface sits in the
+south-east corner. The worst skew of run 27, 66.8 ps, left 13.2 ps to the
+80 ps limit. The bank gates stand at their banks in the bands and the port
+gates at the east end.
 
-The denser layout shortens data paths, so hold repair at FF grows. The first
-outline's hold buffers took 3.86% of standard-cell area (run 27), against the
-budget of 10% (section 11.2), so even twice that share passes.
+The routed skew and insertion delay of each domain at SS are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Skew (ps)
+     - Insertion delay (ps)
+   * - core_clk
+     - 77.7
+     - 303.9
+   * - hif_clk
+     - 22.8
+     - 273.7
+   * - p0_clk
+     - 39.7
+     - 285.2
+   * - p1_clk
+     - 46.3
+     - 283.4
+   * - ring_clk
+     - 24.6
+     - 284.9
+
+Hold buffers take 3.97% of the standard-cell area at FF,
+against the budget of 10% (section 11.2). The routed layout of run 27 took
+3.86%.
 
 
 11 Clocks, power and test
@@ -2148,17 +2150,16 @@ with the watchdog beyond that limit. With 400 commands (seeds 21 to 24)
 every command completes, in 1.02 to 1.40 ms, since the bench's MACs take
 words only 54% to 73% of the time.
 
-Run one after another on one core, the twelve runs take 26 s on run 36's
-sources, against the bench's budget of 60 s.
+Run one after another on one core, the twelve runs take 26 s on this RTL and
+bench (run 36), against the bench's budget of 60 s.
 
 13.1 Known gaps
 ---------------
 
-The twelve runs reach
-99.8% of the lines and 99.4% of the branches (run 36). The
-sign-off's mutant check catches
-29 of 30 mutants over all modules and 20 of 20 in control logic. No
-bench run can catch the change below, and the idle gate check catches it.
+In run 38 the twelve runs reach 99.8% of the lines and 99.4% of the
+branches, and the sign-off's mutant check catches 29 of 30 mutants over all modules and 20 of
+20 in control logic. No bench run can catch the change below, and the idle
+gate check catches it.
 
 .. list-table::
    :header-rows: 1
@@ -2311,13 +2312,13 @@ input slew and 2 fF (32.5 ps standard, 20.7 ps fast). D is not asked beyond
 40 um. A path with 60 ps of slack, for example, reaches a fast NAND2 within
 9.8 um and a standard one within 5.8 um.
 
-The core is cut into the fewest tiles of at most 40 um, 5 by 6 tiles of
-37.89 by 37.89 um. A square takes one cluster, at the middle of the bounding
+The core is cut into the fewest tiles of at most 40 um, 6 by 7 tiles of
+34.82 by 35.87 um. A square takes one cluster, at the middle of the bounding
 box of its logic cells, where every cell in it keeps its reach to that point
 plus 3 um for the spread of the cluster's own cells. It takes a standard
 cluster where the standard delay allows that and a fast one where only the
 fast delay does. Any other square is cut into four, down to a quarter tile of
-9.47 by 9.47 um. A quarter tile that no cluster serves whole takes a fast
+8.71 by 8.97 um. A quarter tile that no cluster serves whole takes a fast
 cluster at the middle of its cells that are short of reach, which are the
 cells of least slack. A square without logic cells takes none. The least
 slack that each size serves, for a square filled edge to edge, is given
@@ -2333,24 +2334,24 @@ below.
      - Standard from (ps)
      - Fast from (ps)
    * - tile
-     - 37.89 x 37.89
-     - 40.9
-     - none
-     - none
+     - 34.82 x 35.87
+     - 38.3
+     - 157.5
+     - 145.7
    * - half tile
-     - 18.94 x 18.95
-     - 21.9
-     - 108.3
-     - 96.5
+     - 17.41 x 17.94
+     - 20.7
+     - 104.5
+     - 92.7
    * - quarter tile
-     - 9.47 x 9.47
-     - 12.5
-     - 79.9
-     - 68.1
+     - 8.71 x 8.97
+     - 11.8
+     - 78.0
+     - 66.2
 
-A tile filled edge to edge asks more reach than the 40 um that D is allowed,
-so such a tile is always cut, and only a tile whose cells span less of it
-takes one cluster.
+A tile filled edge to edge asks 38.3 um of reach, within the 40 um that D is
+allowed, so a whole tile takes one cluster where all of its cells keep the
+slack in the table.
 
 A slower kind reaches less far by a third of a micron for each picosecond
 of delay beyond the NAND2's, and a kind cannot serve a path whose slack is
@@ -2424,10 +2425,9 @@ there is built from the faster kinds.
      - 62.1
      - 10.5
 
-On the final layout the grid gives
-6 standard clusters on whole tiles, 30 standard and 8 fast
-on half tiles, and 112 standard and 77 fast on quarter tiles, 148 standard
-and 85 fast in all (run 36).
+On the final layout the grid gives 10 standard clusters and 1 fast on
+whole tiles, 52 standard and 12 fast on half tiles, and 116 standard and 65
+fast on quarter tiles, 178 standard and 78 fast in all.
 
 The spare reach on the final layout is the gate of the stage (``make
 measure-spares``). A spare is free while every input is on its own cluster's
@@ -2439,8 +2439,8 @@ flow/spare_pass.tcl adds clusters at the cells that miss, and the reach is
 measured again, at most three times. A miss left after the third pass fails the stage. After a
 metal-only change, a cell that lost its last spare of a kind within reach to
 a used spare is listed apart. The final layout has
-no cell beyond the reach of any kind, of 62,284 that a spare can
-serve, so no pass ran (run 36).
+no cell beyond the reach of any kind, of 62,287 that a spare can serve, so
+no pass ran.
 
 14.3 Count and area
 -------------------
@@ -2448,9 +2448,9 @@ serve, so no pass ran (run 36).
 Every cluster holds 15 cells: the flop, its reset gate, 11 other logic spares
 and the two ties. A standard cluster's cells are all RVT, and a fast
 cluster's are LVT but for its two RVT ties. The final layout holds
-3,495 spare cells, 2,390 RVT and 1,105 LVT, with an area of
-415.8 um\ :sup:`2`, 3.8% of the standard-cell area. Utilization
-rises from 68.5% to 69.5% (run 36).
+3,840 spare cells, 2,826 RVT and 1,014 LVT, with an area of 451.7
+um\ :sup:`2`, 4.1% of the standard-cell area. Utilization rises from 56.3%
+to 57.2%.
 
 14.4 Flip-flops
 ---------------
@@ -2527,7 +2527,7 @@ states is least. The levels are given below.
 A standard cluster leaks 17.6 nW at SS and a fast one 170.5 nW, nearly ten
 times as much. The spares never switch, so they add the same leakage to the
 idle and the workload power. On the final layout they leak
-17.1 uW at SS, 1.6% of the idle power of 1.07 mW (run 36).
+16.4 uW at SS, 1.4% of the idle power of 1.17 mW.
 
 14.6 Names
 ----------
