@@ -280,7 +280,7 @@ signoff: final src
 # The rebuilt routed DEF, netlist, chain record, spare table and synthesis
 # against the hashes of HASH_FILE, which a release run checks against the
 # run that signed the layout off.
-HASH_FILE ?= runs/36_hashes.txt
+HASH_FILE ?= runs/38_hashes.txt
 
 .PHONY: check-hashes check-hashes-case
 

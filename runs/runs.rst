@@ -51,6 +51,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 35     --       sign-off, 2.0-1.0   +64.1     0         +6.0   --        0      10,836       69.4%
 36     3219c4c  3.0, full sign-off  +64.3     0         +4.1   33 edges  0      10,892       69.5%
 37     3219c4c  3.0 release, clean  +64.3     0         +4.1   33 edges  0      10,892       69.5%
+38     3219c4c  3.1, full sign-off  +64.6     0         +6.3   5 edges   0      10,923       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -107,6 +108,9 @@ outline with release 2.0's flow, and signs it off with ``--record``
 (``36_layout.rst``).
 Run 37 is the release run of release 3.0, commit 2a96d1a, from a fresh
 clone (``37_release.rst``).
+Run 38 lays out release 3.1, the same RTL in the outline fixed at RTL
+freeze with that outline's floorplan, power grid and utilization target,
+and signs it off with ``--record`` (``38_layout.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
