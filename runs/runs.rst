@@ -52,6 +52,7 @@ Run    RTL      Stage reached       WNS (ps)  TNS (ps)  Hold   Overflow  DRC    
 36     3219c4c  3.0, full sign-off  +64.3     0         +4.1   33 edges  0      10,892       69.5%
 37     3219c4c  3.0 release, clean  +64.3     0         +4.1   33 edges  0      10,892       69.5%
 38     3219c4c  3.1, full sign-off  +64.6     0         +6.3   5 edges   0      10,923       57.2%
+39     3219c4c  3.1 release, clean  +64.6     0         +6.3   5 edges   0      10,923       57.2%
 =====  =======  ==================  ========  ========  =====  ========  =====  ===========  ===========
 
 Overflow is the placer's final density overflow up to placement, and the
@@ -111,6 +112,8 @@ clone (``37_release.rst``).
 Run 38 lays out release 3.1, the same RTL in the outline fixed at RTL
 freeze with that outline's floorplan, power grid and utilization target,
 and signs it off with ``--record`` (``38_layout.rst``).
+Run 39 is the release run of release 3.1, commit 9fc8ce8, from a fresh
+clone (``39_release.rst``).
 Run 18 is ECO 1 on release 1.0's routed layout, release 1.1, whose RTL is
 release 1.0's with ``eco/rtl.patch`` at 4cfb376; its global route was not
 run again, since only the changed nets were routed incrementally.
